@@ -1,0 +1,549 @@
+Interface specification
+=======================
+
+The burst phase estimator (``bpe``) takes QPSK bursts from the timing-recovery
+front end, estimates each burst's carrier phase trajectory without pilots, and
+sends derotated LLRs to the turbo decoder. The decoder's a-posteriori LLRs (APP)
+come back and refine the trajectory for the next pass. This document gives
+everything that can be seen at the ports and registers, with exact arithmetic,
+so that a testbench and a reference model can be written from it alone.
+
+All values are two's complement unless they are called unsigned. ``>>>`` is an
+arithmetic right shift (rounds towards minus infinity), ``wrap16(x)`` is ``x``
+modulo 2^16 read as a signed 16-bit number, and phases are unsigned 16-bit
+fractions of a turn (0x4000 is 90 degrees).
+
+Ports
+-----
+
+Every stream port is registered at the block's edge. ``clk`` is 133 MHz
+(7.5 ns). ``csr_clk`` is 25 MHz (40 ns) and asynchronous to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``s_axis_sym_tdata``
+     - in
+     - 64
+     - clk
+     - four symbols a beat
+   * - ``s_axis_sym_tuser``
+     - in
+     - 16
+     - clk
+     - burst tag in bits 7:0, carrier tag in bits 15:8, read on a burst's first beat
+   * - ``s_axis_sym_tvalid``, ``_tready``, ``_tlast``
+     - in, out, in
+     - 1
+     - clk
+     - AXI4-Stream handshake, TLAST on a burst's last beat
+   * - ``m_axis_llr_tdata``
+     - out
+     - 48
+     - clk
+     - eight 6-bit LLRs a beat
+   * - ``m_axis_llr_tuser``
+     - out
+     - 13
+     - clk
+     - burst tag in bits 7:0, pass in bits 10:8, slot in bits 12:11
+   * - ``m_axis_llr_tvalid``, ``_tready``, ``_tlast``
+     - out, in, out
+     - 1
+     - clk
+     - AXI4-Stream handshake, TLAST on the pass's last beat
+   * - ``s_axis_app_tdata``
+     - in
+     - 48
+     - clk
+     - eight 6-bit APP LLRs a beat, same layout as the LLR beat
+   * - ``s_axis_app_tuser``
+     - in
+     - 13
+     - clk
+     - the TUSER of the LLR pass that the beat answers
+   * - ``s_axis_app_tvalid``, ``_tready``, ``_tlast``
+     - in, out, in
+     - 1
+     - clk
+     - AXI4-Stream handshake, TLAST on the pass's last beat
+   * - ``csr_clk``
+     - in
+     - 1
+     -
+     - register-port clock
+   * - ``csr_rst_n``
+     - in
+     - 1
+     - async
+     - register-port reset, active low
+   * - ``csr_req``, ``csr_we``
+     - in
+     - 1
+     - csr_clk
+     - four-phase request, write enable
+   * - ``csr_addr``
+     - in
+     - 8
+     - csr_clk
+     - register index
+   * - ``csr_wdata``
+     - in
+     - 32
+     - csr_clk
+     - write data
+   * - ``csr_ack``
+     - out
+     - 1
+     - csr_clk
+     - four-phase acknowledge
+   * - ``csr_rdata``
+     - out
+     - 32
+     - csr_clk
+     - read data, valid while ``csr_ack`` is high
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     - scan test controls, held low in operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9
+     -
+     - scan chains (eight on ``clk``, one on ``csr_clk``)
+
+Stream formats
+--------------
+
+Symbol ``j`` of a symbol beat (``j`` = 0 to 3) is burst symbol ``4b + j`` of
+beat ``b``. Its in-phase part ``I`` is ``tdata[16j+7:16j]`` and its quadrature
+part ``Q`` is ``tdata[16j+15:16j+8]``, both signed 8-bit numbers. Every burst is
+a whole number of beats.
+
+An LLR beat carries the four symbols of the burst beat with the same index.
+For symbol ``j``, ``tdata[12j+5:12j]`` is the LLR of the in-phase bit and
+``tdata[12j+11:12j+6]`` the LLR of the quadrature bit, each in -31 to 31. A
+positive LLR stands for a positive component. An APP beat has the same layout,
+and its LLRs may take the whole 6-bit range (-32 to 31).
+
+Burst acceptance and slots
+--------------------------
+
+The block holds three bursts, one a slot. The writer fills the lowest-numbered
+free slot. A burst is accepted when its TLAST beat is accepted. At that moment
+the slot latches the window half-width ``h`` (register ``WINDOW``) and the pass
+count ``N`` (register ``PASSES``), so a register write takes effect from the
+next burst accepted after it. A write in the same cycle as the TLAST beat is not
+seen by that burst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - 4 to 256 beats
+     - accepted and processed
+   * - fewer than 4 beats (a runt)
+     - dropped, slot freed, ``ERRORS.RUNT`` counts it, no report
+   * - more than 256 beats
+     - the first 256 are kept, the rest are accepted and dropped until TLAST,
+       ``ERRORS.OVERRUN`` counts it, and the report carries ``OVERRUN``
+
+``s_axis_sym_tready`` is high when ``CONTROL.INPUT_ENABLE`` is set, the writer
+has a slot (the one it fills, or a free one), memory BIST is not running and the
+``clk`` domain is out of reset. Clearing ``INPUT_ENABLE`` in the middle of a
+burst pauses it. The first 16 symbols of every burst are the preamble (below),
+so the shortest burst of 4 beats is the preamble alone.
+
+Passes and schedule
+-------------------
+
+Each accepted burst gets one fourth-power pass (pass 0) and then ``N``
+code-aided passes (passes 1 to ``N``). A pass is one sweep of the four lanes
+over the burst, one beat a cycle, so a 256-beat pass takes 256 read cycles. Two
+bursts are in flight at a time, and the lanes alternate between them. A pass
+starts only when:
+
+* the lanes have issued every read of the previous pass,
+* the burst's trajectory for this pass is complete in the phase memory,
+* for pass ``k`` of 2 or more, the APP of pass ``k - 1`` of this burst has
+  closed (TLAST, or the watchdog).
+
+When more than one burst is ready, the one accepted first goes first. Pass 0
+sends nothing. Pass ``k`` of 1 or more sends one LLR beat for every burst beat,
+derotated by trajectory ``k``, with TUSER = {slot, k, burst tag}.
+
+The LLR latency is at most 9 cycles: from the clock edge that loads a pass's
+first read address to the edge that puts its first LLR beat on
+``m_axis_llr_tdata`` with ``m_axis_llr_tvalid`` high, when ``m_axis_llr_tready``
+has been high. The output FIFO holds 16 beats and the lanes read on its
+credits, so back-pressure never stalls a read already issued, and a pass without
+back-pressure takes exactly as many read cycles as the burst has beats.
+
+The decoder keeps pace when it returns APP beat ``j`` of a pass no more than
+``L`` cycles after it accepted LLR beat ``j``. With a gap of ``g`` cycles between
+passes, ``L = 244 + 2g`` cycles, and a burst with ``N = 4`` takes ``5 (256 + g)``
+cycles. The design's gap is at most 24 cycles, so ``L`` up to 292 gives a burst
+every 1,400 cycles or less. A slower decoder only stretches the gap. The decoder
+must not make the LLR stream wait for its own APP stream to be accepted.
+
+Arithmetic
+----------
+
+Fourth-power pass
+~~~~~~~~~~~~~~~~~
+
+For each symbol (``I``, ``Q``):
+
+.. code-block:: text
+
+   a  = I*I - Q*Q               b  = 2*I*Q
+   a2 = a >>> 7                 b2 = b >>> 7
+   c  = a2*a2 - b2*b2           d  = 2*a2*b2
+   x  = -(c >>> 6)              y  = -(d >>> 6)
+
+(``x``, ``y``) is -z^4 scaled, so QPSK's 45 degree offset cancels. Sub-block
+``m`` holds symbols ``16m`` to ``16m + 15``, and a burst of ``B`` beats has
+``M = ceil(B / 4)`` sub-blocks, the last of which may hold 4, 8 or 12 symbols.
+The sub-block sum ``S_m`` adds (``x``, ``y``) of its symbols. Window ``m`` adds
+the sub-block sums ``S_j`` for ``j`` from ``max(0, m - h)`` to
+``min(M - 1, m + h)``. Its angle is ``phi_m = angle(W_m)`` (below).
+
+The preamble sum uses the 16 preamble symbols ``p_n``. Symbol ``n`` takes bits
+``2n+1:2n`` of the constant 0x9C6B2D17 as ``q_n``, and ``q_n`` = 0, 1, 2, 3 gives
+(``u_n``, ``v_n``) = (1, 1), (-1, 1), (-1, -1), (1, -1), that is 45, 135, 225
+and 315 degrees. The sum is
+
+.. code-block:: text
+
+   C = sum over n = 0..15 of ( u_n*I_n + v_n*Q_n ,  u_n*Q_n - v_n*I_n )
+   psi = angle(C)
+
+Trajectory 1 unwraps the quarter-angles from sub-block 0, whose quarter-turn the
+preamble fixes:
+
+.. code-block:: text
+
+   base    = phi_0 >> 2                              (unsigned, below 0x4000)
+   k       = ((((psi - base) mod 2^16) + 0x2000) >> 14) mod 4
+   theta_0 = (base + 0x4000*k) mod 2^16
+   theta_m = (theta_(m-1) + (wrap16(phi_m - 4*theta_(m-1)) >>> 2)) mod 2^16
+
+Code-aided passes
+~~~~~~~~~~~~~~~~~
+
+Pass ``k`` reads the soft symbols (``SI``, ``SQ``) that the APP of pass ``k - 1``
+gave, and builds trajectory ``k + 1`` from each symbol's product with the
+conjugate soft symbol:
+
+.. code-block:: text
+
+   x = (I*SI + Q*SQ) >>> 6      y = (Q*SI - I*SQ) >>> 6
+
+Sub-block sums and windows are formed as in pass 0, and
+``theta_m = angle(W_m)`` with no unwrapping. Pass 1 has no soft symbols, so
+trajectory 2 equals trajectory 1 and pass 1 writes nothing. Trajectory ``k + 1``
+overwrites trajectory ``k`` in place.
+
+Angle
+~~~~~
+
+``angle(X, Y)`` takes integers that fit in 20 signed bits and runs a vectoring
+CORDIC on 22-bit signed values with a 16-bit angle accumulator:
+
+.. code-block:: text
+
+   if X < 0:  x, y, z = -X, -Y, 0x8000   else:  x, y, z = X, Y, 0
+   for i in 0..13:
+       if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + T[i]
+       else:       x, y, z = x - (y >>> i), y + (x >>> i), z - T[i]
+   angle = z mod 2^16
+
+with ``T`` = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
+(``round(65536 * atan(2^-i) / (2*pi))``).
+
+Interpolation and derotation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Phase ``p_m`` belongs to the centre of sub-block ``m`` (symbol ``16m + 7.5``).
+Symbol ``n`` with ``m = n >> 4`` and ``r = n mod 16`` takes:
+
+.. code-block:: text
+
+   r < 8:   lo = m - 1,  hi = m,      t = 2r + 17
+   r >= 8:  lo = m,      hi = m + 1,  t = 2r - 15
+   lo < 0:       phase = p_0
+   hi > M - 1:   phase = p_(M-1)
+   otherwise:    phase = (p_lo + ((wrap16(p_hi - p_lo) * t) >>> 5)) mod 2^16
+
+so reads never leave the slot's ``M`` phases. The phase indexes a sine table:
+
+.. code-block:: text
+
+   idx = ((phase + 32) mod 2^16) >> 6        quadrant = idx >> 8,  r = idx mod 256
+   S[r] = round(127 * sin(2*pi*r/1024)),  r = 0..256
+   quadrant 0: (C, N) = ( S[256-r],  S[r])
+   quadrant 1: (C, N) = (-S[r],      S[256-r])
+   quadrant 2: (C, N) = (-S[256-r], -S[r])
+   quadrant 3: (C, N) = ( S[r],     -S[256-r])
+   YI = I*C + Q*N       YQ = Q*C - I*N
+   LLR_I = clamp(YI >>> LLR_SHIFT, -31, 31)    LLR_Q = clamp(YQ >>> LLR_SHIFT, -31, 31)
+
+Rounding in the tables is to the nearest integer, halves away from zero.
+
+Soft symbols
+~~~~~~~~~~~~
+
+Each APP LLR ``A`` (-32 to 31) maps to ``round(127 * tanh(A / 8))``, so an APP
+beat gives the soft symbols (``SI``, ``SQ``) of its four burst symbols. They are
+stored with the same word layout as the received symbols.
+
+Report
+~~~~~~
+
+After pass ``N`` the burst's report is pushed: the final phase is
+``theta_(M-1)`` of trajectory ``N + 1``, and the residual is the largest
+``|wrap16(theta'_m - theta_m)|`` over the burst's sub-blocks, where ``theta``
+is trajectory ``N`` and ``theta'`` trajectory ``N + 1``. With ``N = 1`` the
+residual is 0.
+
+APP matching
+------------
+
+Each burst in flight has at most one APP pass open: pass ``k`` opens when it
+starts and closes on its TLAST beat. An APP beat is accepted and written into the
+burst's soft symbols when its TUSER equals {slot, k, burst tag} of an open pass;
+APP beat ``j`` of the pass gives the soft symbols of burst beat ``j``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - TUSER matches no open pass
+     - beat dropped, ``ERRORS.UNMATCHED`` counts it
+   * - TLAST before the burst's last beat
+     - the pass closes, later soft symbols keep their old values,
+       ``ERRORS.LENGTH`` counts it and the report carries ``LENGTH``
+   * - more beats than the burst has, before TLAST
+     - the extra beats are dropped, ``ERRORS.LENGTH`` counts the pass once and
+       the report carries ``LENGTH``
+   * - no matching beat for 4,096 cycles while a pass is open
+     - the burst is abandoned: its slot is freed, ``ERRORS.ABANDONED`` counts
+       it, and a report with ``ABANDONED``, phase 0 and residual 0xFFFF is
+       pushed (if the burst's report was already pushed, only the count is
+       made)
+
+``s_axis_app_tready`` is low while the ``clk`` domain is in reset, and while the
+beat in the APP input register belongs to the burst that the lanes are sweeping,
+since that burst's soft banks are being read. A decoder that needs the whole
+codeword first (``L`` of 256 or more) never meets this hold-off. The APP of pass
+``N`` is matched and counted like the others, and the slot is freed once that
+pass has closed and the burst's report is pushed.
+
+Registers
+---------
+
+``csr_addr`` is a register index. Unlisted indexes read as 0 and ignore writes.
+RW fields keep written values, W1C bits clear where a 1 is written, and RC
+registers change on a read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x42504531
+     - block identity
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - bit 0 ``INPUT_ENABLE``
+   * - 0x02
+     - ``WINDOW``
+     - RW
+     - 2
+     - bits 2:0 window half-width ``h`` (a window spans ``2h + 1`` sub-blocks)
+   * - 0x03
+     - ``PASSES``
+     - RW
+     - 4
+     - bits 2:0 code-aided passes ``N``; a write of 0 stores 1 and a write of 7
+       stores 6
+   * - 0x04
+     - ``LLR_SHIFT``
+     - RW
+     - 8
+     - bits 3:0 LLR scale shift, read when a pass starts
+   * - 0x05
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - bit 0 ``BIST_BUSY``, bit 1 ``BIST_DONE`` (W1C), bit 2 ``BIST_REFUSED``
+       (W1C), bit 3 ``REPORT_VALID``, bit 4 ``REPORT_LOST`` (W1C), bits 7:5 slot
+       busy, one a slot
+   * - 0x06
+     - ``REPORT_HEAD``
+     - RO
+     - 0
+     - head of the report queue, not popped: bits 7:0 burst tag, bits 15:8
+       carrier tag, bit 16 ``OVERRUN``, bit 17 ``LENGTH``, bit 18
+       ``ABANDONED``, bit 31 valid; 0 when the queue is empty
+   * - 0x07
+     - ``REPORT_POP``
+     - RC
+     - 0
+     - bits 31:16 final phase, bits 15:0 residual of the head, which the read
+       pops; 0 and no pop when the queue is empty
+   * - 0x08
+     - ``BURSTS``
+     - RO
+     - 0
+     - bits 15:0 reports pushed, wrapping
+   * - 0x09
+     - ``ERRORS``
+     - RO, a write clears
+     - 0
+     - saturating 8-bit counts: bits 7:0 ``RUNT``, 15:8 ``OVERRUN``, 23:16
+       ``UNMATCHED``, 31:24 ``ABANDONED``
+   * - 0x0A
+     - ``LENGTH_ERRORS``
+     - RO, a write clears
+     - 0
+     - bits 7:0 saturating count of APP length errors
+   * - 0x0B
+     - ``BIST_START``
+     - WO
+     -
+     - a write with bit 0 set requests memory BIST
+   * - 0x0C
+     - ``BIST_RESULT``
+     - RO
+     - 0
+     - bits 12:0 fail flag of SRAM 0 to 12, valid once ``BIST_DONE`` is set
+
+SRAM ``4s`` and ``4s + 1`` are the symbol banks S0 and S1 of slot ``s``, SRAM
+``4s + 2`` and ``4s + 3`` its soft banks F0 and F1, and SRAM 12 the window-phase
+memory.
+
+The report queue holds four reports. A host reads ``REPORT_HEAD`` and then
+``REPORT_POP``, so one entry is read whole however far apart the two reads are.
+A report pushed while the queue is full is lost and sets ``REPORT_LOST``, except
+when a pop of the same cycle makes room.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests in one ``clk`` cycle
+     - Outcome
+   * - a W1C write and the event that sets the bit
+     - the bit stays set
+   * - a write to ``ERRORS`` or ``LENGTH_ERRORS`` and a counted event
+     - the count restarts at 1
+   * - a ``REPORT_POP`` read and a push into an empty queue
+     - the read returns 0 and the new report stays
+   * - a ``REPORT_POP`` read and a push into a full queue
+     - the head is popped and the new report is kept
+   * - a ``WINDOW`` or ``PASSES`` write and a burst's TLAST
+     - the burst latches the old value
+   * - a ``BIST_START`` write while BIST is running
+     - ignored
+   * - a lane read and an angle-unit write of the phase memory
+     - the read goes first and the write waits
+   * - an APP beat for the burst being swept
+     - held in the APP input register until the sweep ends
+
+Memory BIST
+-----------
+
+A ``BIST_START`` write is granted when ``CONTROL.INPUT_ENABLE`` is clear, every
+slot is free and the writer is not inside a burst. Otherwise ``BIST_REFUSED`` is
+set and nothing else changes. A granted BIST sets ``BIST_BUSY``, switches all 13
+SRAMs to their BIST ports with every memory enable low for one cycle before and
+after the switch, and runs March C- on all of them at once:
+up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), with solid
+all-zero and all-one words. Each SRAM's fail flag is set by any mismatch. At the
+end ``BIST_BUSY`` clears and ``BIST_DONE`` is set. BIST takes about 2,600 cycles. It leaves the memories' contents undefined, which is harmless because
+every slot is free. An ``rst_n`` during the March stops it with every memory
+enable low and clears the results.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``csr_clk``. The host sets ``csr_addr``,
+``csr_we`` and ``csr_wdata`` and then raises ``csr_req``, and holds them until
+``csr_ack`` rises. The block performs the access in the ``clk`` domain exactly
+once, then raises ``csr_ack`` with ``csr_rdata`` valid (for a write,
+``csr_rdata`` is 0). The host then drops ``csr_req``, and the block drops
+``csr_ack``. ``csr_rdata`` is loaded only when the acknowledge returns from the
+``clk`` domain. An access takes about eight ``csr_clk`` cycles.
+
+Resets
+------
+
+Both resets assert asynchronously and release through two-flop synchronizers,
+which ``test_mode`` bypasses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+     - What it keeps
+   * - ``rst_n`` alone
+     - 4 ``clk`` cycles (30 ns)
+     - slots, passes, streams, FIFOs, APP matching, report queue, counters,
+       registers (to their reset values), BIST
+     - the register-port handshake and the read data in flight
+   * - ``csr_rst_n`` alone
+     - 4 ``csr_clk`` cycles (160 ns)
+     - the register-port handshake on both sides and ``csr_rdata``
+     - registers, bursts and streams
+   * - both
+     - 160 ns
+     - everything
+     -
+
+While ``rst_n`` is asserted and for three ``clk`` cycles after it is released,
+``s_axis_sym_tready`` and ``s_axis_app_tready`` are low and
+``m_axis_llr_tvalid`` is low, so no transfer is accepted, and LLR beats and
+bursts in flight are lost. A register access that reaches the ``clk`` side
+during that time waits and is performed once afterwards. An access that was
+performed before ``rst_n`` asserted is acknowledged with the data it read.
+
+While ``csr_rst_n`` is asserted and for three ``csr_clk`` cycles after, the
+register port ignores ``csr_req`` and holds ``csr_ack`` and ``csr_rdata`` low. An
+access in flight when ``csr_rst_n`` asserts is abandoned: it may or may not have
+taken effect, and the host must repeat it. A request that is held high across
+the release is performed once.
+
+After ``rst_n``, the decoder should be reset too. APP beats that it still sends
+for passes that no longer exist are dropped and counted as unmatched, unless the
+host reuses a burst tag on the same slot before they have all arrived.

@@ -1,0 +1,177 @@
+Design plan
+===========
+
+The burst phase estimator is built flat as one level, ``bpe``, in IHP SG13G2 at
+133 MHz (7.5 ns) with 13 single-port SRAMs. This plan gives the units, the
+pipeline and the interfaces between units. The behaviour at the ports is in the
+interface specification, and the floorplan, clocking and power grid are in the
+sections below it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``bpe``
+     - top: reset synchronizers, unit instances, test ports
+   * - ``bpe_datapath``
+     - the lanes and the estimator: phase prefetch and interpolation, sine
+       table, derotation, LLR scale and saturate, correlation, four
+       fourth-power units, sub-block and window sums, the shared angle unit,
+       unwrap and preamble quarter-turn, phase-memory port, report figures
+   * - ``bpe_soft_map``
+     - APP LLR to soft symbol table, one APP beat a cycle
+   * - ``bpe_writer``
+     - symbol input register, slot choice, symbol bank writes, runt and overrun
+   * - ``bpe_sequencer``
+     - slot states, pass choice, read issue on output credits, APP watchdog,
+       report assembly, LLR latency assertion
+   * - ``bpe_banks``
+     - the 13 SRAM wrappers, per-bank address, enable and data registers, bank
+       mux register
+   * - ``bpe_llr_out``
+     - LLR output FIFO of 16 beats whose head is the port register
+   * - ``bpe_app_in``
+     - APP input register, matching, soft bank writes, length errors
+   * - ``bpe_csr_port``
+     - four-phase register port and its crossing into ``clk``
+   * - ``bpe_regs``
+     - register file, report queue, error counters
+   * - ``bpe_bist``
+     - March C- controller on the 13 SRAMs' BIST ports
+   * - ``bpe_sram``, ``bpe_clock_gate``, ``bpe_sync``, ``bpe_reset_sync``
+     - wrappers of the macros, clock gates and synchronizers
+
+Read pipeline
+-------------
+
+A pass reads one beat a cycle from the four banks of its slot. The edges below
+are counted from the edge E0 that loads the read address into the bank address
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - E0
+     - bank address (``bpe_banks``), ``rd_valid`` and ``rd_beat`` to the
+       datapath
+   * - E1
+     - SRAM read
+   * - E2
+     - capture register in ``bpe_sram``
+   * - E3
+     - bank mux register, the four words to the datapath
+   * - E4
+     - derotation and correlation products
+   * - E5
+     - sums
+   * - E6
+     - LLR scale
+   * - E7
+     - LLR saturate, ``llr_valid`` to the output FIFO
+   * - E8
+     - output FIFO head, which is the port register
+
+So the first LLR beat of a pass is on the port eight edges after E0. The ninth
+edge allowed is left as a margin for the route to the east edge. The phases of
+a sub-block are fetched ahead of its reads, and the sine table is looked up from
+the beat index between E0 and E3, so the products at E4 have their phase ready.
+
+Datapath interface
+------------------
+
+``bpe_datapath`` sees a pass as a start command, a stream of reads and the bank
+words that follow them. All signals are on ``clk`` and registered at their
+source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``pass_start``
+     - in
+     - one-cycle start, with the fields below valid in that cycle
+   * - ``pass_slot[1:0]``, ``pass_index[2:0]``
+     - in
+     - slot and pass number (0 is the fourth-power pass)
+   * - ``pass_update``
+     - in
+     - the pass correlates with soft symbols and writes the next trajectory
+       (code-aided pass 2 or later)
+   * - ``pass_final``
+     - in
+     - the pass is the burst's last, so it produces the report figures
+   * - ``pass_beats[8:0]``
+     - in
+     - burst length in beats, 4 to 256
+   * - ``pass_half_window[2:0]``, ``llr_shift[3:0]``
+     - in
+     - the burst's ``h`` and the register's shift
+   * - ``pass_ready``
+     - out
+     - the datapath can take ``pass_start``
+   * - ``read_ready``
+     - out
+     - the pass's first phases are fetched, reads may be issued
+   * - ``rd_valid``, ``rd_beat[7:0]``, ``rd_half``
+     - in
+     - a read in the cycle after E0; ``rd_half`` is used only with two lanes
+   * - ``sym_word0``, ``sym_word1``, ``soft_word0``, ``soft_word1``
+     - in
+     - 32-bit bank words, valid three cycles after their ``rd_valid``
+   * - ``llr_valid``, ``llr_data[47:0]``
+     - out
+     - an LLR beat, seven cycles after its ``rd_valid`` (code-aided passes)
+   * - ``trajectory_done``, ``trajectory_slot[1:0]``
+     - out
+     - one-cycle pulse: the trajectory that the pass writes is complete
+       (passes 0 and update passes)
+   * - ``report_valid``, ``report_slot[1:0]``, ``report_phase[15:0]``, ``report_residual[15:0]``
+     - out
+     - one-cycle pulse after a final pass: final phase and residual
+   * - ``phase_men``, ``phase_wen``, ``phase_ren``, ``phase_addr[7:0]``, ``phase_din[15:0]``
+     - out
+     - phase-memory functional port, each from a flip-flop
+   * - ``phase_dout_q[15:0]``
+     - in
+     - phase-memory read data, two cycles after the read's address
+
+Reads may have gaps when the output FIFO has no credit. The datapath follows
+``rd_beat`` and never assumes consecutive cycles. With two lanes (``LANES`` =
+2) each beat is read on two consecutive cycles, ``rd_half`` 0 and then 1. Lane 0
+takes symbol ``4b + rd_half`` from ``sym_word0`` and ``soft_word0``, lane 1
+symbol ``4b + 2 + rd_half`` from word 1, and the LLR beat carries lane 0 in bits
+11:0 and lane 1 in bits 23:12.
+
+Control interfaces
+------------------
+
+``bpe_regs`` gives the sequencer and writer ``input_enable``, ``half_window``,
+``passes`` and ``llr_shift``. The sequencer gives ``bpe_regs`` one-cycle events
+(``runt``, ``overrun``, ``unmatched``, ``abandoned``, ``length_error``), a report
+push (``report_push`` with burst tag, carrier tag, the three flags, phase and
+residual), ``slots_busy[2:0]`` and ``writer_busy``. ``bpe_bist`` takes the start
+request from ``bpe_regs``, grants it from ``input_enable``, ``slots_busy`` and
+``writer_busy``, gives ``bist_busy`` to the writer (which then holds
+``s_axis_sym_tready`` low), and drives one shared set of BIST pins (``bist_en``,
+``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din``) into
+every SRAM. ``bpe_banks`` returns every SRAM's captured read data to it.
+
+The register port gives ``bpe_regs`` a one-cycle access strobe in ``clk`` with
+address, write enable and write data, and takes the read data in the next
+cycle.
+
+Resets
+------
+
+``rst_n`` and ``csr_rst_n`` each pass through a ``bpe_reset_sync`` in their own
+domain. ``csr_rst_n`` also has a second ``bpe_reset_sync`` on ``clk``, which
+resets only the ``clk`` side of the register-port handshake, so that an
+``rst_n`` alone leaves an access in flight intact.
