@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was read against the statement of work in three independent passes:
+ordinary operation, limits and mode changes, and budgets. Each finding below
+gives the failing case, the fix that the plan and the specification now carry,
+and the test or run that covers it. The status column says whether that test or
+run exists and passes at the commit named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 20 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - blocking
+     - A schedule that needs each APP beat back within 34 cycles of its LLR
+       beat, while a turbo decoder needs the whole codeword first, gave 1,955
+       cycles a burst.
+     - One sweep a pass derotates with trajectory ``k`` and correlates with the
+       previous iteration's soft symbols. The decoder works on the other
+       burst's whole pass, and ``L`` up to 292 keeps 1,400 cycles.
+     - ``test=workload`` at ``L`` = 272 against the burst-cycles goal, and
+       ``test=limits`` at ``L`` = 292
+     - open
+   * - DR-2
+     - blocking
+     - At a carrier phase of 20 degrees, angle(sum z^4)/4 read -25 degrees,
+       and soft times conj(received) gave -theta, so the trajectory changed
+       sign between passes.
+     - -z^4 in the fourth-power pass and received times conj(soft) in the
+       code-aided passes, both stored as +theta.
+     - model tests at known phases and drifts, bench bursts with known
+       rotation
+     - open
+   * - DR-3
+     - serious
+     - Nine listed stages already reach the port on the ninth edge, and the
+       FIFO and boundary register add one or two more.
+     - The count starts at the edge that loads the first address, and the
+       FIFO head is the port register, written through when empty. Eight
+       edges are used.
+     - LLR latency assertion in the sequencer, latency measurement in the
+       bench
+     - open
+   * - DR-4
+     - serious
+     - An output FIFO only as deep as the pipeline lets 9 reads issue in 10
+       cycles, so a sweep takes 285 cycles.
+     - A 16-beat FIFO, sized from the credit round trip.
+     - ``test=workload`` checks 256 back-to-back LLR beats a pass
+     - open
+   * - DR-5
+     - serious
+     - "LANES nearest 33,000" could pick three lanes, which cannot map the
+       two-symbol words.
+     - ``LANES`` is 4 or 2, and the two-lane mapping is specified.
+     - cell counts of both values at the first synthesis, in the run records
+     - open
+   * - DR-6
+     - serious
+     - At a burst's end the interpolator read phases 64 and 65, which belong to
+       the next slot, and symbol 1,023 was turned 75 degrees off.
+     - The interpolator holds the end phase past the first and last sub-block
+       centres.
+     - model tests, bench bursts in neighbouring slots at very different
+       phases
+     - open
+   * - DR-7
+     - blocking
+     - SRAM input hold is 0.85 to 0.91 ns at the slow corner, and an early SRAM
+       clock branch missed hold at both corners.
+     - SRAM clock pins are balanced with the flip-flops, and SRAM inputs get
+       delay cells where hold needs them.
+     - sign-off hold at the slow and fast corners, and the skew script
+     - open
+   * - DR-8
+     - serious
+     - Without adder or enable flip-flop cells, control and estimator need
+       about 11,000 cells, so four lanes give at least 35,900.
+     - About 36,000 cells are expected at four lanes, and the first synthesis
+       decides.
+     - first synthesis count, in the run records
+     - open
+   * - DR-9
+     - serious
+     - An outline sized from a plain-flop netlist is too narrow for four banks
+       and their gaps, and reaches 60% after scan.
+     - The outline is sized from the expected placed area, with a core at
+       least 1,757 um wide and the gaps kept as routing channels.
+     - the floorplan-targets script in CI
+     - open
+   * - DR-10
+     - serious
+     - BIST started during traffic switched A_BIST_EN with A_MEN high and let
+       LLRs carry March data.
+     - A start is a request, granted only with every slot free and the input
+       held off. Every enable is low for one cycle around each A_BIST_EN
+       change.
+     - ``test=bist`` with a start in mid-burst and an ``rst_n`` in mid-March
+     - open
+   * - DR-11
+     - serious
+     - A window-length write during a sweep corrupted the window sum, and a
+       pass-count write below the current pass never ended the burst.
+     - Window length and pass count are latched per burst at acceptance.
+     - ``test=registers`` writes both registers during every pass
+     - open
+   * - DR-12
+     - serious
+     - A short burst with a long window was derotated with stale phases.
+     - A pass starts only when its trajectory is complete.
+     - ``test=limits`` with the shortest burst and the longest window
+     - open
+   * - DR-13
+     - serious
+     - A host read one burst's phase with the next burst's residual.
+     - A report queue of four entries, read whole by ``REPORT_HEAD`` and
+       ``REPORT_POP``.
+     - ``test=registers`` reads reports slowly under full traffic
+     - open
+   * - DR-14
+     - blocking
+     - About 55 macro inputs a bank had no observing flop, and the test-mode
+       mux hid the APP input pins.
+     - Every macro input is folded by an XOR tree into the capture register
+       in test mode, and decoder-facing inputs are captured by boundary
+       registers.
+     - the scan shift simulation and the SRAM-input trace on the final netlist
+     - open
+   * - DR-15
+     - serious
+     - Counted, not matched, APP completion let stale beats after an ``rst_n``
+       complete the next burst early, and one lost beat stalled a slot.
+     - APP beats are matched by slot, pass and burst tag, a pass closes on
+       TLAST, mismatches are dropped and counted, and a watchdog abandons the
+       burst.
+     - ``test=resets`` with ``rst_n`` during an APP stream, ``test=errors``
+       with a lost beat and an early TLAST
+     - open
+   * - DR-16
+     - serious
+     - A missing TLAST let beat 257 overwrite the preamble.
+     - The writer stops at 256 beats, flags an overrun and drops beats until
+       TLAST.
+     - ``test=errors``
+     - open
+   * - DR-17
+     - minor
+     - The power virus counted ten SRAM accesses a cycle where the schedule
+       allows eight and the phase memory.
+     - The virus follows the schedule.
+     - ``test=power_virus``, and the script that compares its cell power with
+       the workload's
+     - open
+   * - DR-18
+     - minor
+     - An ``rst_n`` during a register read could clear the read data while the
+       register-port side samples it.
+     - The read data loads only on the synchronized acknowledge and is not
+       cleared by ``rst_n``.
+     - ``test=resets`` with ``rst_n`` in every cycle of a read handshake
+     - open

@@ -1,0 +1,2 @@
+include = "signoff/bpe.limits.toml"
+design = "design.json"
