@@ -317,7 +317,8 @@ stored with the same word layout as the received symbols.
 Report
 ~~~~~~
 
-After pass ``N`` the burst's report is pushed: the final phase is
+The burst's report is pushed once trajectory ``N + 1`` is complete and the APP
+of pass ``N`` has closed, so its flags cover every pass. The final phase is
 ``theta_(M-1)`` of trajectory ``N + 1``, and the residual is the largest
 ``|wrap16(theta'_m - theta_m)|`` over the burst's sub-blocks, where ``theta``
 is trajectory ``N`` and ``theta'`` trajectory ``N + 1``. With ``N = 1`` the
@@ -347,8 +348,7 @@ APP beat ``j`` of the pass gives the soft symbols of burst beat ``j``.
    * - no matching beat for 4,096 cycles while a pass is open
      - the burst is abandoned: its slot is freed, ``ERRORS.ABANDONED`` counts
        it, and a report with ``ABANDONED``, phase 0 and residual 0xFFFF is
-       pushed (if the burst's report was already pushed, only the count is
-       made)
+       pushed
 
 ``s_axis_app_tready`` is low while the ``clk`` domain is in reset, and while the
 beat in the APP input register belongs to the burst that the lanes are sweeping,
