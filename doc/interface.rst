@@ -196,12 +196,15 @@ has been high. The output FIFO holds 16 beats and the lanes read on its
 credits, so back-pressure never stalls a read already issued, and a pass without
 back-pressure takes exactly as many read cycles as the burst has beats.
 
-The decoder keeps pace when it returns APP beat ``j`` of a pass no more than
-``L`` cycles after it accepted LLR beat ``j``. With a gap of ``g`` cycles between
-passes, ``L = 244 + 2g`` cycles, and a burst with ``N = 4`` takes ``5 (256 + g)``
-cycles. The design's gap is at most 24 cycles, so ``L`` up to 292 gives a burst
-every 1,400 cycles or less. A slower decoder only stretches the gap. The decoder
-must not make the LLR stream wait for its own APP stream to be accepted.
+The first LLR beat of a burst's next pass leaves at most 15 cycles after the
+APP TLAST of its previous pass is accepted. The decoder keeps pace when it
+returns APP beat ``j`` of a pass no more than ``L`` cycles after it accepted LLR
+beat ``j``. With a gap of ``g`` cycles between passes, ``L = 242 + 2g``, and a
+burst with ``N = 4`` takes at most ``5 (256 + g)`` cycles, so ``L`` up to 290
+keeps a burst within 1,400 cycles. The fourth-power pass of a newly accepted
+burst fills part of each wait, so the measured figure is lower. A slower decoder
+only stretches the gap. The decoder must not make the LLR stream wait for its
+own APP stream to be accepted.
 
 Arithmetic
 ----------
@@ -317,8 +320,10 @@ stored with the same word layout as the received symbols.
 Report
 ~~~~~~
 
-The burst's report is pushed once trajectory ``N + 1`` is complete and the APP
-of pass ``N`` has closed, so its flags cover every pass. The final phase is
+The burst's report is pushed once trajectory ``N + 1`` is complete, which is
+always before the APP of pass ``N`` closes. Its ``LENGTH`` flag therefore covers
+the APP of passes 1 to ``N - 1``, and a length error in the APP of pass ``N`` is
+only counted. The final phase is
 ``theta_(M-1)`` of trajectory ``N + 1``, and the residual is the largest
 ``|wrap16(theta'_m - theta_m)|`` over the burst's sub-blocks, where ``theta``
 is trajectory ``N`` and ``theta'`` trajectory ``N + 1``. With ``N = 1`` the
@@ -348,7 +353,8 @@ APP beat ``j`` of the pass gives the soft symbols of burst beat ``j``.
    * - no matching beat for 4,096 cycles while a pass is open
      - the burst is abandoned: its slot is freed, ``ERRORS.ABANDONED`` counts
        it, and a report with ``ABANDONED``, phase 0 and residual 0xFFFF is
-       pushed
+       pushed (if the burst's report was already pushed, only the count is
+       made)
 
 ``s_axis_app_tready`` is low while the ``clk`` domain is in reset, and while the
 beat in the APP input register belongs to the burst that the lanes are sweeping,
