@@ -1,0 +1,84 @@
+# bpe build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+export PROJECT_ROOT := $(CURDIR)
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+include flow/config.mk
+
+export BUILD ?= build/flow
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+  WORK_HOME=$(PROJECT_ROOT)/$(BUILD)/orfs \
+  VERILOG_FILES="$(abspath $(RTL_FILES))"
+ORFS_RESULTS := $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
+STAGE := flow/stage.sh
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+COMMON := flow/config.mk flow/load.tcl constraints/flow.sdc constraints/interfaces.sdc
+
+.PHONY: synth floorplan place check early ci clean
+.PHONY: do-synth do-floorplan do-macros do-pins do-scan do-pdn do-place do-timing
+
+# synthesis
+synth:
+	@mkdir -p $(STAMPS) $(LOGS)
+	@$(STAGE) synth $(STAMPS)/synth $(BUILD)/1_synth.odb \
+	  $(RTL_FILES) flow/config.mk -- $(MAKE) --no-print-directory do-synth
+
+do-synth:
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/
+	cp $(BUILD)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/synth_stat.txt $(BUILD)/1_synth_stat.txt
+
+# floorplan, macros, pins, scan flops and power grid
+floorplan: synth
+	@$(STAGE) floorplan $(STAMPS)/floorplan $(BUILD)/2_1_floorplan.odb \
+	  $(STAMPS)/synth $(COMMON) flow/floorplan.tcl -- $(MAKE) --no-print-directory do-floorplan
+	@$(STAGE) macros $(STAMPS)/macros $(BUILD)/2_2_macros.odb \
+	  $(STAMPS)/floorplan $(COMMON) flow/macros.tcl -- $(MAKE) --no-print-directory do-macros
+	@$(STAGE) pins $(STAMPS)/pins $(BUILD)/2_3_pins.odb \
+	  $(STAMPS)/macros $(COMMON) flow/pins.tcl -- $(MAKE) --no-print-directory do-pins
+	@$(STAGE) scan $(STAMPS)/scan $(BUILD)/2_4_scan.odb \
+	  $(STAMPS)/pins $(COMMON) flow/scan.tcl -- $(MAKE) --no-print-directory do-scan
+	@$(STAGE) pdn $(STAMPS)/pdn $(BUILD)/2_5_pdn.odb \
+	  $(STAMPS)/scan $(COMMON) flow/pdn.tcl -- $(MAKE) --no-print-directory do-pdn
+
+do-floorplan do-macros do-pins do-scan do-pdn:
+	$(OPENROAD) flow/$(@:do-%=%).tcl 2>&1 | tee $(LOGS)/$(@:do-%=%).log
+
+# global placement and its timing
+place: floorplan
+	@$(STAGE) place $(STAMPS)/place $(BUILD)/3_place.odb \
+	  $(STAMPS)/pdn $(COMMON) flow/place.tcl -- $(MAKE) --no-print-directory do-place
+	@$(STAGE) timing $(STAMPS)/timing $(BUILD)/3_place_timing_bist.rpt \
+	  $(STAMPS)/place $(COMMON) flow/timing.tcl constraints/func.sdc constraints/bist.sdc \
+	  -- $(MAKE) --no-print-directory do-timing
+
+do-place:
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+
+do-timing:
+	MODE=func $(OPENROAD) flow/timing.tcl 2>&1 | tee $(LOGS)/timing_func.log
+	MODE=bist $(OPENROAD) flow/timing.tcl 2>&1 | tee $(LOGS)/timing_bist.log
+
+# floorplan and scan targets on the placed database
+check: place
+	openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# sign-off of constraints and taps before routing
+early: place
+	signoff run signoff/bpe.toml --early $(BUILD)/3_place.odb --out $(BUILD)/signoff_early
+
+# checks run on every landing
+ci: check early
+	signoff run signoff/bpe.toml --only lock,design,bench --out $(BUILD)/signoff_ci
+
+clean:
+	rm -rf $(BUILD)
