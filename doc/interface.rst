@@ -136,11 +136,32 @@ beat ``b``. Its in-phase part ``I`` is ``tdata[16j+7:16j]`` and its quadrature
 part ``Q`` is ``tdata[16j+15:16j+8]``, both signed 8-bit numbers. Every burst is
 a whole number of beats.
 
-An LLR beat carries the four symbols of the burst beat with the same index.
-For symbol ``j``, ``tdata[12j+5:12j]`` is the LLR of the in-phase bit and
-``tdata[12j+11:12j+6]`` the LLR of the quadrature bit, each in -31 to 31. A
-positive LLR stands for a positive component. An APP beat has the same layout,
-and its LLRs may take the whole 6-bit range (-32 to 31).
+The block is built with ``LANES`` lanes, a constant of the RTL package that
+takes the value 4 or 2 and is set to 2 in this release (the design plan gives the
+reason). The LLR stream carries ``LANES`` symbols a beat. For the symbol in
+position ``j`` of an LLR beat, ``tdata[12j+5:12j]`` is the LLR of the in-phase
+bit and ``tdata[12j+11:12j+6]`` the LLR of the quadrature bit, each in -31 to
+31. A positive LLR stands for a positive component. Positions beyond ``LANES``
+are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - LLR beats a burst beat
+     - LLR beat
+     - Positions 0, 1, 2, 3
+   * - 4
+     - 1
+     - ``b``
+     - symbols ``4b``, ``4b + 1``, ``4b + 2``, ``4b + 3``
+   * - 2
+     - 2
+     - ``2b + h``, ``h`` = 0 or 1
+     - symbols ``4b + h``, ``4b + 2 + h``, zero, zero
+
+An APP beat has the same layout as the LLR beat that it answers, and its LLRs
+may take the whole 6-bit range (-32 to 31).
 
 Burst acceptance and slots
 --------------------------
@@ -175,8 +196,9 @@ Passes and schedule
 -------------------
 
 Each accepted burst gets one fourth-power pass (pass 0) and then ``N``
-code-aided passes (passes 1 to ``N``). A pass is one sweep of the four lanes
-over the burst, one beat a cycle, so a 256-beat pass takes 256 read cycles. Two
+code-aided passes (passes 1 to ``N``). A pass is one sweep of the lanes over
+the burst, ``LANES`` symbols a cycle, so a pass over ``B`` burst beats takes
+``P = 4B / LANES`` read cycles (512 for a 256-beat burst with two lanes). Two
 bursts are in flight at a time, and the lanes alternate between them. A pass
 starts only when:
 
@@ -186,23 +208,27 @@ starts only when:
   closed (TLAST, or the watchdog).
 
 When more than one burst is ready, the one accepted first goes first. Pass 0
-sends nothing. Pass ``k`` of 1 or more sends one LLR beat for every burst beat,
-derotated by trajectory ``k``, with TUSER = {slot, k, burst tag}.
+sends nothing. Pass ``k`` of 1 or more sends ``P`` LLR beats, derotated by
+trajectory ``k``, with TUSER = {slot, k, burst tag}.
 
 The LLR latency is at most 9 cycles: from the clock edge that loads a pass's
 first read address to the edge that puts its first LLR beat on
 ``m_axis_llr_tdata`` with ``m_axis_llr_tvalid`` high, when ``m_axis_llr_tready``
 has been high. The output FIFO holds 16 beats and the lanes read on its
 credits, so back-pressure never stalls a read already issued, and a pass without
-back-pressure takes exactly as many read cycles as the burst has beats.
+back-pressure takes exactly ``P`` read cycles.
 
 The first LLR beat of a burst's next pass leaves at most 15 cycles after the
 APP TLAST of its previous pass is accepted. The decoder keeps pace when it
 returns APP beat ``j`` of a pass no more than ``L`` cycles after it accepted LLR
-beat ``j``. With a gap of ``g`` cycles between passes, ``L = 242 + 2g``, and a
-burst with ``N = 4`` takes at most ``5 (256 + g)`` cycles, so ``L`` up to 290
-keeps a burst within 1,400 cycles. The fourth-power pass of a newly accepted
-burst fills part of each wait, so the measured figure is lower. A slower decoder
+beat ``j``. A turbo decoder needs the whole codeword first, so ``L`` is at
+least ``P``. With a gap of ``g`` cycles between passes, ``L = P - 14 + 2g``, and
+a 256-beat burst with ``N = 4`` takes at most ``5 (P + g)`` cycles. The
+throughput goal of 1,400 cycles a burst is normalized to four lanes (burst
+cycles times ``LANES / 4``), so it holds for ``g`` up to 24 with four lanes and
+up to 48 with two, that is ``L`` up to ``P + 34`` or ``P + 82``. The
+fourth-power pass of a newly accepted burst fills part of each wait, so the
+measured figure is lower. A slower decoder
 only stretches the gap. The decoder must not make the LLR stream wait for its
 own APP stream to be accepted.
 
@@ -335,7 +361,8 @@ APP matching
 Each burst in flight has at most one APP pass open: pass ``k`` opens when it
 starts and closes on its TLAST beat. An APP beat is accepted and written into the
 burst's soft symbols when its TUSER equals {slot, k, burst tag} of an open pass;
-APP beat ``j`` of the pass gives the soft symbols of burst beat ``j``.
+APP beat ``j`` of the pass gives the soft symbols of the symbols that LLR beat
+``j`` carried.
 
 .. list-table::
    :header-rows: 1
@@ -344,10 +371,10 @@ APP beat ``j`` of the pass gives the soft symbols of burst beat ``j``.
      - Outcome
    * - TUSER matches no open pass
      - beat dropped, ``ERRORS.UNMATCHED`` counts it
-   * - TLAST before the burst's last beat
+   * - TLAST before beat ``P``
      - the pass closes, later soft symbols keep their old values,
        ``ERRORS.LENGTH`` counts it and the report carries ``LENGTH``
-   * - more beats than the burst has, before TLAST
+   * - more than ``P`` beats, before TLAST
      - the extra beats are dropped, ``ERRORS.LENGTH`` counts the pass once and
        the report carries ``LENGTH``
    * - no matching beat for 4,096 cycles while a pass is open
@@ -359,7 +386,7 @@ APP beat ``j`` of the pass gives the soft symbols of burst beat ``j``.
 ``s_axis_app_tready`` is low while the ``clk`` domain is in reset, and while the
 beat in the APP input register belongs to the burst that the lanes are sweeping,
 since that burst's soft banks are being read. A decoder that needs the whole
-codeword first (``L`` of 256 or more) never meets this hold-off. The APP of pass
+codeword first (``L`` of ``P`` or more) never meets this hold-off. The APP of pass
 ``N`` is matched and counted like the others, and the slot is freed once that
 pass has closed and the burst's report is pushed.
 
