@@ -340,7 +340,7 @@ Soft symbols
 ~~~~~~~~~~~~
 
 Each APP LLR ``A`` (-32 to 31) maps to ``round(127 * tanh(A / 8))``, so an APP
-beat gives the soft symbols (``SI``, ``SQ``) of its four burst symbols. They are
+beat gives the soft symbols (``SI``, ``SQ``) of the symbols in its positions. They are
 stored with the same word layout as the received symbols.
 
 Report

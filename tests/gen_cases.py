@@ -2,6 +2,9 @@
 """Testbench cases from the reference model
 
 Writes tests/cases/cases.hex, symbols.hex and llr.hex for tb/bpe_tb.sv.
+llr.hex holds one four-symbol LLR word for each burst beat, and the testbench
+splits it into LLR beats for the lane count that it is built with. The APP cut
+of a case counts burst beats for the same reason.
 With --check it writes nothing and fails when the committed files differ.
 """
 
@@ -170,7 +173,7 @@ def build_cases():
 
     # APP stream errors
     cases.append(Case(EARLY_LAST, burst(64, 25.0, 0.01, 40, 6.0, seed=490), 2, 3, 8,
-                      "APP of pass 2 closes after 40 of 64 beats", app_cut=(2, 40)))
+                      "APP of pass 2 closes after 40 of 64 burst beats", app_cut=(2, 40)))
     cases.append(Case(EXTRA_BEATS, burst(64, -35.0, -0.01, 40, 6.0, seed=491), 2, 2, 8,
                       "APP of pass 1 has extra beats"))
     cases.append(Case(LOST_BEAT, burst(64, 160.0, 0.0, 40, 6.0, seed=492), 2, 3, 8,

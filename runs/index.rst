@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is setup at the
+slow corner in ``func`` with 5% derates and 225 ps of uncertainty, on estimated
+parasitics until routing. Hold, overflow and DRC count are given once the clock
+tree and routing exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first synthesis, both lane counts
+     - 96efd77
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 547,000 (two lanes)
+     - `first synthesis <2026-12-23-first-synthesis.rst>`_
+   * - first placement, four lanes
+     - 96efd77
+     - global placement
+     - -6.30
+     - -3,708
+     - not run
+     - not run
+     - not run
+     - 849,404
+     - `first placement <2026-12-23-first-placement.rst>`_
