@@ -454,6 +454,54 @@ module control_tb;
     end
   end
 
+  // APP close to the first LLR beat of the burst's next pass
+  localparam int CLOSE_LIMIT = 15;
+  int close_edge [int];
+  int close_passes [int];
+  int close_measured;
+  int close_worst;
+
+  // note a close that the next pass waits on, with the lanes idle and the trajectory ready
+  function automatic void note_close(input logic [12:0] user);
+    int key;
+    key = int'(user);
+    close_edge.delete(key);
+    close_passes.delete(key);
+    if (!u_sequencer.active && u_sequencer.trajectory_ready[user[12:11]]) begin
+      close_edge[key] = cycle + 1;
+      close_passes[key] = pass_log.size();
+    end
+  endfunction
+
+  function automatic void measure_close(input logic [12:0] user);
+    int key;
+    int previous;
+    int position;
+    int figure;
+    if (user[10:8] < 3'd2 || llr_ready_pattern != 0 || llr_ready_percent != 100) begin
+      return;
+    end
+    key = int'(user);
+    previous = int'({user[12:11], user[10:8] - 3'd1, user[7:0]});
+    if (!close_edge.exists(previous)) begin
+      return;
+    end
+    position = -1;
+    foreach (pass_log[i]) begin
+      if (int'({pass_log[i].slot, pass_log[i].index, pass_log[i].tag}) == key) begin
+        position = i;
+      end
+    end
+    // only a pass that was the next to start after the close
+    if (position != close_passes[previous]) begin
+      return;
+    end
+    figure = cycle - close_edge[previous];
+    close_measured++;
+    close_worst = (figure > close_worst) ? figure : close_worst;
+    check(figure <= CLOSE_LIMIT, $sformatf("first LLR beat of tuser %h %0d edges after the APP TLAST of its previous pass", user, figure));
+  endfunction
+
   // LLR sink and scoreboard
   int llr_ready_percent = 100;
   int llr_count [int];
@@ -462,8 +510,15 @@ module control_tb;
   int soft_checks;
   bit soft_check_off [int];
 
+  // ready patterns: random, every other cycle, or three cycles in 23
+  int llr_ready_pattern = 0;
+
   always @(negedge clk) begin
-    llr_tready = ($urandom_range(99) < llr_ready_percent);
+    case (llr_ready_pattern)
+      1: llr_tready = cycle[0];
+      2: llr_tready = (cycle % 23) >= 20;
+      default: llr_tready = ($urandom_range(99) < llr_ready_percent);
+    endcase
   end
 
   always @(negedge clk) begin
@@ -472,6 +527,7 @@ module control_tb;
       key = int'(llr_tuser);
       if (!llr_first_port.exists(key)) begin
         llr_first_port[key] = cycle;
+        measure_close(llr_tuser);
       end
     end
     if (rst_n && llr_tvalid && llr_tready) begin
@@ -552,6 +608,9 @@ module control_tb;
       app_tdata = app_queue[0].data;
       app_tlast = app_queue[0].last;
       if (app_tready) begin
+        if (rst_n && app_queue[0].last) begin
+          note_close(app_queue[0].user);
+        end
         void'(app_queue.pop_front());
       end else if (rst_n) begin
         held_cycles++;
@@ -611,6 +670,8 @@ module control_tb;
     pass_log.delete();
     llr_count.delete();
     llr_first_port.delete();
+    close_edge.delete();
+    close_passes.delete();
     pass_beats_of.delete();
     soft_check_off.delete();
     runt_count = 0;
@@ -626,6 +687,7 @@ module control_tb;
     long_user = -1;
     app_on = 1'b1;
     llr_ready_percent = 100;
+    llr_ready_pattern = 0;
     app_latency = 272;
     input_enable = 1'b1;
     passes = 3'd4;
@@ -731,6 +793,20 @@ module control_tb;
     check(reports.size() == 3, $sformatf("three reports, got %0d", reports.size()));
     check(passes_of(8'h31) == 3 && passes_of(8'h32) == 3 && passes_of(8'h33) == 3, "three passes a burst");
     check(llr_beats_total == 2 * (40 + 256 + 17) * READS, $sformatf("LLR beats %0d", llr_beats_total));
+    check(read_errors == 0, "datapath saw reads in order");
+  endtask
+
+  // fixed stall patterns on the LLR port
+  task automatic test_stall_patterns(input int pattern);
+    $display("test stall pattern %0d: two bursts, N = 2", pattern);
+    llr_ready_pattern = pattern;
+    passes = 3'd2;
+    app_latency = 60;
+    send_burst(8'h35, 8'hD5, 40);
+    send_burst(8'h36, 8'hD6, 24);
+    wait_idle(40000);
+    check(reports.size() == 2, $sformatf("two reports, got %0d", reports.size()));
+    check(llr_beats_total == 2 * (40 + 24) * READS, $sformatf("LLR beats %0d", llr_beats_total));
     check(read_errors == 0, "datapath saw reads in order");
   endtask
 
@@ -866,6 +942,10 @@ module control_tb;
     restart();
     test_back_pressure();
     restart();
+    test_stall_patterns(1);
+    restart();
+    test_stall_patterns(2);
+    restart();
     test_hold_off();
     restart();
     test_runt_overrun();
@@ -875,6 +955,8 @@ module control_tb;
     test_watchdog();
     restart();
     test_registers();
+    $display("APP TLAST to the next pass's first LLR beat: %0d passes measured, at most %0d edges", close_measured, close_worst);
+    check(close_measured > 0, "APP close to next pass measured");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
