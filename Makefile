@@ -22,7 +22,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 COMMON := flow/config.mk flow/load.tcl constraints/flow.sdc constraints/interfaces.sdc
 
-.PHONY: synth floorplan place check early ci clean
+.PHONY: synth floorplan place check early picture ci clean
 .PHONY: do-synth do-floorplan do-macros do-pins do-scan do-pdn do-place do-timing
 
 # synthesis
@@ -76,9 +76,17 @@ check: place
 early: place
 	signoff run signoff/bpe.toml --early $(BUILD)/3_place.odb --out $(BUILD)/signoff_early
 
+# layout picture of the placed design
+PYTHON_EXE ?= python3
+picture: place
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/3_place.odb $(BUILD)/layout.png
+
 # checks run on every landing
-ci: check early
-	signoff run signoff/bpe.toml --only lock,design,bench --out $(BUILD)/signoff_ci
+ci:
+	python3 -m pytest -q tests/model tests/cases_test.py
+	signoff run signoff/bpe.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+	$(MAKE) --no-print-directory check
+	$(MAKE) --no-print-directory early
 
 clean:
 	rm -rf $(BUILD)
