@@ -5,7 +5,7 @@ The plan was read against the statement of work in three independent passes:
 ordinary operation, limits and mode changes, and budgets. Each finding below
 gives the failing case, the fix that the plan and the specification now carry,
 and the test or run that covers it. The status column says whether that test or
-run exists and passes at the commit named in the README.
+run exists and passes at commit 852a1ae.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ run exists and passes at the commit named in the README.
        burst's whole pass, and ``L`` up to 292 keeps 1,400 cycles.
      - ``test=workload`` at ``L`` = 272 against the burst-cycles goal, and
        ``test=limits`` at ``L`` = 292
-     - open
+     - passes: 1,295 normalized cycles at L = P + 16 and at P + 36
    * - DR-2
      - blocking
      - At a carrier phase of 20 degrees, angle(sum z^4)/4 read -25 degrees,
@@ -37,7 +37,7 @@ run exists and passes at the commit named in the README.
        code-aided passes, both stored as +theta.
      - model tests at known phases and drifts, bench bursts with known
        rotation
-     - open
+     - passes
    * - DR-3
      - serious
      - Nine listed stages already reach the port on the ninth edge, and the
@@ -47,21 +47,21 @@ run exists and passes at the commit named in the README.
        edges are used.
      - LLR latency assertion in the sequencer, latency measurement in the
        bench
-     - open
+     - passes: 8 edges
    * - DR-4
      - serious
      - An output FIFO only as deep as the pipeline lets 9 reads issue in 10
        cycles, so a sweep takes 285 cycles.
      - A 16-beat FIFO, sized from the credit round trip.
      - ``test=workload`` checks 256 back-to-back LLR beats a pass
-     - open
+     - passes
    * - DR-5
      - serious
      - "LANES nearest 33,000" could pick three lanes, which cannot map the
        two-symbol words.
      - ``LANES`` is 4 or 2, and the two-lane mapping is specified.
      - cell counts of both values at the first synthesis, in the run records
-     - open
+     - done
    * - DR-6
      - serious
      - At a burst's end the interpolator read phases 64 and 65, which belong to
@@ -70,7 +70,7 @@ run exists and passes at the commit named in the README.
        centres.
      - model tests, bench bursts in neighbouring slots at very different
        phases
-     - open
+     - passes on RTL; gate-level runs not yet made
    * - DR-7
      - blocking
      - SRAM input hold is 0.85 to 0.91 ns at the slow corner, and an early SRAM
@@ -78,7 +78,7 @@ run exists and passes at the commit named in the README.
      - SRAM clock pins are balanced with the flip-flops, and SRAM inputs get
        delay cells where hold needs them.
      - sign-off hold at the slow and fast corners, and the skew script
-     - open
+     - open: no clock tree yet
    * - DR-8
      - serious
      - Without adder or enable flip-flop cells, control and estimator need
@@ -86,7 +86,7 @@ run exists and passes at the commit named in the README.
      - About 36,000 cells are expected at four lanes, and the first synthesis
        decides.
      - first synthesis count, in the run records
-     - open
+     - done: 31,545 cells at two lanes, 43,645 at four
    * - DR-9
      - serious
      - An outline sized from a plain-flop netlist is too narrow for four banks
@@ -94,7 +94,7 @@ run exists and passes at the commit named in the README.
      - The outline is sized from the expected placed area, with a core at
        least 1,757 um wide and the gaps kept as routing channels.
      - the floorplan-targets script in CI
-     - open
+     - passes in CI
    * - DR-10
      - serious
      - BIST started during traffic switched A_BIST_EN with A_MEN high and let
@@ -103,27 +103,27 @@ run exists and passes at the commit named in the README.
        held off. Every enable is low for one cycle around each A_BIST_EN
        change.
      - ``test=bist`` with a start in mid-burst and an ``rst_n`` in mid-March
-     - open
+     - passes
    * - DR-11
      - serious
      - A window-length write during a sweep corrupted the window sum, and a
        pass-count write below the current pass never ended the burst.
      - Window length and pass count are latched per burst at acceptance.
      - ``test=registers`` writes both registers during every pass
-     - open
+     - passes
    * - DR-12
      - serious
      - A short burst with a long window was derotated with stale phases.
      - A pass starts only when its trajectory is complete.
      - ``test=limits`` with the shortest burst and the longest window
-     - open
+     - passes
    * - DR-13
      - serious
      - A host read one burst's phase with the next burst's residual.
      - A report queue of four entries, read whole by ``REPORT_HEAD`` and
        ``REPORT_POP``.
      - ``test=registers`` reads reports slowly under full traffic
-     - open
+     - passes
    * - DR-14
      - blocking
      - About 55 macro inputs a bank had no observing flop, and the test-mode
@@ -132,7 +132,7 @@ run exists and passes at the commit named in the README.
        in test mode, and decoder-facing inputs are captured by boundary
        registers.
      - the scan shift simulation and the SRAM-input trace on the final netlist
-     - open
+     - open: scan not stitched yet
    * - DR-15
      - serious
      - Counted, not matched, APP completion let stale beats after an ``rst_n``
@@ -142,14 +142,14 @@ run exists and passes at the commit named in the README.
        burst.
      - ``test=resets`` with ``rst_n`` during an APP stream, ``test=errors``
        with a lost beat and an early TLAST
-     - open
+     - passes
    * - DR-16
      - serious
      - A missing TLAST let beat 257 overwrite the preamble.
      - The writer stops at 256 beats, flags an overrun and drops beats until
        TLAST.
      - ``test=errors``
-     - open
+     - passes
    * - DR-17
      - minor
      - The power virus counted ten SRAM accesses a cycle where the schedule
@@ -157,7 +157,7 @@ run exists and passes at the commit named in the README.
      - The virus follows the schedule.
      - ``test=power_virus``, and the script that compares its cell power with
        the workload's
-     - open
+     - open: the power comparison needs the final netlist
    * - DR-18
      - minor
      - An ``rst_n`` during a register read could clear the read data while the
@@ -165,4 +165,4 @@ run exists and passes at the commit named in the README.
      - The read data loads only on the synchronized acknowledge and is not
        cleared by ``rst_n``.
      - ``test=resets`` with ``rst_n`` in every cycle of a read handshake
-     - open
+     - passes

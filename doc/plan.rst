@@ -175,3 +175,96 @@ Resets
 domain. ``csr_rst_n`` also has a second ``bpe_reset_sync`` on ``clk``, which
 resets only the ``clk`` side of the register-port handshake, so that an
 ``rst_n`` alone leaves an access in flight intact.
+
+Lane count
+----------
+
+``LANES`` is set from the first synthesis of the full RTL: the value whose cell
+count comes nearest 33,000 is kept. Four lanes gave 43,645 cells and two lanes
+31,545 (flat Yosys synthesis with Booth recoding on the slow-corner library), so
+``LANES`` is 2. A pass over a 256-beat burst then takes 512 read cycles, and
+the throughput goal is judged normalized to four lanes.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle sized so that cells and macros fill 56% of the core
+once scan, repair, clock-tree and hold cells are in. The floorplan stage derives
+it from the synthesized netlist every run. The figures below are from the run
+recorded in the run records for commit 852a1ae.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - synthesized cells without ABC buffers (41,859 instances, 5,684 flops)
+     - 601,686
+   * - scan flops in place of plain ones
+     - 82,504
+   * - placement repair (5%) and post-tree repair (3%)
+     - about 54,700
+   * - clock tree, one ``buf_8`` for every 7 sinks
+     - 19,153
+   * - hold delay cells, one for each of 1,099 macro inputs
+     - 17,946
+   * - expected placed cells
+     - 776,025
+   * - 13 SRAMs
+     - 621,989
+   * - core at 56%
+     - 2,496,453
+
+This gives a core of 1,952.64 by 1,292.76 um inside a die of 1,973.16 by
+1,315.44 um, wider than the 1,757 um that a row of four banks with three 30 um
+gaps needs. The placed design measured 54% (the first two-lane placement).
+
+The twelve banks stand in three rows of four, flush with the core's west and east
+edges and spaced evenly (95.36 um gaps). The north row is R0 with its pins down.
+The middle row has two banks turned MX, facing north, and two R0, facing south.
+The south row is MX with its pins up. Lane 0 reads S0 and F0 of every slot,
+which face the north band where it sits, and lane 1 reads S1 and F1, which face
+the south band, so no bank read crosses the middle row. The window-phase SRAM sits in the south
+band below the centre gap, with its pins facing north towards the angle unit.
+The middle row's gaps carry soft placement blockages, so that they stay routing
+channels for the traffic between the bands, and the macro halos are 10 um.
+
+Pins follow the data flow: the symbol input, ``clk`` and ``rst_n`` on the west
+edge next to the burst writer, both decoder streams on the east edge, and the
+register port and test pins over the south row's gaps on Metal2 and Metal3.
+
+Clocking
+--------
+
+``clk`` drives the datapath, the sequencer, the register file and BIST, and
+``csr_clk`` only the register-port side of the handshake. They are asynchronous,
+and every path between them is bounded by ``set_max_delay`` with the hold check
+removed, each with its reason in the constraints. The SRAM clock pins
+(``A_CLK`` and ``A_BIST_CLK``) must be balanced with the flip-flops in the clock
+tree, because the SRAMs' input hold is 0.85 to 0.91 ns at the slow corner, and
+every macro input is driven straight from a flip-flop. Six clock gates
+(``sg13g2_slgcp_1``, test enable on ``scan_en``) stop the derotation,
+correlation and fourth-power datapaths, the two input capture registers and the
+BIST controller when idle.
+
+Power grid
+----------
+
+The grid uses Metal5 horizontally and TopMetal1 vertically. TopMetal1 carries
+VDD and VSS strap pairs of 10 um at a pitch of W/36, so that three pairs line up
+with the block pins at W/6, W/2 and 5W/6 on the north and south edges, where the
+chip's TopMetal2 straps cross. Each rail has exactly those six pins. Metal5
+straps of 2 um at a 30 um pitch cross every SRAM and reach its VDD!, VDDARRAY!
+and VSS! pins on Metal4, with VDDARRAY! on VDD. In the logic bands Metal5 is kept
+sparse (a pair every 40 rows), because the bank buses need those tracks, and
+Metal1 follows the cell rails. The drop budget is 1.6% at the power virus's own
+power (2% at 1.25 times that load), and it is not yet analysed.
+
+Known limitations
+-----------------
+
+The decoder is one pass behind the lanes, so pass ``k`` correlates with the
+APP of pass ``k - 1``. With a decoder whose output depends only on its input,
+trajectory 4 then equals trajectory 3 and trajectory 6 equals trajectory 5, and
+the residual is 0 for odd ``N``. A turbo decoder that keeps state between
+iterations does not show this.

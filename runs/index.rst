@@ -39,3 +39,13 @@ tree and routing exist.
      - not run
      - 849,404
      - `first placement <2026-12-23-first-placement.rst>`_
+   * - two-lane placement with setup repair
+     - 852a1ae
+     - global placement
+     - -0.01
+     - -0.01
+     - not run
+     - not run
+     - not run
+     - 728,688
+     - `two-lane placement <2026-12-23-two-lane-placement.rst>`_
