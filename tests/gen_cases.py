@@ -151,9 +151,13 @@ def build_cases():
         cases.append(Case(SHORT, burst(beats, 47.0 * n - 160.0, 0.01, 40, 7.0, seed=440 + n), 2, 2, 8,
                           f"{beats} beats"))
 
-    # overrun: 262 beats sent, 256 kept
+    # overruns of 262, 257 and 400 beats sent, 256 kept
     cases.append(Case(OVERRUN, burst(262, 80.0, 0.004, 40, 6.0, seed=450), 2, 2, 8, "262 beats sent",
                       sent=262))
+    cases.append(Case(OVERRUN, burst(257, -115.0, 0.006, 40, 6.0, seed=451), 2, 2, 8, "257 beats sent",
+                      sent=257))
+    cases.append(Case(OVERRUN, burst(400, 35.0, -0.004, 40, 6.0, seed=452), 2, 2, 8, "400 beats sent",
+                      sent=400))
 
     # reset values of the registers (h = 2, N = 4, shift 8)
     for n in range(4):
