@@ -27,7 +27,7 @@ module control_tb;
 
   // ports
   logic [63:0] sym_tdata = '0;
-  logic [15:0] sym_tuser = '0;
+  logic [SYM_TUSER_W-1:0] sym_tuser = '0;
   logic sym_tvalid = 1'b0;
   logic sym_tready;
   logic sym_tlast = 1'b0;
@@ -57,6 +57,7 @@ module control_tb;
   logic [2:0] slots_busy;
   logic ev_runt;
   logic ev_overrun;
+  logic ev_fragment;
   logic ev_unmatched;
   logic ev_length;
   logic ev_abandoned;
@@ -154,6 +155,7 @@ module control_tb;
     .writer_busy       (writer_busy),
     .ev_runt           (ev_runt),
     .ev_overrun        (ev_overrun),
+    .ev_fragment       (ev_fragment),
     .sym_write         (sym_write),
     .sym_write_slot    (sym_write_slot),
     .sym_write_addr    (sym_write_addr),
@@ -628,7 +630,7 @@ module control_tb;
       @(negedge clk);
       sym_tvalid = 1'b1;
       sym_tdata = symbol_word(tag, b);
-      sym_tuser = {carrier, tag};
+      sym_tuser = {b == 0, carrier, tag};
       sym_tlast = (b == beats - 1);
       if (sym_tready) begin
         b++;

@@ -15,6 +15,7 @@ module regs_tb;
   localparam logic [7:0] LENGTH_ERRORS = 8'h0A;
   localparam logic [7:0] BIST_START    = 8'h0B;
   localparam logic [7:0] BIST_RESULT   = 8'h0C;
+  localparam logic [7:0] FRAGMENTS     = 8'h0D;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -32,6 +33,7 @@ module regs_tb;
   logic        ev_unmatched = 1'b0;
   logic        ev_abandoned = 1'b0;
   logic        ev_length = 1'b0;
+  logic        ev_fragment = 1'b0;
   logic [2:0]  slots_busy = '0;
   logic        report_push = 1'b0;
   logic [7:0]  report_burst_tag = '0;
@@ -82,7 +84,7 @@ module regs_tb;
     access = 1'b0;
     access_we = 1'b0;
     report_push = 1'b0;
-    {ev_runt, ev_overrun, ev_unmatched, ev_abandoned, ev_length} = '0;
+    {ev_runt, ev_overrun, ev_unmatched, ev_abandoned, ev_length, ev_fragment} = '0;
     {bist_done, bist_refused} = '0;
   endtask
 
@@ -158,6 +160,7 @@ module regs_tb;
     expect_read(LENGTH_ERRORS, 32'h0);
     expect_read(BIST_START, 32'h0);
     expect_read(BIST_RESULT, 32'h0);
+    expect_read(FRAGMENTS, 32'h0);
     check("input_enable", 32'(input_enable), 32'h1);
     check("half_window", 32'(half_window), 32'h2);
     check("passes", 32'(passes), 32'h4);
@@ -173,7 +176,7 @@ module regs_tb;
   logic        model_done;
   logic        model_refused;
   logic        model_lost;
-  logic [7:0]  model_counts [5];
+  logic [7:0]  model_counts [6];
   logic [15:0] model_bursts;
   logic [50:0] model_queue [$];
 
@@ -185,7 +188,7 @@ module regs_tb;
     model_done = 0;
     model_refused = 0;
     model_lost = 0;
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < 6; i++) begin
       model_counts[i] = 0;
     end
     model_bursts = 0;
@@ -224,6 +227,7 @@ module regs_tb;
         ERRORS: value = {model_counts[3], model_counts[2], model_counts[1], model_counts[0]};
         LENGTH_ERRORS: value = {24'd0, model_counts[4]};
         BIST_RESULT: value = {19'd0, bist_fail};
+        FRAGMENTS: value = {24'd0, model_counts[5]};
         default: value = 0;
       endcase
     end
@@ -282,6 +286,7 @@ module regs_tb;
     model_counts[2] = model_count(model_counts[2], ev_unmatched, access && access_we && access_addr == ERRORS);
     model_counts[3] = model_count(model_counts[3], ev_abandoned, access && access_we && access_addr == ERRORS);
     model_counts[4] = model_count(model_counts[4], ev_length, access && access_we && access_addr == LENGTH_ERRORS);
+    model_counts[5] = model_count(model_counts[5], ev_fragment, access && access_we && access_addr == FRAGMENTS);
     return value;
   endfunction
 
@@ -300,7 +305,7 @@ module regs_tb;
 
     $display("regs_tb: reset values");
     check_reset_values();
-    expect_read(8'h0D, 32'h0);
+    expect_read(8'h0E, 32'h0);
     expect_read(8'h0F, 32'h0);
     expect_read(8'h81, 32'h0);
     expect_read(8'hFF, 32'h0);
@@ -337,7 +342,7 @@ module regs_tb;
     write(REPORT_POP, 32'hFFFF_FFFF);
     write(BURSTS, 32'hFFFF_FFFF);
     write(BIST_RESULT, 32'hFFFF_FFFF);
-    write(8'h0D, 32'hFFFF_FFFF);
+    write(8'h0E, 32'hFFFF_FFFF);
     write(8'h81, 32'h0);
     write(8'h82, 32'h0);
     write(8'hFF, 32'hFFFF_FFFF);
@@ -347,7 +352,7 @@ module regs_tb;
     expect_read(PASSES, 32'h6);
     expect_read(LLR_SHIFT, 32'h3);
     expect_read(BURSTS, 32'h0);
-    expect_read(8'h0D, 32'h0);
+    expect_read(8'h0E, 32'h0);
 
     $display("regs_tb: read data holds until the next access");
     read(ID, held);
@@ -475,19 +480,27 @@ module regs_tb;
     pulse(ev_unmatched, 7);
     pulse(ev_abandoned, 9);
     pulse(ev_length, 11);
+    pulse(ev_fragment, 13);
     expect_read(ERRORS, 32'h0907_0503);
     expect_read(LENGTH_ERRORS, 32'd11);
+    expect_read(FRAGMENTS, 32'd13);
     write(LENGTH_ERRORS, 32'hFFFF_FFFF);
     expect_read(LENGTH_ERRORS, 32'd0);
     expect_read(ERRORS, 32'h0907_0503);
+    expect_read(FRAGMENTS, 32'd13);
     write(ERRORS, 32'h0);
     expect_read(ERRORS, 32'h0);
+    expect_read(FRAGMENTS, 32'd13);
+    write(FRAGMENTS, 32'hFFFF_FFFF);
+    expect_read(FRAGMENTS, 32'd0);
 
     $display("regs_tb: counters saturate");
     pulse(ev_unmatched, 300);
     pulse(ev_length, 256);
+    pulse(ev_fragment, 260);
     expect_read(ERRORS, 32'h00FF_0000);
     expect_read(LENGTH_ERRORS, 32'hFF);
+    expect_read(FRAGMENTS, 32'hFF);
 
     $display("regs_tb: clearing write meets a counted event");
     ev_runt = 1'b1;
@@ -501,6 +514,10 @@ module regs_tb;
     write(ERRORS, 32'h0);
     expect_read(LENGTH_ERRORS, 32'h2);
     expect_read(ERRORS, 32'h0);
+    ev_fragment = 1'b1;
+    write(FRAGMENTS, 32'h0);
+    expect_read(FRAGMENTS, 32'h1);
+    write(FRAGMENTS, 32'h0);
 
     $display("regs_tb: BURSTS wraps");
     read(BURSTS, data);
@@ -535,6 +552,7 @@ module regs_tb;
     $display("regs_tb: read data survives rst_n");
     push_report(8'h77);
     pulse(ev_overrun, 2);
+    pulse(ev_fragment, 2);
     write(CONTROL, 32'h0);
     read(ID, held);
     #2;
@@ -556,7 +574,7 @@ module regs_tb;
     for (int cycle = 0; cycle < 40000; cycle++) begin
       access = ($urandom_range(0, 2) == 0);
       access_we = ($urandom_range(0, 2) == 0);
-      access_addr = 8'($urandom_range(0, 13));
+      access_addr = 8'($urandom_range(0, 14));
       if ($urandom_range(0, 15) == 0) begin
         access_addr = 8'($urandom);
       end
@@ -566,6 +584,7 @@ module regs_tb;
       ev_unmatched = ($urandom_range(0, 2) == 0);
       ev_abandoned = ($urandom_range(0, 5) == 0);
       ev_length = ($urandom_range(0, 3) == 0);
+      ev_fragment = ($urandom_range(0, 3) == 0);
       slots_busy = 3'($urandom);
       bist_busy = 1'($urandom);
       bist_done = ($urandom_range(0, 7) == 0);
