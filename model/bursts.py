@@ -1,14 +1,16 @@
-"""QPSK test bursts"""
+"""QPSK test bursts and burst intake"""
 
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 
 import numpy as np
 
 from model.bpe_model import (
-    PREAMBLE_SYMBOLS, SUBBLOCK, pack_llr_beat, preamble_points, symbols_to_beats,
+    MAX_BEATS, MIN_BEATS, PREAMBLE_SYMBOLS, SUBBLOCK, pack_llr_beat, preamble_points,
+    symbols_to_beats,
 )
 
 NOMINAL_AMPLITUDE = 90
+FIRST = 1 << 16
 
 
 @dataclass
@@ -84,3 +86,75 @@ def random_decoder(seed):
 
     return decode
 
+
+
+def symbol_stream(beats, tag, carrier=0):
+    """(data, tuser, last) beats of one burst, with FIRST on its first beat."""
+    user = (carrier & 0xFF) << 8 | (tag & 0xFF)
+    count = len(beats)
+    return [(word, user | (FIRST if b == 0 else 0), b == count - 1)
+            for b, word in enumerate(beats)]
+
+
+@dataclass
+class AcceptedBurst:
+    tag: int
+    carrier: int
+    beats: list
+    overrun: bool
+
+
+@dataclass
+class Intake:
+    bursts: list = field(default_factory=list)
+    runts: int = 0
+    overruns: int = 0
+    fragments: int = 0
+
+
+def accept_bursts(stream):
+    """Bursts that the writer accepts from the symbol beats it takes after a reset.
+
+    stream holds (data, tuser, last) beats. Outside a burst only a beat with
+    FIRST opens one, and any other beat is dropped. A run of dropped beats,
+    ended by TLAST or by a beat with FIRST, is one fragment. FIRST is not read
+    inside a burst. A burst closes on its TLAST beat. Fewer than 4 beats is a
+    runt, and beyond 256 beats the rest are dropped and the burst is flagged.
+    A burst still open at the end of the stream is not accepted.
+    """
+    intake = Intake()
+    burst = None
+    dropping = False
+    for data, user, last in stream:
+        if not 0 <= user < 1 << 17:
+            raise ValueError(f"symbol TUSER {user:#x} does not fit in 17 bits")
+
+        # drop beats outside a burst that lack FIRST
+        if burst is None and not user & FIRST:
+            if not dropping:
+                intake.fragments += 1
+            dropping = not last
+            continue
+
+        # open a burst
+        if burst is None:
+            burst = AcceptedBurst(tag=user & 0xFF, carrier=user >> 8 & 0xFF, beats=[],
+                                  overrun=False)
+            dropping = False
+
+        # keep up to 256 beats
+        if len(burst.beats) < MAX_BEATS:
+            burst.beats.append(data)
+        else:
+            burst.overrun = True
+        if not last:
+            continue
+
+        # close it
+        if len(burst.beats) < MIN_BEATS:
+            intake.runts += 1
+        else:
+            intake.bursts.append(burst)
+            intake.overruns += burst.overrun
+        burst = None
+    return intake
