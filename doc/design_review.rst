@@ -166,3 +166,17 @@ run exists and passes at commit 852a1ae.
        cleared by ``rst_n``.
      - ``test=resets`` with ``rst_n`` in every cycle of a read handshake
      - passes
+   * - DR-20
+     - serious
+     - An ``rst_n`` while the front end, which is not reset, offered beat 100
+       of a 256-beat burst let beats 100 to 255 in as a 156-beat burst. Its
+       quarter-turn came from data symbols, so its LLRs could be off by a
+       multiple of 90 degrees under a valid tag.
+     - ``FIRST`` (bit 16 of the symbol TUSER) marks a burst's first beat.
+       Outside a burst the writer drops beats without it and counts each run
+       in ``FRAGMENTS``, so a reset between bursts loses nothing.
+     - writer unit test with ``rst_n`` at beat 100 and between bursts, and a
+       random stream with resets checked against the model's intake; model
+       tests; ``test=resets`` once the testbench drives ``FIRST``
+     - open: the writer unit test and model tests pass, and the testbench
+       does not drive ``FIRST`` yet

@@ -72,6 +72,11 @@ clock arrival at the block's port registers, so the chip's clock tree must
 deliver ``clk`` to the block's pin with the latency that its own port registers
 see. The register port is timed on ``csr_clk`` with 16 ns each way.
 
+The front end must set ``FIRST`` (bit 16 of ``s_axis_sym_tuser``) on the first
+beat of every burst and clear it on the others. Beats outside a burst without it
+are dropped, so a front end that leaves it low gets no burst accepted, and the
+``FRAGMENTS`` register shows the dropped runs.
+
 With two lanes, bits 47:24 of ``m_axis_llr_tdata`` are driven low and bits 47:24
 of ``s_axis_app_tdata`` are not read. The ports keep their four-lane width so
 that the decoder interface does not change with ``LANES``.

@@ -44,9 +44,10 @@ Every stream port is registered at the block's edge. ``clk`` is 133 MHz
      - four symbols a beat
    * - ``s_axis_sym_tuser``
      - in
-     - 16
+     - 17
      - clk
-     - burst tag in bits 7:0, carrier tag in bits 15:8, read on a burst's first beat
+     - burst tag in bits 7:0, carrier tag in bits 15:8, ``FIRST`` in bit 16,
+       which is set on a burst's first beat only
    * - ``s_axis_sym_tvalid``, ``_tready``, ``_tlast``
      - in, out, in
      - 1
@@ -166,8 +167,11 @@ may take the whole 6-bit range (-32 to 31).
 Burst acceptance and slots
 --------------------------
 
-The block holds three bursts, one a slot. The writer fills the lowest-numbered
-free slot. A burst is accepted when its TLAST beat is accepted. At that moment
+The block holds three bursts, one a slot. A burst opens on a beat with
+``FIRST`` set, which gives its burst and carrier tags, and ends on its TLAST
+beat. ``FIRST`` is read only outside a burst, so a beat with ``FIRST`` inside a
+burst is taken as one of its beats. The writer fills the lowest-numbered free
+slot. A burst is accepted when its TLAST beat is accepted. At that moment
 the slot latches the window half-width ``h`` (register ``WINDOW``) and the pass
 count ``N`` (register ``PASSES``), so a register write takes effect from the
 next burst accepted after it. A write in the same cycle as the TLAST beat is not
@@ -185,12 +189,24 @@ seen by that burst.
    * - more than 256 beats
      - the first 256 are kept, the rest are accepted and dropped until TLAST,
        ``ERRORS.OVERRUN`` counts it, and the report carries ``OVERRUN``
+   * - beats without ``FIRST`` outside a burst
+     - accepted and dropped, no slot is used and no report is made.
+       ``FRAGMENTS`` counts each run of such beats once, a run being ended by
+       a TLAST beat or by a beat with ``FIRST``
 
 ``s_axis_sym_tready`` is high when ``CONTROL.INPUT_ENABLE`` is set, the writer
 has a slot (the one it fills, or a free one), memory BIST is not running and the
 ``clk`` domain is out of reset. Clearing ``INPUT_ENABLE`` in the middle of a
-burst pauses it. The first 16 symbols of every burst are the preamble (below),
-so the shortest burst of 4 beats is the preamble alone.
+burst pauses it. A beat that is dropped for lack of ``FIRST`` waits for
+``s_axis_sym_tready`` in the same way. The first 16 symbols of every burst are
+the preamble (below), so the shortest burst of 4 beats is the preamble alone.
+
+The front end is not reset with ``rst_n``. When ``rst_n`` cuts a burst short,
+the front end holds the beat that it was offering until
+``s_axis_sym_tready`` rises and then sends the rest of that burst, which has no
+``FIRST``. Those beats are dropped up to their TLAST, and the next burst is
+accepted whole. A burst whose first beat is offered across the release of
+``rst_n`` is accepted whole.
 
 Passes and schedule
 -------------------
@@ -477,6 +493,12 @@ registers change on a read.
      - RO
      - 0
      - bits 12:0 fail flag of SRAM 0 to 12, valid once ``BIST_DONE`` is set
+   * - 0x0D
+     - ``FRAGMENTS``
+     - RO, a write clears
+     - 0
+     - bits 7:0 saturating count of runs of symbol beats dropped for lack of
+       ``FIRST``
 
 SRAM ``4s`` and ``4s + 1`` are the symbol banks S0 and S1 of slot ``s``, SRAM
 ``4s + 2`` and ``4s + 3`` its soft banks F0 and F1, and SRAM 12 the window-phase
@@ -497,7 +519,8 @@ Where requests meet
      - Outcome
    * - a W1C write and the event that sets the bit
      - the bit stays set
-   * - a write to ``ERRORS`` or ``LENGTH_ERRORS`` and a counted event
+   * - a write to ``ERRORS``, ``LENGTH_ERRORS`` or ``FRAGMENTS`` and a counted
+       event
      - the count restarts at 1
    * - a ``REPORT_POP`` read and a push into an empty queue
      - the read returns 0 and the new report stays
@@ -567,9 +590,11 @@ which ``test_mode`` bypasses.
 While ``rst_n`` is asserted and for three ``clk`` cycles after it is released,
 ``s_axis_sym_tready`` and ``s_axis_app_tready`` are low and
 ``m_axis_llr_tvalid`` is low, so no transfer is accepted, and LLR beats and
-bursts in flight are lost. A register access that reaches the ``clk`` side
-during that time waits and is performed once afterwards. An access that was
-performed before ``rst_n`` asserted is acknowledged with the data it read.
+bursts in flight are lost. The rest of a symbol burst cut by ``rst_n`` is
+dropped, as given in Burst acceptance and slots. A register access that reaches
+the ``clk`` side during that time waits and is performed once afterwards. An
+access that was performed before ``rst_n`` asserted is acknowledged with the data
+it read.
 
 While ``csr_rst_n`` is asserted and for three ``csr_clk`` cycles after, the
 register port ignores ``csr_req`` and holds ``csr_ack`` and ``csr_rdata`` low. An

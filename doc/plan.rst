@@ -25,7 +25,8 @@ Units
    * - ``bpe_soft_map``
      - APP LLR to soft symbol table, one APP beat a cycle
    * - ``bpe_writer``
-     - symbol input register, slot choice, symbol bank writes, runt and overrun
+     - symbol input register, ``FIRST`` check, slot choice, symbol bank writes,
+       runt and overrun
    * - ``bpe_sequencer``
      - slot states, pass choice, read issue on output credits, APP watchdog,
        report assembly, LLR latency assertion
@@ -157,7 +158,9 @@ Control interfaces
 ``passes`` and ``llr_shift``. The sequencer gives ``bpe_regs`` one-cycle events
 (``runt``, ``overrun``, ``unmatched``, ``abandoned``, ``length_error``), a report
 push (``report_push`` with burst tag, carrier tag, the three flags, phase and
-residual), ``slots_busy[2:0]`` and ``writer_busy``. ``bpe_bist`` takes the start
+residual), ``slots_busy[2:0]`` and ``writer_busy``. The writer's ``fragment``
+event, one cycle for each run of symbol beats dropped for lack of ``FIRST``,
+goes to ``bpe_regs`` directly. ``bpe_bist`` takes the start
 request from ``bpe_regs``, grants it from ``input_enable``, ``slots_busy`` and
 ``writer_busy``, gives ``bist_busy`` to the writer (which then holds
 ``s_axis_sym_tready`` low), and drives one shared set of BIST pins (``bist_en``,
