@@ -43,6 +43,9 @@ EARLY_LAST = 16
 EXTRA_BEATS = 17
 LOST_BEAT = 18
 POP_RACE = 19
+REFINE = 20
+LATE_APP = 21
+SAME_TAG = 22
 
 ROLE_NAMES = {
     WORKLOAD: "workload", VIRUS: "power virus", WINDOW_0: "h = 0", WINDOW_7: "h = 7",
@@ -51,7 +54,8 @@ ROLE_NAMES = {
     OVERRUN: "overrun", DEFAULTS: "reset defaults", SHIFT_CHANGE: "LLR_SHIFT writes",
     AFTER_WRITES: "after register writes", SLOW_REPORTS: "slow report reads",
     EARLY_LAST: "early APP TLAST", EXTRA_BEATS: "extra APP beats", LOST_BEAT: "lost APP beat",
-    POP_RACE: "REPORT_POP race",
+    POP_RACE: "REPORT_POP race", REFINE: "code-aided refinement", LATE_APP: "late APP of the last pass",
+    SAME_TAG: "same burst tag on two carriers",
 }
 
 NO_LLR = 0xFFFFFFFF
@@ -189,6 +193,24 @@ def build_cases():
     for n, beats in enumerate((24, 40, 32, 48)):
         cases.append(Case(POP_RACE, burst(beats, 30.0 + 70.0 * n, 0.0, 40, 6.0, seed=500 + n), 2, 1, 8,
                           f"{beats} beats, N = 1"))
+
+    # Noisy symbols and a larger shift keep the APP off its limits, so each pass moves the phase a
+    # little with the memoryless decoder and pass 4 still differs from pass 3.
+    cases.append(Case(REFINE, burst(256, 40.0, 0.03, 30, 14.0, seed=510), 2, 4, 9,
+                      "drift 0.03 deg a symbol, shift 9"))
+    cases.append(Case(REFINE, burst(64, -70.0, 0.05, 30, 14.0, seed=511), 2, 2, 9,
+                      "drift 0.05 deg a symbol, N = 2, shift 9"))
+
+    # a late APP of the last pass, and a short burst accepted before it closes
+    cases.append(Case(LATE_APP, burst(256, 120.0, -0.008, 40, 8.0, seed=520), 2, 4, 8,
+                      "APP of pass 4 late"))
+    cases.append(Case(LATE_APP, burst(16, -100.0, 0.01, 40, 6.0, seed=521), 2, 2, 8,
+                      "16 beats, N = 2, accepted meanwhile"))
+
+    # burst tag 7 on two carriers at once; the first is abandoned after pass 2
+    cases.append(Case(SAME_TAG, burst(64, 65.0, 0.01, 40, 6.0, seed=530), 2, 4, 8,
+                      "carrier 1, APP of pass 2 lost", llr_passes=2, check_report=False))
+    cases.append(Case(SAME_TAG, burst(64, -145.0, -0.01, 40, 6.0, seed=531), 2, 4, 8, "carrier 2"))
 
     return cases
 
