@@ -177,6 +177,32 @@ run exists and passes at commit 852a1ae.
        in ``FRAGMENTS``, so a reset between bursts loses nothing.
      - writer unit test with ``rst_n`` at beat 100 and between bursts, and a
        random stream with resets checked against the model's intake; model
-       tests; ``test=resets`` once the testbench drives ``FIRST``
-     - open: the writer unit test and model tests pass, and the testbench
-       does not drive ``FIRST`` yet
+       tests; ``test=resets`` with ``rst_n`` at beat 100 of a burst whose
+       source then sends the rest, and with ``rst_n`` between bursts
+     - passes
+   * - DR-21
+     - serious
+     - The APP of a burst's last pass arrives after its last sweep. Had the
+       slot been freed at the end of that sweep, a short burst accepted into
+       it could have taken the late APP as its own soft symbols, and leaving
+       the last pass out of the match queue would have counted every good
+       burst's last APP as unmatched.
+     - Already in the specification: the last pass is matched like the
+       others, and the slot is freed only once that APP has closed and the
+       report is pushed.
+     - ``test=errors`` with a 1,024-symbol burst whose last APP returns late
+       while a 64-symbol burst waits, checked bit for bit against the model
+       with no unmatched or length count
+     - passes
+   * - DR-22
+     - serious
+     - Two carriers can have bursts with the same burst tag in flight
+       together. Matching APP beats on burst tag and pass alone would let one
+       burst's APP into the other's soft symbols when the decoder loses a
+       pass, and the watchdog would then abandon the wrong burst.
+     - Already in the specification: APP beats match on slot, pass and burst
+       tag, and the report carries both the burst and the carrier tag.
+     - ``test=errors`` with burst tag 7 on two carriers and the whole APP of
+       one pass of the first one lost: only that burst is abandoned, and the
+       other matches the model bit for bit
+     - passes
