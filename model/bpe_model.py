@@ -262,9 +262,28 @@ def soft_symbols(app_beat):
     return list(zip(values[0::2], values[1::2]))
 
 
-# report
-def residual(old, new):
-    return max(abs(wrap16(b - a)) for a, b in zip(old, new))
+# residual
+RESIDUAL_SHIFT = 4
+
+
+def residual_terms(llr_beat, softs):
+    """Per-symbol residual products of one four-symbol LLR beat with its soft symbols."""
+    values = unpack_llr_beat(llr_beat)
+    terms = []
+    for (llr_i, llr_q), (soft_i, soft_q) in zip(zip(values[0::2], values[1::2]), softs):
+        terms.append(((llr_i * soft_i + llr_q * soft_q) >> RESIDUAL_SHIFT,
+                      (llr_q * soft_i - llr_i * soft_q) >> RESIDUAL_SHIFT))
+    return terms
+
+
+def residual(llr_beats_in, softs):
+    """|wrap16| of the angle between a pass's LLRs and the soft symbols it was swept with."""
+    rx = ry = 0
+    for b, word in enumerate(llr_beats_in):
+        for x, y in residual_terms(word, softs[4 * b:4 * b + 4]):
+            rx += x
+            ry += y
+    return abs(wrap16(angle(rx, ry)))
 
 
 # decoder models
@@ -291,8 +310,8 @@ class BurstResult:
 
     @property
     def length(self):
-        """LENGTH flag of the report, from the APP passes that close before the report."""
-        return any(k < self.passes for k in self.length_passes)
+        """LENGTH flag of the report, from the APP of every code-aided pass."""
+        return bool(self.length_passes)
 
     @property
     def report(self):
@@ -317,7 +336,7 @@ def run_burst(beats, h, passes, llr_shift, decoder=decoder_double,
     for passes 1 to N, or a dict by pass). app_beats limits how many APP beats
     of a pass arrive before TLAST, and None means all that the decoder gave.
     initial_softs are the (SI, SQ) pairs the slot's soft banks hold before the
-    first APP, needed only when APP pass 1 closes early and N is 2 or more.
+    first APP, needed only for a residual that reads soft symbols no APP wrote.
     """
     if not 0 <= h <= MAX_HALF_WINDOW:
         raise ValueError(f"h = {h} is outside 0 to {MAX_HALF_WINDOW}")
@@ -341,8 +360,7 @@ def run_burst(beats, h, passes, llr_shift, decoder=decoder_double,
     result = BurstResult(beats=len(kept), subblocks=M, passes=passes, overrun=overrun)
 
     # build trajectory 1
-    trajectory = trajectory_fourth(symbols, h)
-    result.trajectories[1] = trajectory
+    result.trajectories[1] = trajectory_fourth(symbols, h)
 
     if initial_softs is None:
         softs = [None] * len(symbols)
@@ -353,17 +371,16 @@ def run_burst(beats, h, passes, llr_shift, decoder=decoder_double,
 
     # run the code-aided passes
     for k in range(1, passes + 1):
-        if k == 1:
-            result.trajectories[2] = list(trajectory)
-        else:
+        result.llr[k] = llr_beats(symbols, result.trajectories[k], shifts[k])
+
+        # measure the residual of the last pass against the soft symbols of APP k - 1
+        if k == passes and k >= 2:
             unknown = [n >> 2 for n, pair in enumerate(softs) if pair is None]
             if unknown:
                 raise ValueError(
-                    f"pass {k} reads soft symbols of beats {unknown[0]} to {unknown[-1]}, "
-                    "which no APP beat wrote: give initial_softs")
-            result.trajectories[k + 1] = trajectory_code_aided(symbols, softs, h)
-
-        result.llr[k] = llr_beats(symbols, result.trajectories[k], shifts[k])
+                    f"the residual of pass {k} reads soft symbols of beats {unknown[0]} to "
+                    f"{unknown[-1]}, which no APP beat wrote: give initial_softs")
+            result.residual = residual(result.llr[k], softs)
 
         # take the APP beats up to TLAST
         app = list(decoder(result.llr[k]))
@@ -376,11 +393,16 @@ def run_burst(beats, h, passes, llr_shift, decoder=decoder_double,
         result.app[k] = app
         if count != len(kept):
             result.length_passes.append(k)
+
+        # correlate the APP as it arrives, with missing beats as soft symbol 0
+        received = [(0, 0)] * len(symbols)
         for b, word in enumerate(app[:len(kept)]):
-            softs[4 * b:4 * b + 4] = soft_symbols(word)
+            pairs = soft_symbols(word)
+            softs[4 * b:4 * b + 4] = pairs
+            received[4 * b:4 * b + 4] = pairs
+        result.trajectories[k + 1] = trajectory_code_aided(symbols, received, h)
 
     # build the report
     result.softs = softs
     result.final_phase = result.trajectories[passes + 1][M - 1]
-    result.residual = residual(result.trajectories[passes], result.trajectories[passes + 1])
     return result

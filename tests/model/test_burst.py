@@ -5,7 +5,7 @@ import math
 import pytest
 
 from model.bpe_model import (
-    decoder_double, pack_llr_beat, preamble_points, run_burst, soft_symbols,
+    angle, decoder_double, pack_llr_beat, preamble_points, residual, run_burst, soft_symbols,
     trajectory_code_aided, unpack_llr_beat, unpack_symbol_beat, wrap16,
 )
 from model.bursts import make_burst, random_decoder
@@ -34,9 +34,13 @@ def test_single_pass():
     burst = make_burst(phase=math.radians(33), noise=10, seed=2)
     result = run_burst(burst.beats, 3, 1, 8)
     assert result.residual == 0
-    assert result.trajectories[2] == result.trajectories[1]
     assert sorted(result.trajectories) == [1, 2]
     assert sorted(result.llr) == [1]
+    softs = []
+    for word in result.app[1]:
+        softs += soft_symbols(word)
+    assert result.trajectories[2] == trajectory_code_aided(burst.symbols, softs, 3)
+    assert result.trajectories[2] != result.trajectories[1]
     assert result.report == (result.trajectories[2][63], 0)
 
 
@@ -58,14 +62,59 @@ def test_code_aided_converges():
     assert min(gains) > 1.5
 
 
-def test_memoryless_decoder_repeats_trajectories():
+def test_each_app_refines_the_next_pass():
     burst = make_burst(phase=math.radians(-50), drift=-2e-4, noise=25, seed=9)
-    result = run_burst(burst.beats, 2, 5, 8)
-    assert result.trajectories[4] == result.trajectories[3]
-    assert result.trajectories[6] == result.trajectories[5]
-    assert result.trajectories[5] != result.trajectories[4]
-    assert result.residual == 0
-    assert run_burst(burst.beats, 2, 4, 8).residual > 0
+    result = run_burst(burst.beats, 2, 4, 8)
+
+    # passes 1 to 3 each see a new trajectory (later ones have converged)
+    for k in range(1, 3):
+        print(f"pass {k}: {sum(a != b for a, b in zip(result.llr[k], result.llr[k + 1]))} LLR beats change")
+        assert result.trajectories[k + 1] != result.trajectories[k]
+        assert result.llr[k + 1] != result.llr[k]
+
+    # trajectory k + 1 comes from APP k alone
+    for k in range(1, 5):
+        softs = []
+        for word in result.app[k]:
+            softs += soft_symbols(word)
+        assert result.trajectories[k + 1] == trajectory_code_aided(burst.symbols, softs, 2)
+
+
+def test_trajectory_follows_its_own_app():
+    burst = make_burst(phase=math.radians(15), noise=20, seed=6)
+    plain = run_burst(burst.beats, 2, 3, 8)
+    turned = run_burst(burst.beats, 2, 3, 8, decoder=negate_pass(2))
+    assert turned.llr[2] == plain.llr[2]
+    assert turned.trajectories[2] == plain.trajectories[2]
+    assert turned.trajectories[3] != plain.trajectories[3]
+    assert wrap16(turned.trajectories[3][10] - plain.trajectories[3][10] - 0x8000) in range(-64, 64)
+    assert turned.llr[3] != plain.llr[3]
+
+
+def test_residual_of_the_last_pass():
+    burst = make_burst(phase=math.radians(-50), drift=-2e-4, noise=25, seed=9)
+    result = run_burst(burst.beats, 2, 3, 8)
+    softs = []
+    for word in result.app[2]:
+        softs += soft_symbols(word)
+    rx = ry = 0
+    for b, word in enumerate(result.llr[3]):
+        values = unpack_llr_beat(word)
+        for j in range(4):
+            llr_i, llr_q = values[2 * j], values[2 * j + 1]
+            soft_i, soft_q = softs[4 * b + j]
+            rx += (llr_i * soft_i + llr_q * soft_q) >> 4
+            ry += (llr_q * soft_i - llr_i * soft_q) >> 4
+    assert result.residual == abs(wrap16(angle(rx, ry)))
+    assert 0 < result.residual < 0x800
+
+
+def test_residual_sum_fits_the_angle_unit():
+    # the angle unit raises on inputs beyond 20 signed bits
+    worst = [pack_llr_beat([31, 31] * 4)] * 256
+    assert residual(worst, [(-128, -128)] * 1024) == 0x8000
+    assert residual(worst, [(127, -128)] * 1024) >= 0
+    assert residual([pack_llr_beat([-31, 31] * 4)] * 256, [(128, -128)] * 1024) >= 0
 
 
 def test_llr_beats_follow_trajectory():
@@ -82,22 +131,28 @@ def test_llr_beats_follow_trajectory():
     assert errors == 0
 
 
-def test_early_close_keeps_old_softs():
+def test_early_close_correlates_zeros():
     burst = make_burst(phase=math.radians(15), noise=20, seed=6)
-    decoder = negate_pass(2)
-    result = run_burst(burst.beats, 2, 3, 8, decoder=decoder, app_beats={2: 100})
+    result = run_burst(burst.beats, 2, 3, 8, decoder=negate_pass(2), app_beats={2: 100})
     assert result.length_passes == [2] and result.length
     assert len(result.app[2]) == 100
 
+    # the missing beats count as soft symbol 0 for trajectory 3
     softs = []
-    for word in result.app[2] + result.app[1][100:]:
+    for word in result.app[2]:
         softs += soft_symbols(word)
-    assert result.trajectories[4] == trajectory_code_aided(burst.symbols, softs, 2)
+    softs += [(0, 0)] * (1024 - len(softs))
+    assert result.trajectories[3] == trajectory_code_aided(burst.symbols, softs, 2)
+
+    # the soft banks keep APP 1 past beat 100 for the residual of pass 3
+    banks = softs[:400]
+    for word in result.app[1][100:]:
+        banks += soft_symbols(word)
+    assert result.residual == residual(result.llr[3], banks)
 
     full = run_burst(burst.beats, 2, 3, 8, decoder=negate_pass(2))
     assert full.length_passes == [] and not full.length
-    assert wrap16(full.trajectories[4][10] - full.trajectories[3][10] - 0x8000) in range(-64, 64)
-    assert result.trajectories[4] != full.trajectories[4]
+    assert result.trajectories[3] != full.trajectories[3]
 
 
 def test_extra_app_beats_are_dropped():
@@ -113,10 +168,10 @@ def test_extra_app_beats_are_dropped():
     assert result.llr == plain.llr
 
 
-def test_last_pass_length_error_misses_report():
+def test_last_pass_length_error_reaches_report():
     burst = make_burst(phase=math.radians(15), seed=6)
     result = run_burst(burst.beats, 2, 3, 8, app_beats=[None, None, 10])
-    assert result.length_passes == [3] and not result.length
+    assert result.length_passes == [3] and result.length
 
 
 def test_first_pass_early_close_needs_initial_softs():
@@ -125,13 +180,14 @@ def test_first_pass_early_close_needs_initial_softs():
         run_burst(burst.beats, 2, 2, 8, app_beats=[5, None])
     assert run_burst(burst.beats, 2, 1, 8, app_beats=[5]).length_passes == [1]
 
+    # the residual of pass 2 reads the held soft symbols past APP 1
     held = [(127, 127)] * 32
     result = run_burst(burst.beats, 2, 2, 8, app_beats=[5, None], initial_softs=held)
     softs = []
     for word in result.app[1]:
         softs += soft_symbols(word)
-    softs += held[20:]
-    assert result.trajectories[3] == trajectory_code_aided(burst.symbols, softs, 2)
+    assert result.residual == residual(result.llr[2], softs + held[20:])
+    assert result.trajectories[2] == trajectory_code_aided(burst.symbols, softs + [(0, 0)] * 12, 2)
 
 
 def test_runt_and_overrun():
