@@ -166,3 +166,16 @@ run exists and passes at commit 852a1ae.
        cleared by ``rst_n``.
      - ``test=resets`` with ``rst_n`` in every cycle of a read handshake
      - passes
+   * - DR-19
+     - serious
+     - Each sweep built the next trajectory from the APP of the pass before
+       it, so pass 2 reused trajectory 1. With a decoder that starts afresh
+       every pass, every second pass repeated the one before it, and four
+       passes gave one refinement.
+     - Each APP beat is correlated with the burst's received symbols as it
+       arrives, so the APP of pass ``k`` gives trajectory ``k + 1`` for pass
+       ``k + 1``. The sweeps only derotate, and the residual is measured on the
+       last sweep.
+     - model tests of the pass table with ``decoder_double``, and the bench
+       against the regenerated cases
+     - passes

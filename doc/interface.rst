@@ -199,17 +199,26 @@ Each accepted burst gets one fourth-power pass (pass 0) and then ``N``
 code-aided passes (passes 1 to ``N``). A pass is one sweep of the lanes over
 the burst, ``LANES`` symbols a cycle, so a pass over ``B`` burst beats takes
 ``P = 4B / LANES`` read cycles (512 for a 256-beat burst with two lanes). Two
-bursts are in flight at a time, and the lanes alternate between them. A pass
-starts only when:
+bursts are in flight at a time, and the lanes alternate between them.
+
+Pass 0 builds trajectory 1. Pass ``k`` of 1 or more sends ``P`` LLR beats,
+derotated by trajectory ``k``, with TUSER = {slot, k, burst tag}, and builds
+nothing. The APP of pass ``k`` builds trajectory ``k + 1`` as its beats arrive
+(below), and pass ``k + 1`` uses it. So every pass after the first sees a
+trajectory refined by the decoder's answer to the pass before it.
+
+A pass starts only when:
 
 * the lanes have issued every read of the previous pass,
-* the burst's trajectory for this pass is complete in the phase memory,
+* the first three phases of its trajectory (all of them if ``M`` is less than
+  three) are written in the phase memory,
 * for pass ``k`` of 2 or more, the APP of pass ``k - 1`` of this burst has
   closed (TLAST, or the watchdog).
 
-When more than one burst is ready, the one accepted first goes first. Pass 0
-sends nothing. Pass ``k`` of 1 or more sends ``P`` LLR beats, derotated by
-trajectory ``k``, with TUSER = {slot, k, burst tag}.
+A pass may start before the last phases of its trajectory are written. Its
+reads then wait until the phases that they need are written, so a short burst
+with a long window simply sweeps more slowly. When more than one burst is
+ready, the one accepted first goes first.
 
 The LLR latency is at most 9 cycles: from the clock edge that loads a pass's
 first read address to the edge that puts its first LLR beat on
@@ -274,21 +283,41 @@ preamble fixes:
    theta_0 = (base + 0x4000*k) mod 2^16
    theta_m = (theta_(m-1) + (wrap16(phi_m - 4*theta_(m-1)) >>> 2)) mod 2^16
 
-Code-aided passes
-~~~~~~~~~~~~~~~~~
+Code-aided trajectories
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Pass ``k`` reads the soft symbols (``SI``, ``SQ``) that the APP of pass ``k - 1``
-gave, and builds trajectory ``k + 1`` from each symbol's product with the
-conjugate soft symbol:
+Each APP beat of pass ``k`` that is accepted and matched (APP matching, below)
+gives the soft symbols (``SI``, ``SQ``) of the symbols in its positions. Each is
+multiplied with the conjugate of the received symbol (``I``, ``Q``) at the same
+position:
 
 .. code-block:: text
 
    x = (I*SI + Q*SQ) >>> 6      y = (Q*SI - I*SQ) >>> 6
 
-Sub-block sums and windows are formed as in pass 0, and
-``theta_m = angle(W_m)`` with no unwrapping. Pass 1 has no soft symbols, so
-trajectory 2 equals trajectory 1 and pass 1 writes nothing. Trajectory ``k + 1``
-overwrites trajectory ``k`` in place.
+Positions whose APP beat never arrives (TLAST before beat ``P``) count as
+``SI = SQ = 0``, so every sub-block of the burst is still formed. Extra beats
+after beat ``P`` add nothing. Sub-block sums and windows are formed as in
+pass 0 over all ``M`` sub-blocks, and ``theta_m = angle(W_m)`` with no
+unwrapping gives trajectory ``k + 1``, which overwrites trajectory ``k`` in
+place.
+
+Residual
+~~~~~~~~
+
+The sweep of the last pass ``N``, when ``N`` is 2 or more, measures how far its
+LLRs still turn from the soft symbols that the APP of pass ``N - 1`` stored
+(Soft symbols, below). With ``LLR_I`` and ``LLR_Q`` of symbol ``n`` as sent in
+pass ``N``:
+
+.. code-block:: text
+
+   rx_n = (LLR_I*SI + LLR_Q*SQ) >>> 4      ry_n = (LLR_Q*SI - LLR_I*SQ) >>> 4
+   R    = sum over every symbol n of the burst of (rx_n, ry_n)
+   residual = |wrap16(angle(R))|
+
+Each term lies in -496 to 496, so ``R`` fits the angle unit's 20 signed bits
+for 1,024 symbols. The residual is 0 when ``N = 1``.
 
 Angle
 ~~~~~
@@ -346,14 +375,10 @@ stored with the same word layout as the received symbols.
 Report
 ~~~~~~
 
-The burst's report is pushed once trajectory ``N + 1`` is complete, which is
-always before the APP of pass ``N`` closes. Its ``LENGTH`` flag therefore covers
-the APP of passes 1 to ``N - 1``, and a length error in the APP of pass ``N`` is
-only counted. The final phase is
-``theta_(M-1)`` of trajectory ``N + 1``, and the residual is the largest
-``|wrap16(theta'_m - theta_m)|`` over the burst's sub-blocks, where ``theta``
-is trajectory ``N`` and ``theta'`` trajectory ``N + 1``. With ``N = 1`` the
-residual is 0.
+The burst's report is pushed once the APP of pass ``N`` has closed and
+trajectory ``N + 1`` is complete. Its final phase is ``theta_(M-1)`` of
+trajectory ``N + 1``, its residual is that of the last sweep (above), and its
+``LENGTH`` flag covers the APP of passes 1 to ``N``.
 
 APP matching
 ------------
@@ -362,7 +387,8 @@ Each burst in flight has at most one APP pass open: pass ``k`` opens when it
 starts and closes on its TLAST beat. An APP beat is accepted and written into the
 burst's soft symbols when its TUSER equals {slot, k, burst tag} of an open pass;
 APP beat ``j`` of the pass gives the soft symbols of the symbols that LLR beat
-``j`` carried.
+``j`` carried. Beats 0 to ``P - 1`` are also correlated on arrival (Code-aided
+trajectories).
 
 .. list-table::
    :header-rows: 1
@@ -372,23 +398,35 @@ APP beat ``j`` of the pass gives the soft symbols of the symbols that LLR beat
    * - TUSER matches no open pass
      - beat dropped, ``ERRORS.UNMATCHED`` counts it
    * - TLAST before beat ``P``
-     - the pass closes, later soft symbols keep their old values,
-       ``ERRORS.LENGTH`` counts it and the report carries ``LENGTH``
+     - the pass closes, later soft symbols keep their old values, the missing
+       beats count as zero in the trajectory, ``ERRORS.LENGTH`` counts it and
+       the report carries ``LENGTH``
    * - more than ``P`` beats, before TLAST
      - the extra beats are dropped, ``ERRORS.LENGTH`` counts the pass once and
        the report carries ``LENGTH``
    * - no matching beat for 4,096 cycles while a pass is open
-     - the burst is abandoned: its slot is freed, ``ERRORS.ABANDONED`` counts
-       it, and a report with ``ABANDONED``, phase 0 and residual 0xFFFF is
-       pushed (if the burst's report was already pushed, only the count is
-       made)
+     - the burst is abandoned and builds nothing further: its slot is freed,
+       ``ERRORS.ABANDONED`` counts it, and a report with ``ABANDONED``, phase 0
+       and residual 0xFFFF is pushed
 
-``s_axis_app_tready`` is low while the ``clk`` domain is in reset, and while the
-beat in the APP input register belongs to the burst that the lanes are sweeping,
-since that burst's soft banks are being read. A decoder that needs the whole
-codeword first (``L`` of ``P`` or more) never meets this hold-off. The APP of pass
-``N`` is matched and counted like the others, and the slot is freed once that
-pass has closed and the burst's report is pushed.
+``s_axis_app_tready`` is low while the ``clk`` domain is in reset and while the
+beat in the APP input register must wait. A matched beat waits while:
+
+* the lanes sweep its burst, whose symbol and soft banks they are reading,
+* the APP of another pass is being correlated, that is from its first beat
+  until its beat ``P - 1``, its TLAST or its abandonment,
+* the zeros that stand for the missing beats of an early TLAST are being
+  correlated, one position a cycle,
+* for 16 cycles after the last position of a correlated pass, while its last
+  windows are formed.
+
+Each pass's beats must therefore come back in order, and the decoder must
+return one pass's APP before it starts the next pass's APP. A decoder that needs
+the whole codeword first (``L`` of ``P`` or more) never meets the first case.
+While a beat waits in the input register, the watchdog of its own pass is held
+at zero, so only the pass that has stopped sending is abandoned. The APP of
+pass ``N`` is matched and counted like the others, and the slot is freed once
+that pass has closed and the burst's report is pushed.
 
 Registers
 ---------
@@ -509,8 +547,12 @@ Where requests meet
      - ignored
    * - a lane read and an angle-unit write of the phase memory
      - the read goes first and the write waits
+   * - a lane read of a phase that is not yet written
+     - the read waits until it is written
    * - an APP beat for the burst being swept
      - held in the APP input register until the sweep ends
+   * - an APP beat for a pass while another pass's APP is being correlated
+     - held in the APP input register until that correlation ends
 
 Memory BIST
 -----------

@@ -19,23 +19,26 @@ Units
      - top: reset synchronizers, unit instances, test ports
    * - ``bpe_datapath``
      - the lanes and the estimator: phase prefetch and interpolation, sine
-       table, derotation, LLR scale and saturate, correlation, four
-       fourth-power units, sub-block and window sums, the shared angle unit,
-       unwrap and preamble quarter-turn, phase-memory port, report figures
+       table, derotation, LLR scale and saturate, residual sum, APP
+       correlation, the fourth-power units, sub-block and window sums for the
+       fourth-power and APP streams, the shared angle unit, unwrap and
+       preamble quarter-turn, phase-memory port
    * - ``bpe_soft_map``
      - APP LLR to soft symbol table, one APP beat a cycle
    * - ``bpe_writer``
      - symbol input register, slot choice, symbol bank writes, runt and overrun
    * - ``bpe_sequencer``
-     - slot states, pass choice, read issue on output credits, APP watchdog,
-       report assembly, LLR latency assertion
+     - slot states, pass choice, written-phase counts, read issue on output
+       credits and written phases, APP watchdog, report assembly, LLR latency
+       assertion
    * - ``bpe_banks``
      - the 13 SRAM wrappers, per-bank address, enable and data registers, bank
-       mux register
+       mux registers for the lanes and for APP beats
    * - ``bpe_llr_out``
      - LLR output FIFO of 16 beats whose head is the port register
    * - ``bpe_app_in``
-     - APP input register, matching, soft bank writes, length errors
+     - APP input register, matching, soft bank writes, length errors, the
+       correlation order of APP passes and the zeros after an early TLAST
    * - ``bpe_csr_port``
      - four-phase register port and its crossing into ``clk``
    * - ``bpe_regs``
@@ -67,7 +70,7 @@ registers.
    * - E3
      - bank mux register, the four words to the datapath
    * - E4
-     - derotation and correlation products
+     - derotation products
    * - E5
      - sums
    * - E6
@@ -101,13 +104,10 @@ source.
    * - ``pass_slot[1:0]``, ``pass_index[2:0]``
      - in
      - slot and pass number (0 is the fourth-power pass)
-   * - ``pass_update``
+   * - ``pass_residual``
      - in
-     - the pass correlates with soft symbols and writes the next trajectory
-       (code-aided pass 2 or later)
-   * - ``pass_final``
-     - in
-     - the pass is the burst's last, so it produces the report figures
+     - the pass sums the residual (the burst's last pass, when it is pass 2 or
+       later)
    * - ``pass_beats[8:0]``
      - in
      - burst length in beats, 4 to 256
@@ -126,16 +126,23 @@ source.
    * - ``sym_word0``, ``sym_word1``, ``soft_word0``, ``soft_word1``
      - in
      - 32-bit bank words, valid three cycles after their ``rd_valid``
+   * - ``corr_valid``, ``corr_slot[1:0]``, ``corr_beat[8:0]``, ``corr_last``, ``corr_zero``, ``corr_soft0``, ``corr_soft1``
+     - in
+     - an APP beat to correlate, its index in the pass, and its soft words
+       (zero for the positions after an early TLAST)
+   * - ``corr_word0``, ``corr_word1``
+     - in
+     - the received symbol words of that beat, four cycles after ``corr_valid``
    * - ``llr_valid``, ``llr_data[47:0]``
      - out
      - an LLR beat, seven cycles after its ``rd_valid`` (code-aided passes)
-   * - ``trajectory_done``, ``trajectory_slot[1:0]``
+   * - ``written_valid``, ``written_slot[1:0]``, ``written_last``, ``written_phase[15:0]``
      - out
-     - one-cycle pulse: the trajectory that the pass writes is complete
-       (passes 0 and update passes)
-   * - ``report_valid``, ``report_slot[1:0]``, ``report_phase[15:0]``, ``report_residual[15:0]``
+     - a trajectory phase written to the phase memory, and whether it is the
+       trajectory's last
+   * - ``residual_valid``, ``residual_slot[1:0]``, ``residual_value[15:0]``
      - out
-     - one-cycle pulse after a final pass: final phase and residual
+     - one-cycle pulse after a residual sweep: ``|wrap16(angle)|`` of its sum
    * - ``phase_men``, ``phase_wen``, ``phase_ren``, ``phase_addr[7:0]``, ``phase_din[15:0]``
      - out
      - phase-memory functional port, each from a flip-flop
@@ -149,6 +156,32 @@ Reads may have gaps when the output FIFO has no credit. The datapath follows
 takes symbol ``4b + rd_half`` from ``sym_word0`` and ``soft_word0``, lane 1
 symbol ``4b + 2 + rd_half`` from word 1, and the LLR beat carries lane 0 in bits
 11:0 and lane 1 in bits 23:12.
+
+APP correlation
+---------------
+
+``bpe_app_in`` registers each matched APP beat once more before it leaves
+for the banks and the datapath. In that cycle the symbol banks S0 and S1 of
+the beat's slot are read at the beat's word. They are free, because the lanes
+are sweeping the other burst and the writer fills the third slot. The words
+come back through their own bank mux register four cycles later, when the
+beat's soft symbols, carried along in the datapath, meet them in the lanes'
+correlation multipliers. The sums go into a second pair of sub-block and
+window accumulators, so the fourth-power pass of a new burst can run at the
+same time.
+
+Both window units close at most one window in two cycles, since the empty
+steps of a window tail come every other cycle. The angle unit takes, in
+order, a fourth-power window, the preamble sum, a held APP window, a new APP
+window and a residual. One holding register is enough for the APP windows,
+because a fourth-power pass starts only when the fourth-power stream is
+empty, so its preamble never lands next to a fourth-power window.
+
+The sequencer counts the phases written into each slot since that slot's
+trajectory was started (the burst's acceptance, or the first beat of an APP
+pass). A read of beat ``b`` is issued only when phase ``(b >> 2) + 5`` or the
+slot's last phase is written, one sub-block more than the fetch ahead needs,
+because the check is registered.
 
 Control interfaces
 ------------------
@@ -259,12 +292,3 @@ and VSS! pins on Metal4, with VDDARRAY! on VDD. In the logic bands Metal5 is kep
 sparse (a pair every 40 rows), because the bank buses need those tracks, and
 Metal1 follows the cell rails. The drop budget is 1.6% at the power virus's own
 power (2% at 1.25 times that load), and it is not yet analysed.
-
-Known limitations
------------------
-
-The decoder is one pass behind the lanes, so pass ``k`` correlates with the
-APP of pass ``k - 1``. With a decoder whose output depends only on its input,
-trajectory 4 then equals trajectory 3 and trajectory 6 equals trajectory 5, and
-the residual is 0 for odd ``N``. A turbo decoder that keeps state between
-iterations does not show this.
