@@ -14,8 +14,7 @@ module control_datapath_echo
   input  logic        pass_start,
   input  logic [1:0]  pass_slot,
   input  logic [2:0]  pass_index,
-  input  logic        pass_update,
-  input  logic        pass_final,
+  input  logic        pass_residual,
   input  logic [8:0]  pass_beats,
   input  logic [2:0]  pass_half_window,
   input  logic [3:0]  llr_shift,
@@ -31,15 +30,22 @@ module control_datapath_echo
   input  logic [31:0] soft_word0,
   input  logic [31:0] soft_word1,
 
+  // APP beats to correlate
+  input  logic        corr_valid,
+  input  logic [1:0]  corr_slot,
+  input  logic [8:0]  corr_beat,
+  input  logic        corr_last,
+
   // results
   output logic        llr_valid,
   output logic [47:0] llr_data,
-  output logic        trajectory_done,
-  output logic [1:0]  trajectory_slot,
-  output logic        report_valid,
-  output logic [1:0]  report_slot,
-  output logic [15:0] report_phase,
-  output logic [15:0] report_residual,
+  output logic        written_valid,
+  output logic [1:0]  written_slot,
+  output logic        written_last,
+  output logic [15:0] written_phase,
+  output logic        residual_valid,
+  output logic [1:0]  residual_slot,
+  output logic [15:0] residual_value,
 
   // checks seen by the testbench
   output int          read_errors
@@ -49,16 +55,29 @@ module control_datapath_echo
 
   logic [1:0] slot;
   logic [2:0] index;
-  logic update;
-  logic final_pass;
+  logic residual_pass;
   logic [9:0] reads_left;
   logic [9:0] reads_seen;
   int prefetch_count;
-  int trajectory_count;
-  int result_count;
-  logic [1:0] trajectory_pending_slot;
-  logic [1:0] result_pending_slot;
-  logic [2:0] result_pending_index;
+  int cycle;
+  int subblocks [SLOTS];
+
+  // trajectories and residuals waiting to be echoed
+  typedef struct {
+    int due;
+    int slot;
+    int left;
+    bit last;
+  } writes_t;
+
+  typedef struct {
+    int due;
+    int slot;
+    int value;
+  } residual_t;
+
+  writes_t writes [$];
+  residual_t residuals [$];
 
   // words three cycles after the read, LLR four cycles later
   logic [2:0] word_valid;
@@ -70,31 +89,30 @@ module control_datapath_echo
 
   assign pass_ready = 1'b1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_ready <= 1'b0;
       slot <= 2'd0;
       index <= 3'd0;
-      update <= 1'b0;
-      final_pass <= 1'b0;
+      residual_pass <= 1'b0;
       reads_left <= 10'd0;
       reads_seen <= 10'd0;
       prefetch_count <= 0;
-      trajectory_count <= 0;
-      result_count <= 0;
-      trajectory_done <= 1'b0;
-      trajectory_slot <= 2'd0;
-      trajectory_pending_slot <= 2'd0;
-      report_valid <= 1'b0;
-      report_slot <= 2'd0;
-      report_phase <= 16'd0;
-      report_residual <= 16'd0;
-      result_pending_slot <= 2'd0;
-      result_pending_index <= 3'd0;
+      cycle <= 0;
+      written_valid <= 1'b0;
+      written_slot <= 2'd0;
+      written_last <= 1'b0;
+      written_phase <= 16'd0;
+      residual_valid <= 1'b0;
+      residual_slot <= 2'd0;
+      residual_value <= 16'd0;
       read_errors <= 0;
+      writes.delete();
+      residuals.delete();
     end else begin
-      trajectory_done <= 1'b0;
-      report_valid <= 1'b0;
+      cycle <= cycle + 1;
+      written_valid <= 1'b0;
+      residual_valid <= 1'b0;
 
       // start: read_ready follows the prefetch, at once when the phases came early
       if (pass_start) begin
@@ -103,8 +121,8 @@ module control_datapath_echo
         end
         slot <= pass_slot;
         index <= pass_index;
-        update <= pass_update;
-        final_pass <= pass_final;
+        residual_pass <= pass_residual;
+        subblocks[pass_slot] = (int'(pass_beats) + 3) / 4;
         reads_left <= 10'(pass_beats) * 10'(READS);
         reads_seen <= 10'd0;
         read_ready <= (PREFETCH == 0);
@@ -127,34 +145,36 @@ module control_datapath_echo
         reads_left <= reads_left - 10'd1;
         reads_seen <= reads_seen + 10'd1;
         if (reads_left == 10'd1) begin
-          if (index == 3'd0 || update) begin
-            trajectory_count <= TRAJECTORY_DELAY;
-            trajectory_pending_slot <= slot;
+          if (index == 3'd0) begin
+            writes.push_back('{cycle + TRAJECTORY_DELAY, int'(slot), subblocks[slot], 1'b1});
           end
-          if (final_pass) begin
-            result_count <= RESULT_DELAY;
-            result_pending_slot <= slot;
-            result_pending_index <= index;
+          if (residual_pass) begin
+            residuals.push_back('{cycle + RESULT_DELAY, int'(slot), int'(index)});
           end
         end
       end
 
-      // trajectory and result pulses
-      if (trajectory_count > 1) begin
-        trajectory_count <= trajectory_count - 1;
-      end else if (trajectory_count == 1) begin
-        trajectory_count <= 0;
-        trajectory_done <= 1'b1;
-        trajectory_slot <= trajectory_pending_slot;
+      // each sub-block of APP beats gives a phase, and the last one completes the trajectory
+      if (corr_valid && (corr_last || int'(corr_beat) % (4 * READS) == 4 * READS - 1)) begin
+        writes.push_back('{cycle + TRAJECTORY_DELAY, int'(corr_slot), 1, corr_last});
       end
-      if (result_count > 1) begin
-        result_count <= result_count - 1;
-      end else if (result_count == 1) begin
-        result_count <= 0;
-        report_valid <= 1'b1;
-        report_slot <= result_pending_slot;
-        report_phase <= {8'hA5, 6'd0, result_pending_slot};
-        report_residual <= {13'd0, result_pending_index};
+
+      // echo one phase write a cycle, in order
+      if (writes.size() > 0 && writes[0].due <= cycle) begin
+        written_valid <= 1'b1;
+        written_slot <= 2'(writes[0].slot);
+        written_last <= writes[0].left == 1 && writes[0].last;
+        written_phase <= {8'hA5, 6'd0, 2'(writes[0].slot)};
+        writes[0].left = writes[0].left - 1;
+        if (writes[0].left == 0) begin
+          void'(writes.pop_front());
+        end
+      end
+      if (residuals.size() > 0 && residuals[0].due <= cycle) begin
+        residual_valid <= 1'b1;
+        residual_slot <= 2'(residuals[0].slot);
+        residual_value <= 16'(residuals[0].value);
+        void'(residuals.pop_front());
       end
     end
   end

@@ -72,8 +72,7 @@ module control_tb;
   logic pass_start;
   logic [1:0] pass_slot;
   logic [2:0] pass_index;
-  logic pass_update;
-  logic pass_final;
+  logic pass_residual;
   logic [8:0] pass_beats;
   logic [2:0] pass_half_window;
   logic [3:0] pass_llr_shift;
@@ -92,12 +91,26 @@ module control_tb;
   logic [31:0] soft_word1;
   logic llr_valid;
   logic [47:0] llr_data;
-  logic trajectory_done;
-  logic [1:0] trajectory_slot;
-  logic result_valid;
-  logic [1:0] result_slot;
-  logic [15:0] result_phase;
-  logic [15:0] result_residual;
+  logic written_valid;
+  logic [1:0] written_slot;
+  logic written_last;
+  logic [15:0] written_phase;
+  logic residual_valid;
+  logic [1:0] residual_slot;
+  logic [15:0] residual_value;
+  logic [2:0] app_begin;
+  logic [2:0] app_wait;
+  logic corr_valid;
+  logic [1:0] corr_slot;
+  logic [8:0] corr_beat;
+  logic corr_last;
+  logic corr_zero;
+  logic [31:0] corr_soft0;
+  logic [31:0] corr_soft1;
+  logic corr_read;
+  logic [7:0] corr_read_addr;
+  logic [31:0] corr_word0;
+  logic [31:0] corr_word1;
   logic beat_valid;
   logic [12:0] beat_user;
   logic beat_first;
@@ -179,8 +192,7 @@ module control_tb;
     .pass_start         (pass_start),
     .pass_slot          (pass_slot),
     .pass_index         (pass_index),
-    .pass_update        (pass_update),
-    .pass_final         (pass_final),
+    .pass_residual      (pass_residual),
     .pass_beats         (pass_beats),
     .pass_half_window   (pass_half_window),
     .pass_llr_shift     (pass_llr_shift),
@@ -189,12 +201,13 @@ module control_tb;
     .rd_valid           (rd_valid),
     .rd_beat            (rd_beat),
     .rd_half            (rd_half),
-    .trajectory_done    (trajectory_done),
-    .trajectory_slot    (trajectory_slot),
-    .result_valid       (result_valid),
-    .result_slot        (result_slot),
-    .result_phase       (result_phase),
-    .result_residual    (result_residual),
+    .written_valid      (written_valid),
+    .written_slot       (written_slot),
+    .written_last       (written_last),
+    .written_phase      (written_phase),
+    .residual_valid     (residual_valid),
+    .residual_slot      (residual_slot),
+    .residual_value     (residual_value),
     .read_issue         (read_issue),
     .read_slot          (read_slot),
     .read_beat          (read_beat),
@@ -214,6 +227,8 @@ module control_tb;
     .app_match          (app_match),
     .app_close          (app_close),
     .app_length         (app_length),
+    .app_begin          (app_begin),
+    .app_wait           (app_wait),
     .ev_abandoned       (ev_abandoned),
     .report_push        (report_push),
     .report_burst_tag   (report_burst_tag),
@@ -236,6 +251,9 @@ module control_tb;
     .read_slot        (read_slot),
     .read_beat        (read_beat),
     .read_soft        (read_soft),
+    .corr_read        (corr_read),
+    .corr_read_slot   (corr_slot),
+    .corr_read_addr   (corr_read_addr),
     .sym_write        (sym_write),
     .sym_write_slot   (sym_write_slot),
     .sym_write_addr   (sym_write_addr),
@@ -249,6 +267,8 @@ module control_tb;
     .sym_word1        (sym_word1),
     .soft_word0       (soft_word0),
     .soft_word1       (soft_word1),
+    .corr_word0       (corr_word0),
+    .corr_word1       (corr_word1),
     .phase_men        (1'b0),
     .phase_wen        (1'b0),
     .phase_ren        (1'b0),
@@ -302,13 +322,24 @@ module control_tb;
     .app_match         (app_match),
     .app_close         (app_close),
     .app_length        (app_length),
+    .app_begin         (app_begin),
+    .app_wait          (app_wait),
     .ev_unmatched      (ev_unmatched),
     .ev_length         (ev_length),
     .soft_write        (soft_write),
     .soft_write_slot   (soft_write_slot),
     .soft_write_addr   (soft_write_addr),
     .soft_write_data0  (soft_write_data0),
-    .soft_write_data1  (soft_write_data1)
+    .soft_write_data1  (soft_write_data1),
+    .corr_valid        (corr_valid),
+    .corr_slot         (corr_slot),
+    .corr_beat         (corr_beat),
+    .corr_last         (corr_last),
+    .corr_zero         (corr_zero),
+    .corr_soft0        (corr_soft0),
+    .corr_soft1        (corr_soft1),
+    .corr_read         (corr_read),
+    .corr_read_addr    (corr_read_addr)
   );
 
   control_datapath_echo u_datapath (
@@ -317,8 +348,7 @@ module control_tb;
     .pass_start       (pass_start),
     .pass_slot        (pass_slot),
     .pass_index       (pass_index),
-    .pass_update      (pass_update),
-    .pass_final       (pass_final),
+    .pass_residual    (pass_residual),
     .pass_beats       (pass_beats),
     .pass_half_window (pass_half_window),
     .llr_shift        (pass_llr_shift),
@@ -333,12 +363,17 @@ module control_tb;
     .soft_word1       (soft_word1),
     .llr_valid        (llr_valid),
     .llr_data         (llr_data),
-    .trajectory_done  (trajectory_done),
-    .trajectory_slot  (trajectory_slot),
-    .report_valid     (result_valid),
-    .report_slot      (result_slot),
-    .report_phase     (result_phase),
-    .report_residual  (result_residual),
+    .corr_valid       (corr_valid),
+    .corr_slot        (corr_slot),
+    .corr_beat        (corr_beat),
+    .corr_last        (corr_last),
+    .written_valid    (written_valid),
+    .written_slot     (written_slot),
+    .written_last     (written_last),
+    .written_phase    (written_phase),
+    .residual_valid   (residual_valid),
+    .residual_slot    (residual_slot),
+    .residual_value   (residual_value),
     .read_errors      (read_errors)
   );
 
@@ -461,13 +496,13 @@ module control_tb;
   int close_measured;
   int close_worst;
 
-  // note a close that the next pass waits on, with the lanes idle and the trajectory ready
+  // note a close that the next pass waits on, with the lanes idle and the first phases written
   function automatic void note_close(input logic [12:0] user);
     int key;
     key = int'(user);
     close_edge.delete(key);
     close_passes.delete(key);
-    if (!u_sequencer.active && u_sequencer.trajectory_ready[user[12:11]]) begin
+    if (!u_sequencer.active && u_sequencer.start_ok[user[12:11]]) begin
       close_edge[key] = cycle + 1;
       close_passes[key] = pass_log.size();
     end
@@ -551,7 +586,8 @@ module control_tb;
       check(llr_tdata[47:32] == symbol_word(tag, beat)[15:0] && llr_tdata[15:12] == symbol_word(tag, beat)[35:32],
             $sformatf("symbol words, tuser %h beat %0d got %h %h expected %h %h", llr_tuser, beat, llr_tdata[47:32], llr_tdata[15:12], symbol_word(tag, beat)[15:0], symbol_word(tag, beat)[35:32]));
       check(llr_tlast == (j == total - 1), $sformatf("TLAST, tuser %h beat %0d of %0d", llr_tuser, j, total));
-      if (pass >= 2 && !soft_check_off.exists(int'(tag))) begin
+      // only the last pass reads the soft banks, for its residual
+      if (pass >= 2 && pass == int'(u_sequencer.slot_passes[llr_tuser[12:11]]) && !soft_check_off.exists(int'(tag))) begin
         logic [15:0] expected;
         expected = soft_symbol0(app_word(tag, pass - 1, beat * READS));
         check(llr_tdata[31:16] == expected,
@@ -772,7 +808,7 @@ module control_tb;
     report = report_of(8'h11);
     check(report.carrier == 8'hC1 && !report.overrun && !report.length && !report.abandoned
           && report.phase == 16'hA500 + 16'(pass_log[0].slot) && report.residual == 16'd4, "report of burst 11");
-    check(soft_checks == 2 * 3 * 256 * READS, $sformatf("soft words checked %0d", soft_checks));
+    check(soft_checks == 2 * 256 * READS, $sformatf("soft words checked %0d", soft_checks));
 
     // two lanes sweep for 512 cycles, longer than L
     check(held_cycles == 0 || LANES == 2, "no APP hold-off at L = 272");
@@ -820,7 +856,7 @@ module control_tb;
     wait_idle(20000);
     check(reports.size() == 2, $sformatf("two reports, got %0d", reports.size()));
     check(held_cycles > 0, $sformatf("APP held for %0d cycles", held_cycles));
-    check(soft_checks == 2 * 2 * 64 * READS, $sformatf("soft words checked %0d", soft_checks));
+    check(soft_checks == 2 * 64 * READS, $sformatf("soft words checked %0d", soft_checks));
     check(length_count == 0 && unmatched_count == 0, "no APP errors");
   endtask
 
@@ -839,7 +875,7 @@ module control_tb;
     check(passes_of(8'h53) == 2, "overrun burst processed");
     check(pass_log.size() == 2 && pass_log[0].beats == 256, "overrun keeps 256 beats");
     report = report_of(8'h53);
-    check(report.cycle >= 0 && report.overrun && !report.abandoned && report.residual == 16'd1, "overrun report");
+    check(report.cycle >= 0 && report.overrun && !report.abandoned && report.residual == 16'd0, "overrun report, N = 1 so residual 0");
     check(reports.size() == 1, "no report for runts");
     check(slots_busy == 3'b000, "slots free");
   endtask
