@@ -10,6 +10,10 @@ module datapath_tb;
   localparam int BANK_LATENCY = 3;
   localparam int TIMEOUT = 200000;
   localparam int GAP_LIMIT = 12;
+  // a fourth-power pass after another waits for its window tail (h = 7)
+  localparam int FOURTH_GAP_LIMIT = 28;
+  localparam int APP_WORD_LATENCY = 4;
+  localparam int APP_COOLDOWN = 16;
 
   // vectors
   logic [31:0] command [MAX_RUN];
@@ -17,6 +21,7 @@ module datapath_tb;
   logic [63:0] symbol_words [MAX_RUN * BEAT_STRIDE];
   logic [47:0] app_words [MAX_RUN * BEAT_STRIDE];
   logic [63:0] soft_words [MAX_RUN * BEAT_STRIDE];
+  logic [47:0] answer_words [MAX_RUN * BEAT_STRIDE];
   logic [47:0] llr_words [MAX_RUN * BEAT_STRIDE];
   logic [15:0] trajectory_words [MAX_RUN * PHASE_STRIDE];
   logic [31:0] count_word [1];
@@ -40,8 +45,7 @@ module datapath_tb;
   logic        pass_start;
   logic [1:0]  pass_slot;
   logic [2:0]  pass_index;
-  logic        pass_update;
-  logic        pass_final;
+  logic        pass_residual;
   logic [8:0]  pass_beats;
   logic [2:0]  pass_half_window;
   logic [3:0]  llr_shift;
@@ -56,12 +60,21 @@ module datapath_tb;
   logic [31:0] soft_word1;
   logic        llr_valid;
   logic [47:0] llr_data;
-  logic        trajectory_done;
-  logic [1:0]  trajectory_slot;
-  logic        report_valid;
-  logic [1:0]  report_slot;
-  logic [15:0] report_phase;
-  logic [15:0] report_residual;
+  logic        corr_valid;
+  logic [1:0]  corr_slot;
+  logic [8:0]  corr_beat;
+  logic        corr_last;
+  logic [31:0] corr_soft0;
+  logic [31:0] corr_soft1;
+  logic [31:0] corr_word0;
+  logic [31:0] corr_word1;
+  logic        written_valid;
+  logic [1:0]  written_slot;
+  logic        written_last;
+  logic [15:0] written_phase;
+  logic        residual_valid;
+  logic [1:0]  residual_slot;
+  logic [15:0] residual_value;
   logic        phase_men;
   logic        phase_wen;
   logic        phase_ren;
@@ -76,8 +89,7 @@ module datapath_tb;
     .pass_start       (pass_start),
     .pass_slot        (pass_slot),
     .pass_index       (pass_index),
-    .pass_update      (pass_update),
-    .pass_final       (pass_final),
+    .pass_residual    (pass_residual),
     .pass_beats       (pass_beats),
     .pass_half_window (pass_half_window),
     .llr_shift        (llr_shift),
@@ -92,12 +104,22 @@ module datapath_tb;
     .soft_word1       (soft_word1),
     .llr_valid        (llr_valid),
     .llr_data         (llr_data),
-    .trajectory_done  (trajectory_done),
-    .trajectory_slot  (trajectory_slot),
-    .report_valid     (report_valid),
-    .report_slot      (report_slot),
-    .report_phase     (report_phase),
-    .report_residual  (report_residual),
+    .corr_valid       (corr_valid),
+    .corr_slot        (corr_slot),
+    .corr_beat        (corr_beat),
+    .corr_last        (corr_last),
+    .corr_zero        (1'b0),
+    .corr_soft0       (corr_soft0),
+    .corr_soft1       (corr_soft1),
+    .corr_word0       (corr_word0),
+    .corr_word1       (corr_word1),
+    .written_valid    (written_valid),
+    .written_slot     (written_slot),
+    .written_last     (written_last),
+    .written_phase    (written_phase),
+    .residual_valid   (residual_valid),
+    .residual_slot    (residual_slot),
+    .residual_value   (residual_value),
     .phase_men        (phase_men),
     .phase_wen        (phase_wen),
     .phase_ren        (phase_ren),
@@ -153,6 +175,17 @@ module datapath_tb;
   function automatic logic command_final(input int p);
     return command[p][6];
   endfunction
+
+  function automatic logic command_residual(input int p);
+    return command[p][5];
+  endfunction
+
+  // APP passes waiting to be sent
+  int          app_jobs [$];
+  int          app_pass;
+  int          app_index;
+  int          app_cool;
+  bit          app_busy;
 
   // outstanding results per slot, oldest first
   int writing [3][8];
@@ -251,8 +284,7 @@ module datapath_tb;
             pass_start <= 1'b1;
             pass_slot <= command_slot(pass_number);
             pass_index <= 3'(command_index(pass_number));
-            pass_update <= command[pass_number][5];
-            pass_final <= command_final(pass_number);
+            pass_residual <= command_residual(pass_number);
             pass_beats <= 9'(command_beats(pass_number));
             pass_half_window <= command[pass_number][18:16];
             llr_shift <= command[pass_number][22:19];
@@ -260,7 +292,7 @@ module datapath_tb;
               writing[command_slot(pass_number)][writing_count[command_slot(pass_number)]] = pass_number;
               writing_count[command_slot(pass_number)]++;
             end
-            if (command_final(pass_number)) begin
+            if (command_residual(pass_number)) begin
               reporting[command_slot(pass_number)][reporting_count[command_slot(pass_number)]] = pass_number;
               reporting_count[command_slot(pass_number)]++;
             end
@@ -282,7 +314,8 @@ module datapath_tb;
               if (cycle - last_read_cycle < gap_smallest) begin
                 gap_smallest <= cycle - last_read_cycle;
               end
-              if (cycle - last_read_cycle > GAP_LIMIT) begin
+              if (cycle - last_read_cycle > ((pass_number > 0 && command_index(pass_number) == 0
+                                              && command_index(pass_number - 1) == 0) ? FOURTH_GAP_LIMIT : GAP_LIMIT)) begin
                 fail($sformatf("pass %0d read_ready %0d cycles after the last read", pass_number, cycle - last_read_cycle));
               end
             end
@@ -404,6 +437,9 @@ module datapath_tb;
       last_read_cycle <= cycle;
       if (reads_issued + 1 == command_beats(pass_number_of_read) * (LANES == 2 ? 2 : 1)) begin
         pass_last_read[pass_number_of_read] <= cycle;
+        if (command_index(pass_number_of_read) != 0) begin
+          app_jobs.push_back(pass_number_of_read);
+        end
         reads_issued <= 0;
         pass_number_of_read <= pass_number_of_read + 1;
       end else begin
@@ -419,15 +455,28 @@ module datapath_tb;
   int trajectory_due [$];
 
   always @(posedge clk) begin
-    if (rst_n && trajectory_done) begin
-      if (trajectory_slot == 2'd3 || writing_count[trajectory_slot] == 0) begin
-        fail($sformatf("trajectory_done on slot %0d with no writing pass", trajectory_slot));
+    if (rst_n && written_valid && written_last) begin
+      if (written_slot == 2'd3 || writing_count[written_slot] == 0) begin
+        fail($sformatf("last phase written on slot %0d with no writing pass", written_slot));
       end else begin
-        if (cycle - pass_last_read[writing[trajectory_slot][0]] > trajectory_latency) begin
-          trajectory_latency <= cycle - pass_last_read[writing[trajectory_slot][0]];
+        int p;
+        p = writing[written_slot][0];
+        if (cycle - pass_last_read[p] > trajectory_latency) begin
+          trajectory_latency <= cycle - pass_last_read[p];
         end
-        trajectory_wait.push_back(writing[trajectory_slot][0]);
-        pop_writing(int'(trajectory_slot));
+
+        // the last phase of the burst's last trajectory is the report's final phase
+        if (command_final(p)) begin
+          if (written_phase != expected_report[p][31:16]) begin
+            fail($sformatf("pass %0d final phase %04x, expected %04x", p, written_phase, expected_report[p][31:16]));
+          end
+          if (!command_residual(p) && expected_report[p][15:0] != 16'd0) begin
+            fail($sformatf("pass %0d has no residual sweep but a residual of %04x", p, expected_report[p][15:0]));
+          end
+          report_checked <= report_checked + 1;
+        end
+        trajectory_wait.push_back(p);
+        pop_writing(int'(written_slot));
         trajectory_due.push_back(cycle + 2);
       end
     end
@@ -453,37 +502,93 @@ module datapath_tb;
     end
   end
 
-  // reports
+  // residuals of the last sweeps
+  int residual_checked = 0;
+
   always @(posedge clk) begin
-    if (rst_n && report_valid) begin
-      if (report_slot == 2'd3 || reporting_count[report_slot] == 0) begin
-        fail($sformatf("report on slot %0d with no final pass", report_slot));
+    if (rst_n && residual_valid) begin
+      if (residual_slot == 2'd3 || reporting_count[residual_slot] == 0) begin
+        fail($sformatf("residual on slot %0d with no residual sweep", residual_slot));
       end else begin
         int p;
-        p = reporting[report_slot][0];
-        pop_reporting(int'(report_slot));
+        p = reporting[residual_slot][0];
+        pop_reporting(int'(residual_slot));
         if (cycle - pass_last_read[p] > report_latency) begin
           report_latency <= cycle - pass_last_read[p];
         end
-        if ({report_phase, report_residual} != expected_report[p]) begin
-          fail($sformatf("pass %0d report phase %04x residual %04x, expected %04x %04x",
-                         p, report_phase, report_residual, expected_report[p][31:16], expected_report[p][15:0]));
+        if (residual_value != expected_report[p][15:0]) begin
+          fail($sformatf("pass %0d residual %04x, expected %04x", p, residual_value, expected_report[p][15:0]));
         end
-        report_checked <= report_checked + 1;
+        residual_checked <= residual_checked + 1;
       end
     end
+  end
+
+  // APP of each code-aided pass after its sweep, one pass at a time, with the
+  // received symbols four cycles after each beat
+  logic [47:0] answer_beat;
+  int          word_index [APP_WORD_LATENCY];
+  int          answers_sent = 0;
+
+  bpe_soft_map u_answer_map (
+    .app_data   (answer_beat),
+    .soft_word0 (corr_soft0),
+    .soft_word1 (corr_soft1)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      corr_valid <= 1'b0;
+      app_busy = 1'b0;
+      app_cool = 0;
+    end else begin
+      corr_valid <= 1'b0;
+      if (app_busy) begin
+        int total;
+        int b;
+        int h;
+        logic [47:0] word;
+        total = command_beats(app_pass) * (LANES == 2 ? 2 : 1);
+        b = LANES == 2 ? app_index / 2 : app_index;
+        h = LANES == 2 ? app_index % 2 : 0;
+        word = answer_words[app_pass * BEAT_STRIDE + b];
+        corr_valid <= 1'b1;
+        corr_slot <= command_slot(app_pass);
+        corr_beat <= 9'(app_index);
+        corr_last <= app_index == total - 1;
+        answer_beat <= LANES == 2 ? {24'd0, word[12*(2+h) +: 12], word[12*h +: 12]} : word;
+        word_index[0] <= app_pass * BEAT_STRIDE + b;
+        answers_sent <= answers_sent + 1;
+        app_index = app_index + 1;
+        if (app_index == total) begin
+          app_busy = 1'b0;
+          app_cool = APP_COOLDOWN;
+        end
+      end else if (app_cool > 0) begin
+        app_cool = app_cool - 1;
+      end else if (app_jobs.size() != 0) begin
+        app_pass = app_jobs.pop_front();
+        app_index = 0;
+        app_busy = 1'b1;
+      end
+    end
+    for (int k = 1; k < APP_WORD_LATENCY; k++) begin
+      word_index[k] <= word_index[k-1];
+    end
+    {corr_word1, corr_word0} <= symbol_words[word_index[APP_WORD_LATENCY-1]];
   end
 
   // progress and the end of the run
   int llr_expected_total;
   int trajectory_expected_total;
   int report_expected_total;
+  int residual_expected_total;
 
   function automatic logic finished();
     return pass_number == pass_total && state == IDLE && read_cycles.size() == 0
       && writing_count[0] == 0 && writing_count[1] == 0 && writing_count[2] == 0
       && reporting_count[0] == 0 && reporting_count[1] == 0 && reporting_count[2] == 0
-      && trajectory_due.size() == 0;
+      && trajectory_due.size() == 0 && app_jobs.size() == 0 && !app_busy;
   endfunction
 
   initial begin
@@ -504,6 +609,7 @@ module datapath_tb;
     $readmemh({vectors, "/datapath_symbols.hex"}, symbol_words);
     $readmemh({vectors, "/datapath_app.hex"}, app_words);
     $readmemh({vectors, "/datapath_soft.hex"}, soft_words);
+    $readmemh({vectors, "/datapath_answer.hex"}, answer_words);
     $readmemh({vectors, "/datapath_llr.hex"}, llr_words);
     $readmemh({vectors, "/datapath_trajectories.hex"}, trajectory_words);
     $readmemh({vectors, "/datapath_count.hex"}, count_word);
@@ -517,6 +623,7 @@ module datapath_tb;
     llr_expected_total = 0;
     trajectory_expected_total = 0;
     report_expected_total = 0;
+    residual_expected_total = 0;
     for (int p = 0; p < pass_total; p++) begin
       if (command_index(p) != 0) begin
         llr_expected_total += command_beats(p) * (LANES == 2 ? 2 : 1);
@@ -526,6 +633,9 @@ module datapath_tb;
       end
       if (command_final(p)) begin
         report_expected_total++;
+      end
+      if (command_residual(p)) begin
+        residual_expected_total++;
       end
     end
     $display("datapath: LANES %0d, %0d passes, gap %0d%%, seed %0d", LANES, pass_total, gap_percent, seed);
@@ -557,14 +667,17 @@ module datapath_tb;
       fail($sformatf("%0d trajectories checked, %0d expected", trajectory_checked, trajectory_expected_total));
     end
     if (report_checked != report_expected_total) begin
-      fail($sformatf("%0d reports checked, %0d expected", report_checked, report_expected_total));
+      fail($sformatf("%0d final phases checked, %0d expected", report_checked, report_expected_total));
+    end
+    if (residual_checked != residual_expected_total) begin
+      fail($sformatf("%0d residuals checked, %0d expected", residual_checked, residual_expected_total));
     end
 
-    $display("datapath: %0d LLR beats, %0d trajectories, %0d reports checked in %0d cycles",
-             llr_checked, trajectory_checked, report_checked, cycle);
+    $display("datapath: %0d LLR beats, %0d APP beats, %0d trajectories, %0d final phases, %0d residuals checked in %0d cycles",
+             llr_checked, answers_sent, trajectory_checked, report_checked, residual_checked, cycle);
     $display("datapath: gap from last read to read_ready %0d to %0d cycles over %0d passes, %0d waited for a trajectory",
              gap_smallest, gap_largest, gap_count, gap_blocked);
-    $display("datapath: at most %0d cycles from the last read to trajectory_done, %0d to report_valid",
+    $display("datapath: at most %0d cycles from the last read to a trajectory's last phase, %0d to a residual",
              trajectory_latency, report_latency);
     if (gap_count == 0) begin
       fail("no pass gap measured");

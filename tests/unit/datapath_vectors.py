@@ -106,31 +106,32 @@ def main():
     symbols = []
     apps = []
     softs = []
+    answers = []
     llrs = []
     trajectories = []
     for number, k in order:
         plan, burst, result = bursts[number]
         beats = plan.beats
-        update = k >= 2
         final = k == plan.passes
-        writes = k == 0 or update
+        residual = final and k >= 2
         shift = plan.shifts[k - 1] if k >= 1 else 0
-        command = (slot_of[number] | k << 2 | int(update) << 5 | int(final) << 6
-                   | beats << 7 | plan.half_window << 16 | shift << 19 | int(writes) << 23)
+        command = (slot_of[number] | k << 2 | int(residual) << 5 | int(final) << 6
+                   | beats << 7 | plan.half_window << 16 | shift << 19 | 1 << 23)
         commands.append(command)
         reports.append(result.final_phase << 16 | result.residual if final else 0)
 
-        # bank words, with random fill past the burst
+        # bank words, with random fill past the burst: the sweep's soft words
+        # come from APP k - 1, and the APP answering the pass is APP k
         for b in range(BEAT_STRIDE):
             symbols.append(burst.beats[b] if b < beats else rng.getrandbits(64))
-            app = result.app[k - 1][b] if update and b < beats else rng.getrandbits(48)
+            app = result.app[k - 1][b] if residual and b < beats else rng.getrandbits(48)
             apps.append(app)
             softs.append(soft_word(app))
+            answers.append(result.app[k][b] if k >= 1 and b < beats else 0)
             llrs.append(result.llr[k][b] if k >= 1 and b < beats else 0)
 
-        # trajectory written by the pass
-        written = result.trajectories[1] if k == 0 else result.trajectories.get(k + 1, [])
-        written = list(written) if writes else []
+        # trajectory written by pass 0, or by the APP of the pass
+        written = list(result.trajectories[k + 1])
         trajectories += written + [0] * (PHASE_STRIDE - len(written))
 
     write_hex(out / "datapath_commands.hex", commands, 32)
@@ -138,6 +139,7 @@ def main():
     write_hex(out / "datapath_symbols.hex", symbols, 64)
     write_hex(out / "datapath_app.hex", apps, 48)
     write_hex(out / "datapath_soft.hex", softs, 64)
+    write_hex(out / "datapath_answer.hex", answers, 48)
     write_hex(out / "datapath_llr.hex", llrs, 48)
     write_hex(out / "datapath_trajectories.hex", trajectories, 16)
     write_hex(out / "datapath_count.hex", [len(order)], 32)
