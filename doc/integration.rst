@@ -76,6 +76,12 @@ With two lanes, bits 47:24 of ``m_axis_llr_tdata`` are driven low and bits 47:24
 of ``s_axis_app_tdata`` are not read. The ports keep their four-lane width so
 that the decoder interface does not change with ``LANES``.
 
+The decoder must return the APP of each pass in beat order and finish one
+pass's APP before it starts the next. The block correlates one APP pass at a
+time, and holds ``s_axis_app_tready`` low on a beat of another pass until the
+pass in progress is done, so a decoder that interleaves passes stalls until
+the watchdog abandons one of them.
+
 Test
 ----
 

@@ -410,9 +410,10 @@ trajectories).
        and residual 0xFFFF is pushed
 
 ``s_axis_app_tready`` is low while the ``clk`` domain is in reset and while the
-beat in the APP input register must wait. A matched beat waits while:
+beat in the APP input register must wait. A matched beat waits while the lanes
+sweep its burst, whose symbol and soft banks they are reading. A matched beat
+that is to be correlated (beats 0 to ``P - 1`` of its pass) also waits while:
 
-* the lanes sweep its burst, whose symbol and soft banks they are reading,
 * the APP of another pass is being correlated, that is from its first beat
   until its beat ``P - 1``, its TLAST or its abandonment,
 * the zeros that stand for the missing beats of an early TLAST are being
