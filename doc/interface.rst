@@ -228,7 +228,9 @@ credits, so back-pressure never stalls a read already issued, and a pass without
 back-pressure takes exactly ``P`` read cycles.
 
 The first LLR beat of a burst's next pass leaves at most 15 cycles after the
-APP TLAST of its previous pass is accepted. The decoder keeps pace when it
+APP TLAST of its previous pass is accepted, when that TLAST came on beat ``P``.
+After an early TLAST the next pass may wait for the phases that the missing
+beats still have to give. The decoder keeps pace when it
 returns APP beat ``j`` of a pass no more than ``L`` cycles after it accepted LLR
 beat ``j``. A turbo decoder needs the whole codeword first, so ``L`` is at
 least ``P``. With a gap of ``g`` cycles between passes, ``L = P - 14 + 2g``, and
