@@ -308,9 +308,10 @@ Residual
 ~~~~~~~~
 
 The sweep of the last pass ``N``, when ``N`` is 2 or more, measures how far its
-LLRs still turn from the soft symbols that the APP of pass ``N - 1`` stored
-(Soft symbols, below). With ``LLR_I`` and ``LLR_Q`` of symbol ``n`` as sent in
-pass ``N``:
+LLRs still turn from the stored soft symbols. For symbol ``n``, ``LLR_I`` and
+``LLR_Q`` are as sent in pass ``N``, and (``SI``, ``SQ``) is the soft symbol
+stored for it when pass ``N`` starts (Soft symbols, below), which is that of
+APP ``N - 1`` unless that APP closed before reaching it:
 
 .. code-block:: text
 
