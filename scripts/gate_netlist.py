@@ -438,13 +438,68 @@ def compile_function(text):
     return function
 
 
-def tie_pin_low(text, instance, pin):
-    """Netlist text with one pin of one instance reconnected to 1'b0."""
+def tie_pin(text, instance, pin, value):
+    """Netlist text with one pin of one instance reconnected to a constant."""
     header = re.search(r"(?:\\" + re.escape(instance) + r"\s|\b" + re.escape(instance) + r"\b)\s*\(", text)
     if not header:
         raise NetlistError(f"cannot find instance {instance}")
     end = text.index(";", header.end())
-    body, count = re.subn(r"\." + re.escape(pin) + r"\s*\([^()]*\)", f".{pin}(1'b0)", text[header.end():end])
+    body, count = re.subn(r"\." + re.escape(pin) + r"\s*\([^()]*\)", f".{pin}(1'b{value})", text[header.end():end])
     if count != 1:
         raise NetlistError(f"{instance} has {count} connections of pin {pin}")
     return text[:header.end()] + body + text[end:]
+
+
+def flop_cells(netlist, library):
+    return {cell for cell, _ in netlist.instances.values()
+            if library.get(cell, {}).get("storage") == "ff"}
+
+
+def write_delayed_copy(netlist, flops, work, delay="0.1"):
+    """Copy of the netlist for Icarus, with every flop output delayed.
+
+    The kit's flops switch in zero time, so a flop behind a deeper clock tree branch would
+    take its neighbour's new value in the same time step.
+    """
+    cells = netlist.cells
+    wrappers = []
+    for cell in sorted(flops):
+        ports = cells[cell]
+        decls = []
+        connections = []
+        assigns = []
+        for pin, (direction, width, msb, lsb) in ports.items():
+            if width != 1:
+                raise NetlistError(f"flop {cell} has a bus pin {pin}")
+            decls.append(f"  {direction} {pin};")
+            if direction == "output":
+                decls.append(f"  wire {pin}_undelayed;")
+                connections.append(f".{pin}({pin}_undelayed)")
+                assigns.append(f"  assign #{delay} {pin} = {pin}_undelayed;")
+            else:
+                connections.append(f".{pin}({pin})")
+        wrappers.append(f"module {cell}_delayed ({', '.join(ports)});\n" + "\n".join(decls) + "\n"
+                        f"  {cell} kit_cell ({', '.join(connections)});\n" + "\n".join(assigns) + "\nendmodule\n")
+    with open(os.path.join(work, "delayed_flops.v"), "w") as handle:
+        handle.write("`timescale 1ns/10ps\n\n" + "\n".join(wrappers))
+
+    pattern = re.compile(r"^(\s*)(" + "|".join(sorted(flops)) + r")(\s+\S)", re.M)
+    text, count = pattern.subn(r"\1\2_delayed\3", open(netlist.path).read())
+    expected = sum(1 for cell, _ in netlist.instances.values() if cell in flops)
+    if count != expected:
+        raise NetlistError(f"renamed {count} flop instances in the netlist copy, expected {expected}")
+    with open(os.path.join(work, "netlist.v"), "w") as handle:
+        handle.write(text)
+
+
+if __name__ == "__main__":
+    import sys
+    if len(sys.argv) != 4 or sys.argv[1] != "delayed":
+        sys.exit("usage: gate_netlist.py delayed NETLIST WORK")
+    try:
+        library = read_liberty_cells(CELL_LIBERTY)
+        netlist = Netlist(sys.argv[2], kit_cells(), top="bpe")
+        write_delayed_copy(netlist, flop_cells(netlist, library), sys.argv[3])
+    except (NetlistError, OSError) as error:
+        sys.exit(f"gate_netlist: {error}")
+    print(f"gate_netlist: {len(netlist.instances)} instances, flop outputs delayed, in {sys.argv[3]}")

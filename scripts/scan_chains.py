@@ -12,7 +12,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gate_netlist  # noqa: E402
 
 CLOCK_PORTS = ("clk", "csr_clk")
-FLOP_DELAY = "0.1"
 
 
 class ChainError(Exception):
@@ -146,38 +145,10 @@ def escape(name):
 
 def write_simulation(netlist, chains, flops, work, cycles_extra=16, seed=1):
     """Netlist copy with delayed flop outputs, stimulus files and the testbench."""
-    cells = netlist.cells
-
-    # give every flop output a delay, so that flops behind a deeper clock tree branch do not see
-    # their neighbour's new value in the same time step
-    wrappers = []
-    for cell in sorted(flops):
-        ports = cells[cell]
-        decls = []
-        connections = []
-        assigns = []
-        for pin, (direction, width, msb, lsb) in ports.items():
-            if width != 1:
-                raise ChainError(f"flop {cell} has a bus pin {pin}")
-            decls.append(f"  {direction} {pin};")
-            if direction == "output":
-                decls.append(f"  wire {pin}_undelayed;")
-                connections.append(f".{pin}({pin}_undelayed)")
-                assigns.append(f"  assign #{FLOP_DELAY} {pin} = {pin}_undelayed;")
-            else:
-                connections.append(f".{pin}({pin})")
-        wrappers.append(f"module {cell}_delayed ({', '.join(ports)});\n" + "\n".join(decls) + "\n"
-                        f"  {cell} kit_cell ({', '.join(connections)});\n" + "\n".join(assigns) + "\nendmodule\n")
-    with open(os.path.join(work, "delayed_flops.v"), "w") as handle:
-        handle.write("`timescale 1ns/10ps\n\n" + "\n".join(wrappers))
-
-    pattern = re.compile(r"^(\s*)(" + "|".join(sorted(flops)) + r")(\s+\S)", re.M)
-    text, count = pattern.subn(r"\1\2_delayed\3", open(netlist.path).read())
-    expected = sum(1 for cell, _ in netlist.instances.values() if cell in flops)
-    if count != expected:
-        raise ChainError(f"renamed {count} flop instances in the netlist copy, expected {expected}")
-    with open(os.path.join(work, "netlist.v"), "w") as handle:
-        handle.write(text)
+    try:
+        gate_netlist.write_delayed_copy(netlist, flops, work)
+    except gate_netlist.NetlistError as error:
+        raise ChainError(str(error))
 
     # stimulus: two passes of the longest chain on each clock, random bits after a 0011 prelude
     rng = random.Random(seed)

@@ -32,7 +32,7 @@ def main():
 
     # tie its pin low in a copy of the text
     pin = PINS[args.mode]
-    text = gate_netlist.tie_pin_low(open(args.netlist).read(), name, pin)
+    text = gate_netlist.tie_pin(open(args.netlist).read(), name, pin, 0)
     with open(args.output, "w") as handle:
         handle.write(text)
     print(f"scan_shift_broken: {pin} of {name} (flop {len(members) // 2 + 1} of {len(members)} "

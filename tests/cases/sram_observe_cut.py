@@ -53,7 +53,7 @@ def main():
 
     # tie the tap low in a copy of the text
     name, pin = taps[0]
-    text = gate_netlist.tie_pin_low(open(args.netlist).read(), name, pin)
+    text = gate_netlist.tie_pin(open(args.netlist).read(), name, pin, 0)
     with open(args.output, "w") as handle:
         handle.write(text)
     print(f"sram_observe_cut: {name}/{pin}, the fold tap of {macro}/{PIN}, tied low in {args.output}")
