@@ -67,26 +67,30 @@ module reset_x_tb;
   integer acks = 0;
   integer wrong = 0;
 
-  task report_unknown(input [8*24-1:0] name, input [63:0] value);
-    begin
-      unknown = unknown + 1;
-      if (unknown <= 20)
-        $display("reset_x_tb: %0t: %0s is %0b", $time, name, value);
-    end
-  endtask
+  // Count an unknown output, and show the first few.
+  integer unknown_count [0:7];
+  integer index;
+  initial for (index = 0; index < 8; index = index + 1) unknown_count[index] = 0;
+
+`define CHECK_KNOWN(port, slot) \
+  if (^dut.port === 1'bx) begin \
+    unknown = unknown + 1; \
+    unknown_count[slot] = unknown_count[slot] + 1; \
+    if (unknown <= 20) $display("reset_x_tb: %t: %0s is %b", $time, `"port`", dut.port); \
+  end
 
   // core-clock outputs, sampled before each rising edge
   always @(negedge clk) begin
     if (checking) begin
       samples = samples + 1;
-      if (^dut.s_axis_sym_tready === 1'bx) report_unknown("s_axis_sym_tready", dut.s_axis_sym_tready);
-      if (^dut.s_axis_app_tready === 1'bx) report_unknown("s_axis_app_tready", dut.s_axis_app_tready);
-      if (^dut.m_axis_llr_tvalid === 1'bx) report_unknown("m_axis_llr_tvalid", dut.m_axis_llr_tvalid);
-      if (^dut.scan_out === 1'bx) report_unknown("scan_out", dut.scan_out);
+      `CHECK_KNOWN(s_axis_sym_tready, 0)
+      `CHECK_KNOWN(s_axis_app_tready, 1)
+      `CHECK_KNOWN(m_axis_llr_tvalid, 2)
+      `CHECK_KNOWN(scan_out, 3)
       if (dut.m_axis_llr_tvalid === 1'b1) begin
         llr_beats = llr_beats + 1;
-        if (^dut.m_axis_llr_tlast === 1'bx) report_unknown("m_axis_llr_tlast", dut.m_axis_llr_tlast);
-        if (^dut.m_axis_llr_tuser === 1'bx) report_unknown("m_axis_llr_tuser", dut.m_axis_llr_tuser);
+        `CHECK_KNOWN(m_axis_llr_tlast, 4)
+        `CHECK_KNOWN(m_axis_llr_tuser, 5)
         if (dut.m_axis_llr_tlast === 1'b1) llr_lasts = llr_lasts + 1;
       end
     end
@@ -96,10 +100,10 @@ module reset_x_tb;
   always @(negedge csr_clk) begin
     if (checking) begin
       samples = samples + 1;
-      if (^dut.csr_ack === 1'bx) report_unknown("csr_ack", dut.csr_ack);
+      `CHECK_KNOWN(csr_ack, 6)
       if (dut.csr_ack === 1'b1) begin
         acks = acks + 1;
-        if (^dut.csr_rdata === 1'bx) report_unknown("csr_rdata", dut.csr_rdata);
+        `CHECK_KNOWN(csr_rdata, 7)
       end
     end
   end
@@ -182,6 +186,14 @@ module reset_x_tb;
     checking = 1'b0;
     $display("reset_x_tb: %0d samples, %0d LLR beats, %0d with TLAST, %0d acknowledges, %0d unknown",
              samples, llr_beats, llr_lasts, acks, unknown);
+    if (unknown_count[0]) $display("reset_x_tb: s_axis_sym_tready unknown in %0d samples", unknown_count[0]);
+    if (unknown_count[1]) $display("reset_x_tb: s_axis_app_tready unknown in %0d samples", unknown_count[1]);
+    if (unknown_count[2]) $display("reset_x_tb: m_axis_llr_tvalid unknown in %0d samples", unknown_count[2]);
+    if (unknown_count[3]) $display("reset_x_tb: scan_out unknown in %0d samples", unknown_count[3]);
+    if (unknown_count[4]) $display("reset_x_tb: m_axis_llr_tlast unknown in %0d valid beats", unknown_count[4]);
+    if (unknown_count[5]) $display("reset_x_tb: m_axis_llr_tuser unknown in %0d valid beats", unknown_count[5]);
+    if (unknown_count[6]) $display("reset_x_tb: csr_ack unknown in %0d samples", unknown_count[6]);
+    if (unknown_count[7]) $display("reset_x_tb: csr_rdata unknown in %0d acknowledges", unknown_count[7]);
     if (unknown != 0 || wrong != 0)
       $display("reset_x_tb: FAIL: %0d unknown control outputs, %0d wrong reads", unknown, wrong);
     else if (llr_lasts == 0)
