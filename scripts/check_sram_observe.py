@@ -43,7 +43,7 @@ class Logic:
 
     def _inputs(self, name):
         cell, pins = self.netlist.instances[name]
-        return [pin for pin in self.library[cell]["inputs"]]
+        return list(self.library[cell]["inputs"])
 
     def _evaluate(self, name, output, pin=None):
         """Output value with every unknown input free, or None if it can change.
@@ -227,6 +227,7 @@ def check(path):
     def fail(line):
         print(line)
         failures.append(f"{macro} {line.strip()}")
+
     for macro in macros:
         cell, pins = netlist.instances[macro]
         ports = netlist.cells[cell]
@@ -259,7 +260,9 @@ def check(path):
                 fail(f"  {pin:16} held at {test.values[net]} by test_mode: FAIL")
                 continue
             nets = stem(net)
-            buffers = f" ({len(nets) - 1} buffers)" if len(nets) > 2 else " (1 buffer)" if len(nets) == 2 else ""
+            buffers = ""
+            if len(nets) > 1:
+                buffers = f" ({len(nets) - 1} buffer{'s' if len(nets) > 2 else ''})"
             reached = sorted(cone(nets, True)[0] & observers)
             if reached:
                 shown = ", ".join(reached[:SHOWN_FLOPS])

@@ -82,6 +82,12 @@ def clock_root(netlist, passes, net):
 
 def trace(netlist, library):
     flops, passes = cell_classes(netlist, library)
+    for port in ("scan_in", "scan_out"):
+        if port not in netlist.ports:
+            raise ChainError(f"the netlist has no {port} port")
+        direction, msb, lsb = netlist.ports[port]
+        if lsb not in (0, None) or (msb or 0) < 0:
+            raise ChainError(f"{port} is declared [{msb}:{lsb}]; the stimulus expects [N:0]")
     scan_in = netlist.port_bits("scan_in")
     scan_out = netlist.port_bits("scan_out")
     if len(scan_in) != len(scan_out):
