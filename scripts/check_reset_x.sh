@@ -134,8 +134,8 @@ if check_netlist "$work.v" "$work"; then
   echo "FAIL: self-test, the check passed a netlist with a control register's reset removed"
   exit 1
 fi
-if ! grep -Eq '^reset_x_tb: .* ns: (s_axis_sym_tready|s_axis_app_tready|m_axis_llr_tvalid|csr_ack) is' "$work/run.log"; then
-  echo "FAIL: self-test, the check failed, but not on an unknown control output"
+if ! grep -Eq '^reset_x_tb: csr_ack unknown in [0-9]+ samples' "$work/run.log"; then
+  echo "FAIL: self-test, the check failed, but not on an unknown csr_ack"
   exit 1
 fi
 echo "check_reset_x: self-test, the netlist without the reset failed as it should"

@@ -70,6 +70,8 @@ module reset_x_tb;
   // Count an unknown output, and show the first few.
   integer unknown_count [0:7];
   integer index;
+  integer bit_index;
+  reg [63:0] scan_out_unknown = 64'd0;
   initial for (index = 0; index < 8; index = index + 1) unknown_count[index] = 0;
 
 `define CHECK_KNOWN(port, slot) \
@@ -87,6 +89,8 @@ module reset_x_tb;
       `CHECK_KNOWN(s_axis_app_tready, 1)
       `CHECK_KNOWN(m_axis_llr_tvalid, 2)
       `CHECK_KNOWN(scan_out, 3)
+      for (bit_index = 0; bit_index < $bits(dut.scan_out); bit_index = bit_index + 1)
+        if (dut.scan_out[bit_index] === 1'bx) scan_out_unknown[bit_index] = 1'b1;
       if (dut.m_axis_llr_tvalid === 1'b1) begin
         llr_beats = llr_beats + 1;
         `CHECK_KNOWN(m_axis_llr_tlast, 4)
@@ -189,7 +193,11 @@ module reset_x_tb;
     if (unknown_count[0]) $display("reset_x_tb: s_axis_sym_tready unknown in %0d samples", unknown_count[0]);
     if (unknown_count[1]) $display("reset_x_tb: s_axis_app_tready unknown in %0d samples", unknown_count[1]);
     if (unknown_count[2]) $display("reset_x_tb: m_axis_llr_tvalid unknown in %0d samples", unknown_count[2]);
-    if (unknown_count[3]) $display("reset_x_tb: scan_out unknown in %0d samples", unknown_count[3]);
+    if (unknown_count[3]) begin
+      $display("reset_x_tb: scan_out unknown in %0d samples", unknown_count[3]);
+      for (bit_index = 0; bit_index < $bits(dut.scan_out); bit_index = bit_index + 1)
+        if (scan_out_unknown[bit_index]) $display("reset_x_tb: scan_out[%0d] unknown at least once", bit_index);
+    end
     if (unknown_count[4]) $display("reset_x_tb: m_axis_llr_tlast unknown in %0d valid beats", unknown_count[4]);
     if (unknown_count[5]) $display("reset_x_tb: m_axis_llr_tuser unknown in %0d valid beats", unknown_count[5]);
     if (unknown_count[6]) $display("reset_x_tb: csr_ack unknown in %0d samples", unknown_count[6]);
