@@ -264,6 +264,21 @@ def compare(chains, groups, work):
         first = wrong[0]
         print(f"  chain {chain['index']}: {length} flops on {chain['clock']}, {len(wrong)} of {checked} bits "
               f"wrong, first at clock {first + 1} (got {stream[first]}); {found}: FAIL")
+
+    # a chain must hold while only the other clock runs
+    moved = failures
+    for group in groups:
+        words = observed.get(group["clock"], [])
+        for chain in chains:
+            if chain["clock"] == group["clock"]:
+                continue
+            values = {word[len(word) - 1 - chain["index"]] for word in words}
+            if len(values) > 1:
+                failures += 1
+                print(f"  chain {chain['index']}: scan_out[{chain['index']}] changes while only "
+                      f"{group['clock']} runs: FAIL")
+    if failures == moved and len(groups) > 1:
+        print("  every chain held while only the other clock ran: pass")
     return failures
 
 
