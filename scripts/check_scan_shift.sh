@@ -90,24 +90,28 @@ fi
 failures=0
 for mode in enable cut; do
   case $mode in
-    enable) expect='chain 3: .* bits wrong' ;;
-    cut) expect='chain 3: .* reaches no scan flop|flops are on no chain' ;;
+    enable)
+      broken="one scan enable tied low"
+      expect='chain 3: .* bits wrong' ;;
+    cut)
+      broken="one scan input tied low"
+      expect='chain 3: .* reaches no scan flop|flops are on no chain' ;;
   esac
   work=$build/selftest_$mode
   mkdir -p "$work"
-  echo "check_scan_shift: self-test, scan ${mode} broken on chain 3"
+  echo "check_scan_shift: self-test, chain 3 with $broken"
   if ! python3 "$root/tests/cases/scan_shift_broken.py" "$mode" "$netlist" "$work.v"; then
     echo "FAIL: self-test could not write the broken netlist"
     exit 1
   fi
   log=$work.log
   if check "$work.v" "$work" 2>&1 | tee "$log"; then
-    echo "FAIL: self-test, the check passed a netlist with the scan $mode broken"
+    echo "FAIL: self-test, the check passed chain 3 with $broken"
     failures=$((failures + 1))
   elif grep -Eq "$expect" "$log"; then
-    echo "check_scan_shift: self-test, the broken $mode case failed as it should"
+    echo "check_scan_shift: self-test, chain 3 with $broken failed as it should"
   else
-    echo "FAIL: self-test, the broken $mode case failed for another reason"
+    echo "FAIL: self-test, chain 3 with $broken failed for another reason"
     failures=$((failures + 1))
   fi
 done
