@@ -3,15 +3,16 @@
 import os
 import re
 
-PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
-KIT = os.path.join(PDK_ROOT, "ihp-sg13g2", "libs.ref")
+# An unset PDK_ROOT leaves relative paths, which then fail to open.
+KIT = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref")
 CELL_MODELS = os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v")
-CELL_PRIMITIVES = os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_udp.v")
 CELL_LIBERTY = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
 SRAM_MODELS = os.path.join(KIT, "sg13g2_sram", "verilog")
-SRAM_LIBERTY = os.path.join(KIT, "sg13g2_sram", "lib")
 
 CONSTANTS = ("1'b0", "1'b1")
+
+PORT_DECLARATION = re.compile(
+    r"\b(input|output|inout)\b\s*(?:wire|reg)?\s*(\[\s*(\d+)\s*:\s*(\d+)\s*\])?([^;()]*);")
 
 TOKEN = re.compile(r"""
     (?P<space>\s+)
@@ -62,7 +63,7 @@ def read_port_widths(path):
     for match in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
         ports = {}
         body = match.group(2)
-        for decl in re.finditer(r"\b(input|output|inout)\b\s*(?:wire|reg)?\s*(\[\s*(\d+)\s*:\s*(\d+)\s*\])?([^;()]*);", body):
+        for decl in PORT_DECLARATION.finditer(body):
             direction = decl.group(1)
             width = abs(int(decl.group(3)) - int(decl.group(4))) + 1 if decl.group(2) else 1
             msb = int(decl.group(3)) if decl.group(2) else None
