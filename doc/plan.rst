@@ -2,7 +2,9 @@ Design plan
 ===========
 
 The burst phase estimator is built flat as one level, ``bpe``, in IHP SG13G2 at
-133 MHz (7.5 ns) with 13 single-port SRAMs. This plan gives the units, the
+133 MHz (7.5 ns) with 13 single-port SRAMs. There are no hardened partitions,
+so the block is timed once, flat, in every mode, and no flat timing across
+levels is needed. This plan gives the units, the
 pipeline and the interfaces between units. The behaviour at the ports is in the
 interface specification, and the floorplan, clocking and power grid are in the
 sections below it.
