@@ -46,6 +46,7 @@ POP_RACE = 19
 REFINE = 20
 LATE_APP = 21
 SAME_TAG = 22
+CUT_IN = 23
 
 ROLE_NAMES = {
     WORKLOAD: "workload", VIRUS: "power virus", WINDOW_0: "h = 0", WINDOW_7: "h = 7",
@@ -55,7 +56,7 @@ ROLE_NAMES = {
     AFTER_WRITES: "after register writes", SLOW_REPORTS: "slow report reads",
     EARLY_LAST: "early APP TLAST", EXTRA_BEATS: "extra APP beats", LOST_BEAT: "lost APP beat",
     POP_RACE: "REPORT_POP race", REFINE: "code-aided refinement", LATE_APP: "late APP of the last pass",
-    SAME_TAG: "same burst tag on two carriers",
+    SAME_TAG: "same burst tag on two carriers", CUT_IN: "APP beat of another pass cut in",
 }
 
 NO_LLR = 0xFFFFFFFF
@@ -211,6 +212,14 @@ def build_cases():
     cases.append(Case(SAME_TAG, burst(64, 65.0, 0.01, 40, 6.0, seed=530), 2, 4, 8,
                       "carrier 1, APP of pass 2 lost", llr_passes=2, check_report=False))
     cases.append(Case(SAME_TAG, burst(64, -145.0, -0.01, 40, 6.0, seed=531), 2, 4, 8, "carrier 2"))
+
+    # Beat 0 of the second burst's APP of pass 1 comes inside the first burst's. It waits until the
+    # watchdog abandons the first burst, whose report is then fixed.
+    cases.append(Case(CUT_IN, burst(64, 100.0, 0.01, 40, 6.0, seed=540), 2, 3, 8,
+                      "APP of pass 1 stalled behind the other slot's beat", llr_passes=1,
+                      check_report=False))
+    cases.append(Case(CUT_IN, burst(64, -60.0, -0.01, 40, 6.0, seed=541), 2, 3, 8,
+                      "beat 0 of its APP of pass 1 cut in"))
 
     return cases
 
