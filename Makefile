@@ -90,3 +90,4 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+include scripts/checks.mk

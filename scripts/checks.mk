@@ -1,0 +1,88 @@
+# Own sign-off checks on the layout
+
+FINAL_ODB := $(BUILD)/6_final.odb
+FINAL_NETLIST := $(BUILD)/6_final.v
+FINAL_GDS := $(BUILD)/6_final.gds
+SIGNOFF_OUT := build/signoff
+CHECKS_OUT := build/checks
+IR_MAPS := $(CHECKS_OUT)/ir_maps
+POWER_WORK := build/power
+CHECK_ENV := ODB=$(FINAL_ODB) SIGNOFF_OUT=$(SIGNOFF_OUT)
+OWN_CHECKS := skew utilization power ir-maps scan-shift reset-x sram-observe
+
+.PHONY: signoff $(OWN_CHECKS:%=check-%) check-failures
+
+check-skew:
+	@mkdir -p $(CHECKS_OUT)
+	$(CHECK_ENV) CORNER=slow openroad -no_init -exit -threads 2 scripts/check_skew.tcl 2>&1 | tee $(CHECKS_OUT)/skew_slow.log
+	$(CHECK_ENV) CORNER=fast openroad -no_init -exit -threads 2 scripts/check_skew.tcl 2>&1 | tee $(CHECKS_OUT)/skew_fast.log
+
+check-utilization:
+	@mkdir -p $(CHECKS_OUT)
+	$(CHECK_ENV) openroad -no_init -exit scripts/check_utilization.tcl 2>&1 | tee $(CHECKS_OUT)/utilization.log
+
+check-power:
+	@mkdir -p $(CHECKS_OUT)
+	$(CHECK_ENV) WORK_DIR=$(POWER_WORK) scripts/check_power.sh $(FINAL_NETLIST) 2>&1 | tee $(CHECKS_OUT)/power.log
+
+# The maps take the power virus's activity that check-power leaves.
+check-ir-maps:
+	@mkdir -p $(CHECKS_OUT)
+	$(CHECK_ENV) ACTIVITY=$(POWER_WORK)/power_virus.saif $(PYTHON_EXE) scripts/ir_maps.py $(IR_MAPS) 2>&1 | tee $(CHECKS_OUT)/ir_maps.log
+
+check-scan-shift:
+	@mkdir -p $(CHECKS_OUT)
+	scripts/check_scan_shift.sh $(FINAL_NETLIST) 2>&1 | tee $(CHECKS_OUT)/scan_shift.log
+
+check-reset-x:
+	@mkdir -p $(CHECKS_OUT)
+	scripts/check_reset_x.sh $(FINAL_NETLIST) 2>&1 | tee $(CHECKS_OUT)/reset_x.log
+
+check-sram-observe:
+	@mkdir -p $(CHECKS_OUT)
+	python3 scripts/check_sram_observe.py $(FINAL_NETLIST) 2>&1 | tee $(CHECKS_OUT)/sram_observe.log
+
+# Run signoff and then every own check, each even when an earlier one failed, and fail at the end if
+# any did. The checks read the flow's final views and signoff's parasitics, so the flow runs once, here.
+signoff: final
+	@mkdir -p $(CHECKS_OUT)
+	@failed=""; \
+	for file in $(FINAL_ODB) $(FINAL_NETLIST) $(FINAL_GDS); do \
+	  [ -f $$file ] || { echo "signoff: $$file is missing"; failed="$$failed inputs"; }; \
+	done; \
+	echo "signoff: running signoff run signoff/bpe.toml --out $(SIGNOFF_OUT)"; \
+	signoff run signoff/bpe.toml --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS_OUT)/signoff.log || failed="$$failed signoff"; \
+	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(CHECKS_OUT)/signoff.log | tail -1); \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: running check-$$check"; \
+	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
+	done; \
+	echo; \
+	echo "signoff summary"; \
+	echo "  signoff run: $${verdict:-no verdict}"; \
+	for check in signoff $(OWN_CHECKS); do \
+	  case " $$failed " in *" $$check "*) result=FAIL ;; *) result=PASS ;; esac; \
+	  printf '  %-14s %s\n' $$check $$result; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL ($$failed )"; exit 1; fi; \
+	echo "signoff: every check passed"
+
+# Show that each own check fails on a bad input or a limit that no layout meets.
+check-failures:
+	@mkdir -p $(CHECKS_OUT)
+	@failed=""; \
+	expect_failure() { \
+	  name=$$1; shift; \
+	  if "$$@" > $(CHECKS_OUT)/$$name.expected_failure.log 2>&1; then \
+	    echo "$$name: passed where it should have failed"; failed="$$failed $$name"; \
+	  else \
+	    tail -1 $(CHECKS_OUT)/$$name.expected_failure.log; echo "$$name: failed as it should"; \
+	  fi; \
+	}; \
+	expect_failure skew env $(CHECK_ENV) CORNER=slow SKEW_LIMIT=0.01 openroad -no_init -exit -threads 2 scripts/check_skew.tcl; \
+	expect_failure utilization env $(CHECK_ENV) UTILIZATION_LIMIT=20 openroad -no_init -exit scripts/check_utilization.tcl; \
+	expect_failure power env $(CHECK_ENV) WORK_DIR=$(POWER_WORK) MIN_RATIO=100 scripts/check_power.sh $(FINAL_NETLIST); \
+	expect_failure ir_maps env $(CHECK_ENV) ACTIVITY=tests/cases/foreign_activity.saif \
+	  $(PYTHON_EXE) scripts/ir_maps.py $(CHECKS_OUT)/ir_maps_foreign; \
+	if [ -n "$$failed" ]; then echo "check-failures: FAIL ($$failed )"; exit 1; fi; \
+	echo "check-failures: every own check failed on its bad input"
