@@ -52,7 +52,7 @@ signoff: final
 	done; \
 	echo "signoff: running signoff run signoff/bpe.toml --out $(SIGNOFF_OUT)"; \
 	signoff run signoff/bpe.toml --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS_OUT)/signoff.log || failed="$$failed signoff"; \
-	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(CHECKS_OUT)/signoff.log | tail -1); \
+	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(CHECKS_OUT)/signoff.log | tail -1 || true); \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: running check-$$check"; \
 	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \

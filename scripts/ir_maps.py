@@ -105,12 +105,12 @@ if not power or not annotated or not unannotated or not floating:
 share = 100 * int(annotated.group(1)) / (int(annotated.group(1)) + int(unannotated.group(1)))
 print(f"ir_maps: {annotated.group(1)} pins annotated ({share:.1f}%), total power {1000 * float(power.group(1)):.1f} mW")
 print("ir_maps: power in the solver " + ", ".join(f"{rail} {1000 * float(total):.1f} mW" for rail, total, _, _ in reports))
-# The solver leaves out cells whose supply pins are on no net, so their current would be missing from the map.
-if int(floating.group(1)):
-    fail(f"{floating.group(1)} supply pins of cells are on no net")
 # An activity file of another netlist or scope annotates next to nothing, and the map would show guesses.
 if share < 90:
     fail(f"{activity} annotates only {share:.1f}% of the pins")
+# The solver leaves out cells whose supply pins are on no net, so their current would be missing from the map.
+if int(floating.group(1)):
+    fail(f"{floating.group(1)} supply pins of cells are on no net")
 
 with open(os.path.join(out, "outline.csv")) as handle:
     rows = [line.strip().split(",") for line in handle if line.strip()]
