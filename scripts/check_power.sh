@@ -115,6 +115,7 @@ for test in workload power_virus; do
   SAIF=$work/$test.saif openroad -no_init -exit -threads 2 "$work/power.tcl" > "$work/$test.power.log" 2>&1 \
     || { tail -5 "$work/$test.power.log"; fail "openroad stopped on the power of $test"; }
   grep '^parasitics:' "$work/$test.power.log" | sed "s/^/check_power: $test /"
+  ! grep -q 'spef.*not found' "$work/$test.power.log" || fail "$spef names nets or pins that the database lacks"
 
   # Count the pins that the simulation annotated; unannotated ones get propagated guesses.
   annotated=$(awk '$1 == "saif" {print $2}' "$work/$test.power.log")
