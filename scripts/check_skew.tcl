@@ -54,6 +54,9 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
+# Measure without the SDC's derates, which scale every latency alike and would count 5% of it as skew.
+unset_timing_derate
+
 # Take the extracted parasitics of the sign-off run where they exist, else estimate them from placement.
 if {[file exists $spef]} {
   puts "check_skew: parasitics extracted by signoff, $spef"
