@@ -36,7 +36,6 @@ for entry in bench["plusargs"]:
     for test in ("workload", "power_virus"):
         if f"+test={test}" in entry.split():
             runs[test] = entry
-print(f'bench_top={bench["top"]}')
 print(f'bench_files="{" ".join(bench["files"])}"')
 print(f'package="{" ".join(name for name in design["files"] if name.endswith("_pkg.sv"))}"')
 print(f'period={design["clocks"][0]["period_ns"]}')
@@ -66,7 +65,7 @@ if [ -x "$work/obj/sim" ] && [ "$(cat "$work/sim.key" 2>/dev/null)" = "$key" ]; 
 else
   echo "check_power: building the bench on the netlist (several minutes)"
   rm -f "$work/sim.key"
-  verilator "${flags[@]}" -Mdir "$work/obj" -o sim "${sources[@]}" > "$work/build.log" 2>&1 \
+  timeout 3600 verilator "${flags[@]}" -Mdir "$work/obj" -o sim "${sources[@]}" > "$work/build.log" 2>&1 \
     || { tail -20 "$work/build.log"; fail "the bench did not build on the netlist"; }
   echo "$key" > "$work/sim.key"
 fi
@@ -112,7 +111,7 @@ TCL
 
 declare -A cells
 for test in workload power_virus; do
-  SAIF=$work/$test.saif openroad -no_init -exit -threads 2 "$work/power.tcl" > "$work/$test.power.log" 2>&1 \
+  SAIF=$work/$test.saif timeout 1800 openroad -no_init -exit -threads 2 "$work/power.tcl" > "$work/$test.power.log" 2>&1 \
     || { tail -5 "$work/$test.power.log"; fail "openroad stopped on the power of $test"; }
   grep '^parasitics:' "$work/$test.power.log" | sed "s/^/check_power: $test /"
   ! grep -q 'spef.*not found' "$work/$test.power.log" || fail "$spef names nets or pins that the database lacks"
