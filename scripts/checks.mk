@@ -14,12 +14,12 @@ OWN_CHECKS := skew utilization power ir-maps scan-shift reset-x sram-observe
 
 check-skew:
 	@mkdir -p $(CHECKS_OUT)
-	$(CHECK_ENV) CORNER=slow openroad -no_init -exit -threads 2 scripts/check_skew.tcl 2>&1 | tee $(CHECKS_OUT)/skew_slow.log
-	$(CHECK_ENV) CORNER=fast openroad -no_init -exit -threads 2 scripts/check_skew.tcl 2>&1 | tee $(CHECKS_OUT)/skew_fast.log
+	$(CHECK_ENV) CORNER=slow timeout 1800 openroad -no_init -exit -threads 2 scripts/check_skew.tcl 2>&1 | tee $(CHECKS_OUT)/skew_slow.log
+	$(CHECK_ENV) CORNER=fast timeout 1800 openroad -no_init -exit -threads 2 scripts/check_skew.tcl 2>&1 | tee $(CHECKS_OUT)/skew_fast.log
 
 check-utilization:
 	@mkdir -p $(CHECKS_OUT)
-	$(CHECK_ENV) openroad -no_init -exit scripts/check_utilization.tcl 2>&1 | tee $(CHECKS_OUT)/utilization.log
+	$(CHECK_ENV) timeout 600 openroad -no_init -exit scripts/check_utilization.tcl 2>&1 | tee $(CHECKS_OUT)/utilization.log
 
 check-power:
 	@mkdir -p $(CHECKS_OUT)
