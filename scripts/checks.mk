@@ -12,10 +12,15 @@ OWN_CHECKS := skew utilization power ir-maps scan-shift reset-x sram-observe
 
 .PHONY: signoff $(OWN_CHECKS:%=check-%) check-failures
 
+# Run both corners, each in a session of its own, even when the first fails.
 check-skew:
 	@mkdir -p $(CHECKS_OUT)
-	$(CHECK_ENV) CORNER=slow timeout 1800 openroad -no_init -exit -threads 2 scripts/check_skew.tcl 2>&1 | tee $(CHECKS_OUT)/skew_slow.log
-	$(CHECK_ENV) CORNER=fast timeout 1800 openroad -no_init -exit -threads 2 scripts/check_skew.tcl 2>&1 | tee $(CHECKS_OUT)/skew_fast.log
+	@status=0; \
+	for corner in slow fast; do \
+	  $(CHECK_ENV) CORNER=$$corner timeout 1800 openroad -no_init -exit -threads 2 scripts/check_skew.tcl 2>&1 \
+	    | tee $(CHECKS_OUT)/skew_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 check-utilization:
 	@mkdir -p $(CHECKS_OUT)
