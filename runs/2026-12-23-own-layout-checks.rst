@@ -92,11 +92,22 @@ The drop is highest in the two middle columns of each logic band, between the
 TopMetal1 pins at W/6, W/2 and 5W/6. These maps are kept as the set before
 any work on hot spots.
 
+``signoff``'s own IR check on the same database read 68.3 mW and a worst drop
+of 7.32 mV on VDD and 6.89 mV on VSS, against 9.06 and 11.90 mV in the maps.
+Its solver takes the kit's resistances, while the maps take the layer
+resistances of the database, and the cause of the difference has not been
+established. Read the maps for where the drop is, and ``signoff`` for how much.
+
 Not checked
 -----------
 
-A whole ``make signoff`` run was not made, and the scan shift, four-state reset
-and SRAM observation scripts were not run. ``make check-failures`` on the final
+``make signoff`` ran with a stand-in for the flow's ``final`` target. The
+``signoff`` run was stopped after 44 minutes, in DRC and gate-level simulation,
+so that the own checks could run; until then every check it had judged failed
+only on pending rows or was open. The own checks then gave skew and utilization
+FAIL, power and IR maps PASS, and scan shift, four-state reset and SRAM
+observation FAIL because their scripts do not exist yet, and the target ended
+with its summary and exit status 2. ``make check-failures`` on the final
 database gave:
 
 ::
