@@ -38,7 +38,7 @@ mkdir -p "$work"
 echo "datapath: writing vectors"
 python3 "$root/tests/unit/datapath_vectors.py" "$work/vectors"
 
-# lint the datapath at four lanes
+# lint the datapath at the package's lane count
 echo "datapath: lint"
 verilator --lint-only -Wall "$root/tests/unit/datapath_lint.vlt" "$rtl/bpe_pkg.sv" \
   "${sources[@]:0:12}" "$root/tests/unit/datapath_clock_gate_cell.sv" --top-module bpe_datapath
@@ -46,16 +46,13 @@ verilator --lint-only -Wall "$root/tests/unit/datapath_lint.vlt" "$rtl/bpe_pkg.s
 passed=0
 failed=0
 
-# build and run at four and two lanes; the two-lane package is a scratch copy
+# build and run at four and two lanes, each from a scratch copy of the package
 for lanes in 4 2; do
   build=$work/lanes$lanes
   mkdir -p "$build"
-  package=$rtl/bpe_pkg.sv
-  if [ "$lanes" != 4 ]; then
-    package=$build/bpe_pkg.sv
-    sed "s/localparam int LANES = 4;/localparam int LANES = $lanes;/" "$rtl/bpe_pkg.sv" > "$package"
-    grep -q "LANES = $lanes;" "$package"
-  fi
+  package=$build/bpe_pkg.sv
+  sed -E "s/localparam int LANES = [0-9]+;/localparam int LANES = $lanes;/" "$rtl/bpe_pkg.sv" > "$package"
+  grep -q "localparam int LANES = $lanes;" "$package"
   echo "datapath: building LANES = $lanes"
   verilator --binary --timing --assert -Wno-fatal -j "$jobs" -O2 \
     --top-module datapath_tb --Mdir "$build/obj" -o datapath_tb \
