@@ -85,6 +85,7 @@ module control_tb;
   logic read_issue;
   logic [1:0] read_slot;
   logic [7:0] read_beat;
+  logic read_half;
   logic read_soft;
   logic [31:0] sym_word0;
   logic [31:0] sym_word1;
@@ -110,6 +111,7 @@ module control_tb;
   logic [31:0] corr_soft1;
   logic corr_read;
   logic [7:0] corr_read_addr;
+  logic corr_read_half;
   logic [31:0] corr_word0;
   logic [31:0] corr_word1;
   logic beat_valid;
@@ -213,6 +215,7 @@ module control_tb;
     .read_issue         (read_issue),
     .read_slot          (read_slot),
     .read_beat          (read_beat),
+    .read_half          (read_half),
     .read_soft          (read_soft),
     .beat_valid         (beat_valid),
     .beat_user          (beat_user),
@@ -252,10 +255,12 @@ module control_tb;
     .read_issue       (read_issue),
     .read_slot        (read_slot),
     .read_beat        (read_beat),
+    .read_half        (read_half),
     .read_soft        (read_soft),
     .corr_read        (corr_read),
     .corr_read_slot   (corr_slot),
     .corr_read_addr   (corr_read_addr),
+    .corr_read_half   (corr_read_half),
     .sym_write        (sym_write),
     .sym_write_slot   (sym_write_slot),
     .sym_write_addr   (sym_write_addr),
@@ -341,7 +346,8 @@ module control_tb;
     .corr_soft0        (corr_soft0),
     .corr_soft1        (corr_soft1),
     .corr_read         (corr_read),
-    .corr_read_addr    (corr_read_addr)
+    .corr_read_addr    (corr_read_addr),
+    .corr_read_half    (corr_read_half)
   );
 
   control_datapath_echo u_datapath (
@@ -572,6 +578,8 @@ module control_tb;
       int j;
       int beat;
       int total;
+      int half;
+      logic [63:0] symbols;
       logic [7:0] tag;
       int pass;
       key = int'(llr_tuser);
@@ -585,13 +593,17 @@ module control_tb;
       check(total > 0, $sformatf("LLR beat for a pass that never started, tuser %h", llr_tuser));
       check(llr_tdata[7:0] == 8'(beat) && llr_tdata[8] == ((READS == 2) && j[0]),
             $sformatf("LLR beat order, tuser %h beat %0d got %0d", llr_tuser, j, llr_tdata[7:0]));
-      check(llr_tdata[47:32] == symbol_word(tag, beat)[15:0] && llr_tdata[15:12] == symbol_word(tag, beat)[35:32],
-            $sformatf("symbol words, tuser %h beat %0d got %h %h expected %h %h", llr_tuser, beat, llr_tdata[47:32], llr_tdata[15:12], symbol_word(tag, beat)[15:0], symbol_word(tag, beat)[35:32]));
+      // with two lanes the bank mux register loads the read's half into bits 15:0
+      half = (READS == 2) && j[0];
+      symbols = symbol_word(tag, beat);
+      check(llr_tdata[47:32] == symbols[16*half +: 16] && llr_tdata[15:12] == symbols[32+16*half +: 4],
+            $sformatf("symbol words, tuser %h beat %0d half %0d got %h %h expected %h %h", llr_tuser, beat, half,
+                      llr_tdata[47:32], llr_tdata[15:12], symbols[16*half +: 16], symbols[32+16*half +: 4]));
       check(llr_tlast == (j == total - 1), $sformatf("TLAST, tuser %h beat %0d of %0d", llr_tuser, j, total));
       // only the last pass reads the soft banks, for its residual
       if (pass >= 2 && pass == int'(u_sequencer.slot_passes[llr_tuser[12:11]]) && !soft_check_off.exists(int'(tag))) begin
         logic [15:0] expected;
-        expected = soft_symbol0(app_word(tag, pass - 1, beat * READS));
+        expected = soft_symbol0(app_word(tag, pass - 1, j));
         check(llr_tdata[31:16] == expected,
               $sformatf("soft word, tuser %h beat %0d got %h expected %h", llr_tuser, beat, llr_tdata[31:16], expected));
         soft_checks++;

@@ -180,6 +180,14 @@ module datapath_tb;
     return command[p][5];
   endfunction
 
+  // the bank mux register loads a second half into bits 15:0 of each word
+  function automatic logic [63:0] half_moved(input logic [63:0] words, input logic half);
+    if (!half) begin
+      return words;
+    end
+    return {words[63:48], words[63:48], words[31:16], words[31:16]};
+  endfunction
+
   // APP passes waiting to be sent
   int          app_jobs [$];
   int          app_pass;
@@ -346,7 +354,7 @@ module datapath_tb;
     end
   end
 
-  // bank words three cycles after their read
+  // bank words three cycles after their read, with two lanes the read's half in bits 15:0
   logic [BANK_LATENCY-1:1] bank_valid;
   int                      bank_index [BANK_LATENCY];
   logic                    bank_half [BANK_LATENCY];
@@ -361,17 +369,18 @@ module datapath_tb;
   );
 
   assign bank_index[0] = pass_number_of_read * BEAT_STRIDE + int'(rd_beat);
+  assign bank_half[0] = LANES == 2 && rd_half;
   assign app_beat = bank_valid[BANK_LATENCY-1] ? app_words[bank_index[BANK_LATENCY-1]] : 48'd0;
 
   always @(posedge clk) begin
     bank_valid <= {bank_valid[BANK_LATENCY-2:1], rd_valid};
     for (int k = 1; k < BANK_LATENCY; k++) begin
       bank_index[k] <= bank_index[k-1];
+      bank_half[k] <= bank_half[k-1];
     end
     if (bank_valid[BANK_LATENCY-1]) begin
-      {sym_word1, sym_word0} <= symbol_words[bank_index[BANK_LATENCY-1]];
-      soft_word0 <= mapped_word0;
-      soft_word1 <= mapped_word1;
+      {sym_word1, sym_word0} <= half_moved(symbol_words[bank_index[BANK_LATENCY-1]], bank_half[BANK_LATENCY-1]);
+      {soft_word1, soft_word0} <= half_moved({mapped_word1, mapped_word0}, bank_half[BANK_LATENCY-1]);
       if ({mapped_word1, mapped_word0} != soft_words[bank_index[BANK_LATENCY-1]]) begin
         fail($sformatf("soft map of %012x gave %016x, expected %016x",
                        app_beat, {mapped_word1, mapped_word0}, soft_words[bank_index[BANK_LATENCY-1]]));
@@ -528,6 +537,7 @@ module datapath_tb;
   // received symbols four cycles after each beat
   logic [47:0] answer_beat;
   int          word_index [APP_WORD_LATENCY];
+  logic        word_half [APP_WORD_LATENCY];
   int          answers_sent = 0;
 
   bpe_soft_map u_answer_map (
@@ -558,6 +568,7 @@ module datapath_tb;
         corr_last <= app_index == total - 1;
         answer_beat <= LANES == 2 ? {24'd0, word[12*(2+h) +: 12], word[12*h +: 12]} : word;
         word_index[0] <= app_pass * BEAT_STRIDE + b;
+        word_half[0] <= h == 1;
         answers_sent <= answers_sent + 1;
         app_index = app_index + 1;
         if (app_index == total) begin
@@ -574,8 +585,9 @@ module datapath_tb;
     end
     for (int k = 1; k < APP_WORD_LATENCY; k++) begin
       word_index[k] <= word_index[k-1];
+      word_half[k] <= word_half[k-1];
     end
-    {corr_word1, corr_word0} <= symbol_words[word_index[APP_WORD_LATENCY-1]];
+    {corr_word1, corr_word0} <= half_moved(symbol_words[word_index[APP_WORD_LATENCY-1]], word_half[APP_WORD_LATENCY-1]);
   end
 
   // progress and the end of the run
