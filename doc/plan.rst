@@ -128,14 +128,17 @@ source.
      - a read in the cycle after E0; ``rd_half`` is used only with two lanes
    * - ``sym_word0``, ``sym_word1``, ``soft_word0``, ``soft_word1``
      - in
-     - 32-bit bank words, valid three cycles after their ``rd_valid``
+     - 32-bit bank words, valid three cycles after their ``rd_valid``, with
+       the read's half in bits 15:0 when there are two lanes
    * - ``corr_valid``, ``corr_slot[1:0]``, ``corr_beat[8:0]``, ``corr_last``, ``corr_zero``, ``corr_soft0``, ``corr_soft1``
      - in
      - an APP beat to correlate, its index in the pass, and its soft words
        (zero for the positions after an early TLAST)
    * - ``corr_word0``, ``corr_word1``
      - in
-     - the received symbol words of that beat, four cycles after ``corr_valid``
+     - the received symbol words of that beat, four cycles after
+       ``corr_valid``, with the beat's half in bits 15:0 when there are two
+       lanes
    * - ``llr_valid``, ``llr_data[47:0]``
      - out
      - an LLR beat, seven cycles after its ``rd_valid`` (code-aided passes)
@@ -158,7 +161,11 @@ Reads may have gaps when the output FIFO has no credit. The datapath follows
 2) each beat is read on two consecutive cycles, ``rd_half`` 0 and then 1. Lane 0
 takes symbol ``4b + rd_half`` from ``sym_word0`` and ``soft_word0``, lane 1
 symbol ``4b + 2 + rd_half`` from word 1, and the LLR beat carries lane 0 in bits
-11:0 and lane 1 in bits 23:12.
+11:0 and lane 1 in bits 23:12. The bank mux registers load the upper half of a
+word into bits 15:0 on the second read, from a copy of the half carried beside
+the slot from E0 to E2, so the lanes always take bits 15:0 and no half select
+lies in front of their multipliers. An APP beat's words are handled the same
+way with the beat's half (bit 0 of its index).
 
 APP correlation
 ---------------
