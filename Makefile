@@ -22,8 +22,9 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 COMMON := flow/config.mk flow/load.tcl constraints/flow.sdc constraints/interfaces.sdc
 
-.PHONY: synth floorplan place check early picture ci clean
+.PHONY: synth floorplan place cts route final check early picture ci clean
 .PHONY: do-synth do-floorplan do-macros do-pins do-scan do-pdn do-place do-timing
+.PHONY: do-stitch do-tree do-repair do-global_route do-detail_route do-eco do-final do-gds
 
 # synthesis
 synth:
@@ -67,6 +68,14 @@ do-place:
 do-timing:
 	MODE=func $(OPENROAD) flow/timing.tcl 2>&1 | tee $(LOGS)/timing_func.log
 	MODE=bist $(OPENROAD) flow/timing.tcl 2>&1 | tee $(LOGS)/timing_bist.log
+
+# scan chains, clock tree, and setup and hold repair
+cts: place
+	@$(STAGE) stitch $(STAMPS)/stitch $(BUILD)/3_stitch.odb \
+	  $(STAMPS)/place $(COMMON) flow/stitch.tcl -- $(MAKE) --no-print-directory do-stitch
+
+do-stitch:
+	$(OPENROAD) flow/$(@:do-%=%).tcl 2>&1 | tee $(LOGS)/$(@:do-%=%).log
 
 # floorplan and scan targets on the placed database
 check: place
