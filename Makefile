@@ -73,8 +73,10 @@ do-timing:
 cts: place
 	@$(STAGE) stitch $(STAMPS)/stitch $(BUILD)/3_stitch.odb \
 	  $(STAMPS)/place $(COMMON) flow/stitch.tcl -- $(MAKE) --no-print-directory do-stitch
+	@$(STAGE) tree $(STAMPS)/tree $(BUILD)/4_1_tree.odb \
+	  $(STAMPS)/stitch $(COMMON) flow/clock.tcl flow/tree.tcl -- $(MAKE) --no-print-directory do-tree
 
-do-stitch:
+do-stitch do-tree:
 	$(OPENROAD) flow/$(@:do-%=%).tcl 2>&1 | tee $(LOGS)/$(@:do-%=%).log
 
 # floorplan and scan targets on the placed database
