@@ -24,7 +24,7 @@ COMMON := flow/config.mk flow/load.tcl constraints/flow.sdc constraints/interfac
 
 .PHONY: synth floorplan place cts route final check early picture ci clean
 .PHONY: do-synth do-floorplan do-macros do-pins do-scan do-pdn do-place do-timing
-.PHONY: do-stitch do-tree do-repair do-global_route do-detail_route do-eco do-final do-gds
+.PHONY: do-stitch do-tree do-repair do-report do-global_route do-detail_route do-eco do-final do-gds
 
 # synthesis
 synth:
@@ -75,9 +75,17 @@ cts: place
 	  $(STAMPS)/place $(COMMON) flow/stitch.tcl -- $(MAKE) --no-print-directory do-stitch
 	@$(STAGE) tree $(STAMPS)/tree $(BUILD)/4_1_tree.odb \
 	  $(STAMPS)/stitch $(COMMON) flow/clock.tcl flow/tree.tcl -- $(MAKE) --no-print-directory do-tree
+	@$(STAGE) repair $(STAMPS)/repair $(BUILD)/4_cts.odb \
+	  $(STAMPS)/tree $(COMMON) flow/clock.tcl flow/repair.tcl -- $(MAKE) --no-print-directory do-repair
+	@$(STAGE) cts_timing $(STAMPS)/cts_timing $(BUILD)/4_cts_timing_func.rpt \
+	  $(STAMPS)/repair $(COMMON) flow/clock.tcl flow/report.tcl constraints/func.sdc \
+	  -- $(MAKE) --no-print-directory do-report STAGE_NAME=4_cts
 
-do-stitch do-tree:
+do-stitch do-tree do-repair:
 	$(OPENROAD) flow/$(@:do-%=%).tcl 2>&1 | tee $(LOGS)/$(@:do-%=%).log
+
+do-report:
+	STAGE_NAME=$(STAGE_NAME) MODE=func $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/$(STAGE_NAME)_timing_func.log
 
 # floorplan and scan targets on the placed database
 check: place
