@@ -18,6 +18,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS := $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 STAGE := flow/stage.sh
+PYTHON_EXE ?= python3
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 COMMON := flow/config.mk flow/load.tcl constraints/flow.sdc constraints/interfaces.sdc
@@ -84,6 +85,37 @@ cts: place
 do-stitch do-tree do-repair:
 	$(OPENROAD) flow/$(@:do-%=%).tcl 2>&1 | tee $(LOGS)/$(@:do-%=%).log
 
+# global and detailed routing, and the last repairs on the routed design
+route: cts
+	@$(STAGE) global_route $(STAMPS)/global_route $(BUILD)/5_1_grt.odb \
+	  $(STAMPS)/repair $(COMMON) flow/clock.tcl flow/global_route.tcl \
+	  -- $(MAKE) --no-print-directory do-global_route
+	@$(STAGE) detail_route $(STAMPS)/detail_route $(BUILD)/5_2_route.odb \
+	  $(STAMPS)/global_route $(COMMON) flow/detail_route.tcl \
+	  -- $(MAKE) --no-print-directory do-detail_route
+	@$(STAGE) eco $(STAMPS)/eco $(BUILD)/5_3_eco.odb \
+	  $(STAMPS)/detail_route $(COMMON) flow/extract.tcl flow/eco.tcl -- $(MAKE) --no-print-directory do-eco
+
+do-eco:
+	STAGE_NAME=5_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_2_route_extract.log
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
+do-global_route do-detail_route do-final:
+	$(OPENROAD) flow/$(@:do-%=%).tcl 2>&1 | tee $(LOGS)/$(@:do-%=%).log
+
+# final database, netlist, GDS and timing report
+final: route
+	@$(STAGE) final $(STAMPS)/final $(BUILD)/6_final.odb \
+	  $(STAMPS)/eco $(COMMON) flow/clock.tcl flow/final.tcl -- $(MAKE) --no-print-directory do-final
+	@$(STAGE) gds $(STAMPS)/gds $(BUILD)/6_final.gds \
+	  $(STAMPS)/final flow/config.mk flow/gds.py -- $(MAKE) --no-print-directory do-gds
+	@$(STAGE) final_timing $(STAMPS)/final_timing $(BUILD)/6_final_timing_func.rpt \
+	  $(STAMPS)/final $(COMMON) flow/clock.tcl flow/report.tcl constraints/func.sdc \
+	  -- $(MAKE) --no-print-directory do-report STAGE_NAME=6_final
+
+do-gds:
+	$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/gds.log
+
 do-report:
 	STAGE_NAME=$(STAGE_NAME) MODE=func $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/$(STAGE_NAME)_timing_func.log
 
@@ -96,7 +128,6 @@ early: place
 	signoff run signoff/bpe.toml --early $(BUILD)/3_place.odb --out $(BUILD)/signoff_early
 
 # layout picture of the placed design
-PYTHON_EXE ?= python3
 picture: place
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/3_place.odb $(BUILD)/layout.png
 
