@@ -18,12 +18,14 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS := $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 STAGE := flow/stage.sh
+PYTHON_EXE ?= python3
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 COMMON := flow/config.mk flow/load.tcl constraints/flow.sdc constraints/interfaces.sdc
 
-.PHONY: synth floorplan place check early picture ci clean
+.PHONY: synth floorplan place cts route final check early picture ci clean
 .PHONY: do-synth do-floorplan do-macros do-pins do-scan do-pdn do-place do-timing
+.PHONY: do-stitch do-tree do-repair do-report do-global_route do-detail_route do-eco do-final do-final_timing do-gds
 
 # synthesis
 synth:
@@ -68,6 +70,63 @@ do-timing:
 	MODE=func $(OPENROAD) flow/timing.tcl 2>&1 | tee $(LOGS)/timing_func.log
 	MODE=bist $(OPENROAD) flow/timing.tcl 2>&1 | tee $(LOGS)/timing_bist.log
 
+# scan chains, clock tree, and setup and hold repair
+cts: place
+	@$(STAGE) stitch $(STAMPS)/stitch $(BUILD)/3_stitch.odb \
+	  $(STAMPS)/place $(COMMON) flow/stitch.tcl -- $(MAKE) --no-print-directory do-stitch
+	@$(STAGE) tree $(STAMPS)/tree $(BUILD)/4_1_tree.odb \
+	  $(STAMPS)/stitch $(COMMON) flow/clock.tcl flow/tree.tcl -- $(MAKE) --no-print-directory do-tree
+	@$(STAGE) repair $(STAMPS)/repair $(BUILD)/4_cts.odb \
+	  $(STAMPS)/tree $(COMMON) flow/clock.tcl flow/repair.tcl -- $(MAKE) --no-print-directory do-repair
+	@$(STAGE) cts_timing $(STAMPS)/cts_timing $(BUILD)/4_cts_timing_func.rpt \
+	  $(STAMPS)/repair $(COMMON) flow/clock.tcl flow/report.tcl constraints/func.sdc \
+	  -- $(MAKE) --no-print-directory do-report STAGE_NAME=4_cts
+
+do-stitch do-tree do-repair:
+	$(OPENROAD) flow/$(@:do-%=%).tcl 2>&1 | tee $(LOGS)/$(@:do-%=%).log
+
+# global and detailed routing, and the last repairs on the routed design
+route: cts
+	@$(STAGE) global_route $(STAMPS)/global_route $(BUILD)/5_1_grt.odb \
+	  $(STAMPS)/repair $(COMMON) flow/clock.tcl flow/global_route.tcl \
+	  -- $(MAKE) --no-print-directory do-global_route
+	@$(STAGE) detail_route $(STAMPS)/detail_route $(BUILD)/5_2_route.odb \
+	  $(STAMPS)/global_route $(COMMON) flow/detail_route.tcl \
+	  -- $(MAKE) --no-print-directory do-detail_route
+	@$(STAGE) eco $(STAMPS)/eco $(BUILD)/5_3_eco.odb \
+	  $(STAMPS)/detail_route $(COMMON) flow/extract.tcl flow/eco.tcl -- $(MAKE) --no-print-directory do-eco
+
+# Two rounds, each judged on a fresh extraction, since one round's hold repair was judged on estimates
+# for the nets it changed, and left -0.13 ns.
+do-eco:
+	STAGE_NAME=5_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_2_route_extract.log
+	ECO_FROM=5_2_route ECO_TO=5_3_eco_1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_1.log
+	STAGE_NAME=5_3_eco_1 $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_3_eco_1_extract.log
+	ECO_FROM=5_3_eco_1 ECO_TO=5_3_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_2.log
+
+do-global_route do-detail_route do-final:
+	$(OPENROAD) flow/$(@:do-%=%).tcl 2>&1 | tee $(LOGS)/$(@:do-%=%).log
+
+# final database, netlist, GDS and timing report
+final: route
+	@$(STAGE) final $(STAMPS)/final $(BUILD)/6_final.odb \
+	  $(STAMPS)/eco $(COMMON) flow/clock.tcl flow/final.tcl -- $(MAKE) --no-print-directory do-final
+	@$(STAGE) gds $(STAMPS)/gds $(BUILD)/6_final.gds \
+	  $(STAMPS)/final flow/config.mk flow/gds.py -- $(MAKE) --no-print-directory do-gds
+	@$(STAGE) final_timing $(STAMPS)/final_timing $(BUILD)/6_final_timing_func.rpt \
+	  $(STAMPS)/final $(COMMON) flow/clock.tcl flow/extract.tcl flow/report.tcl constraints/func.sdc \
+	  -- $(MAKE) --no-print-directory do-final_timing
+
+do-final_timing:
+	STAGE_NAME=6_final $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_final_extract.log
+	$(MAKE) --no-print-directory do-report STAGE_NAME=6_final
+
+do-gds:
+	$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/gds.log
+
+do-report:
+	STAGE_NAME=$(STAGE_NAME) MODE=func $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/$(STAGE_NAME)_timing_func.log
+
 # floorplan and scan targets on the placed database
 check: place
 	openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -77,7 +136,6 @@ early: place
 	signoff run signoff/bpe.toml --early $(BUILD)/3_place.odb --out $(BUILD)/signoff_early
 
 # layout picture of the placed design
-PYTHON_EXE ?= python3
 picture: place
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/3_place.odb $(BUILD)/layout.png
 
