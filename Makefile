@@ -25,7 +25,7 @@ COMMON := flow/config.mk flow/load.tcl constraints/flow.sdc constraints/interfac
 
 .PHONY: synth floorplan place cts route final check early picture ci clean
 .PHONY: do-synth do-floorplan do-macros do-pins do-scan do-pdn do-place do-timing
-.PHONY: do-stitch do-tree do-repair do-report do-global_route do-detail_route do-eco do-final do-gds
+.PHONY: do-stitch do-tree do-repair do-report do-global_route do-detail_route do-eco do-final do-final_timing do-gds
 
 # synthesis
 synth:
@@ -96,9 +96,13 @@ route: cts
 	@$(STAGE) eco $(STAMPS)/eco $(BUILD)/5_3_eco.odb \
 	  $(STAMPS)/detail_route $(COMMON) flow/extract.tcl flow/eco.tcl -- $(MAKE) --no-print-directory do-eco
 
+# Two rounds, each judged on a fresh extraction, since one round's hold repair was judged on estimates
+# for the nets it changed, and left -0.13 ns.
 do-eco:
 	STAGE_NAME=5_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_2_route_extract.log
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+	ECO_FROM=5_2_route ECO_TO=5_3_eco_1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_1.log
+	STAGE_NAME=5_3_eco_1 $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_3_eco_1_extract.log
+	ECO_FROM=5_3_eco_1 ECO_TO=5_3_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_2.log
 
 do-global_route do-detail_route do-final:
 	$(OPENROAD) flow/$(@:do-%=%).tcl 2>&1 | tee $(LOGS)/$(@:do-%=%).log
@@ -110,8 +114,12 @@ final: route
 	@$(STAGE) gds $(STAMPS)/gds $(BUILD)/6_final.gds \
 	  $(STAMPS)/final flow/config.mk flow/gds.py -- $(MAKE) --no-print-directory do-gds
 	@$(STAGE) final_timing $(STAMPS)/final_timing $(BUILD)/6_final_timing_func.rpt \
-	  $(STAMPS)/final $(COMMON) flow/clock.tcl flow/report.tcl constraints/func.sdc \
-	  -- $(MAKE) --no-print-directory do-report STAGE_NAME=6_final
+	  $(STAMPS)/final $(COMMON) flow/clock.tcl flow/extract.tcl flow/report.tcl constraints/func.sdc \
+	  -- $(MAKE) --no-print-directory do-final_timing
+
+do-final_timing:
+	STAGE_NAME=6_final $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_final_extract.log
+	$(MAKE) --no-print-directory do-report STAGE_NAME=6_final
 
 do-gds:
 	$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/gds.log

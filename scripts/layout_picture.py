@@ -45,20 +45,26 @@ source = db.Layout()
 source.read(def_path, options)
 top = source.top_cell()
 
-# Copy the die outline, the blockages over the middle gaps and each cell and macro as its bounding box
-# into a flat layout. The LEF abstracts carry pins and obstructions but no outline, and vias from the
-# power grid are instances too, so they are left out.
+# Copy the die outline, the blockages over the middle gaps, the signal wires of a routed design and
+# each cell and macro as its bounding box into a flat layout. The LEF abstracts carry pins and
+# obstructions but no outline, and vias from the power grid are instances too, so they are left out.
+# Fill cells would cover the rows, so they are left out as well.
 picture = db.Layout()
 picture.dbu = source.dbu
 canvas = picture.create_cell(top.name)
 layers = {name: picture.layer(number, 0, name) for number, name in
-          [(1, "OUTLINE"), (2, "CELLS"), (3, "MACROS"), (4, "PLACEMENT_BLK")]}
+          [(1, "OUTLINE"), (2, "CELLS"), (3, "MACROS"), (4, "PLACEMENT_BLK"), (5, "WIRES")]}
+wire_layers = ("Metal2", "Metal3", "Metal4")
 for index in source.layer_indexes():
     name = source.get_info(index).name
     if name in ("OUTLINE", "PLACEMENT_BLK"):
         canvas.shapes(layers[name]).insert(top.shapes(index))
+    elif name in wire_layers:
+        canvas.shapes(layers["WIRES"]).insert(top.shapes(index))
 counts = {"CELLS": 0, "MACROS": 0}
 for inst in top.each_inst():
+    if inst.cell.name.startswith("sg13g2_fill"):
+        continue
     if inst.cell.name.startswith("RM_IHPSG13"):
         kind = "MACROS"
     elif inst.cell.name.startswith("sg13g2_"):
@@ -74,9 +80,9 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.show_layout(picture, False)
 
-# colour the die, cells, macros and the blockages
+# colour the die, cells, macros, blockages and wires
 styles = {"OUTLINE": ("#000000", 1), "CELLS": ("#4a78c8", 0), "MACROS": ("#505050", 0),
-          "PLACEMENT_BLK": ("#e0a000", 5)}
+          "PLACEMENT_BLK": ("#e0a000", 5), "WIRES": ("#d04020", 1)}
 view.clear_layers()
 for name, (colour, dither) in styles.items():
     node = lay.LayerPropertiesNode()
