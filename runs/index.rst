@@ -49,3 +49,13 @@ tree and routing exist.
      - not run
      - 728,688
      - `two-lane placement <2026-12-23-two-lane-placement.rst>`_
+   * - first route to GDS
+     - 852a1ae
+     - GDS
+     - +0.033
+     - 0.0
+     - +0.034
+     - 0
+     - 0
+     - 800,546
+     - `first route <2026-12-23-first-route.rst>`_
