@@ -1,12 +1,11 @@
 First route to GDS
 ==================
 
-This run took the placed database of the two-lane RTL (commit 852a1ae), with the
-flow at commit a9acf3b, through
-scan stitching, the clock tree, setup and hold repair, global and detailed
-routing and two ECO rounds to ``6_final.odb`` and ``6_final.gds``. Slack is in
-``func`` at the slow corner for setup and the fast corner for hold, on
-extracted parasitics after routing.
+This run took the placed database of the two-lane RTL (commit 852a1ae), with
+the flow at commit a9acf3b, through scan stitching, the clock tree, setup and
+hold repair, global and detailed routing and two ECO rounds to ``6_final.odb``
+and ``6_final.gds``. Slack is in ``func`` at the slow corner for setup and the
+fast corner for hold, on extracted parasitics after routing.
 
 .. image:: route.png
    :width: 480
