@@ -191,3 +191,45 @@ slow corner is +0.089 ns.
 
 Not checked here: the ``shift`` and ``bist`` modes after routing, which only
 the sign-off run judges, and the stricter antenna deck of the kit.
+
+Sign-off run
+------------
+
+A whole ``signoff`` run on this database ended in SIGNOFF FAIL: 6 checks
+passed, 11 failed, 13 were open and 4 not applicable. Each of the 11 failures
+(placement, macros, grid, routing, antenna, drc, lvs, corners, constrained,
+exceptions and goals) is only a pending row under which nothing fails any
+more, so those checks now pass. The open checks hold the real misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - rtl, structure, crossings, equiv, gatesim, power, ir
+     - Yosys stops on ``hold_eco11975``
+     - the ECO gave each delay cell and its net the same name
+   * - parasitics
+     - 109 of 49,688 nets without parasitics
+     - the same name collision (STA-1652 when the SPEF is read)
+   * - slack
+     - setup -0.337 ns in ``func`` and ``bist`` at the slow corner, 23
+       endpoints, hold +0.025 ns
+     - sign-off extracts the slow corner at 1.12 times the nominal
+       capacitance, and the flow at nominal; the worst path has a ``nand2_1``
+       into 121 fF and an ``a221oi_1`` into 91 fF
+   * - electrical
+     - slew 3.55 ns at ``u_datapath.tag[87]`` (2.51 allowed), SRAM
+       ``A_DOUT`` loads up to 81.8 fF (64 allowed)
+     - long nets, and the antenna diodes beside the gates that ``A_DOUT``
+       drives, which count as load
+   * - clocks
+     - clock-pin slew 157 ps at ``u_banks.s1_din_q[29]`` at the typical
+       corner (150 allowed)
+     - one leaf net
+   * - sdc
+     - ``scan_in`` and ``scan_out`` budgets against the mean clock arrival
+     - the test ports are constrained to ``-clock`` without a reference pin
+
+The ECO now names its cells and nets apart. That change has not been run yet.
