@@ -141,8 +141,8 @@ picture: place
 
 # checks run on every landing
 ci:
-	python3 -m pytest -q tests/model tests/cases_test.py
-	signoff run signoff/bpe.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+	python3 -m pytest -q tests/model tests/cases_test.py tests/netlist_checks_test.py
+	signoff run signoff/bpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory early
 
