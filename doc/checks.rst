@@ -1,0 +1,255 @@
+Own checks
+==========
+
+The block is signed off by the installed ``signoff`` command. Seven short scripts
+of the project cover what it does not measure, and ``make signoff`` runs them
+after it. Each is seen to fail on a bad input by its self-test or by ``make
+check-failures``.
+
+Netlist test checks
+-------------------
+
+Three checks of the project cover what ``signoff`` leaves out: the scan
+chains, unknown outputs after reset, and the observation of the SRAM inputs in
+test mode. Each exits with 0 on a pass and 1 on a fail, prints a ``PASS:`` or
+``FAIL:`` line at the end, and fails when it cannot run (a missing tool, model
+or netlist, an unreadable line, a time-out). Each has a self-test that breaks a
+copy of the netlist with a generator in ``tests/cases`` and passes only when
+the check fails on that copy for the expected reason. Work files go to
+``build/checks``.
+
+The gate-level simulations use Icarus Verilog with the kit's cell models and
+the behavioural SRAM models (``FUNCTIONAL``). The kit's flip-flops switch in
+zero time, so in Icarus a flip-flop behind a deeper clock-tree branch takes its
+neighbour's new value on the same edge. The checks therefore simulate a copy of
+the netlist in which every flip-flop is wrapped with a 0.1 ns output delay. The
+netlist itself is not changed. Without the delay, chains 1, 3, 5 and 7 of the
+netlist after clock-tree synthesis lost between 1 and 50 bits in the shift.
+Icarus does not apply SDF to the escaped instance names of the netlist, which
+rules out annotating the delay instead. The simulations are zero-delay, so they
+check connection and order, not timing, which static timing analysis in the
+``shift`` mode covers.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/check_scan_shift.sh NETLIST`` traces every chain from
+``scan_in[i]`` through the flip-flops' ``SCD`` pins (and any buffers or
+inverters) to ``scan_out[i]``, finds each chain's clock through the clock tree
+and clock gates, and fails on a branch, a loop, a chain on two clocks or a
+flip-flop on no chain. It then shifts, with ``test_mode`` and ``scan_en`` high
+and both resets held off, two chain lengths of a known pattern through each
+chain on its own clock alone. Every bit must leave ``scan_out[i]`` after
+exactly the traced length, and every chain must hold while only the other clock
+runs.
+
+``scripts/check_scan_shift.sh --selftest NETLIST`` ties low, in the middle of
+chain 3, either the scan enable of one flip-flop (the shift must fail) or its
+scan input (the trace must fail).
+
+The results below are from the final netlist ``6_final.v`` of the flow, with
+704 hold delay cells, fillers and antenna diodes. The nine chains were traced
+and shifted in about a minute of simulation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Bits checked
+     - Result
+   * - 0
+     - ``csr_clk``
+     - 52
+     - 69
+     - pass
+   * - 1 to 8
+     - ``clk``
+     - 704 each
+     - 721 each
+     - pass
+
+The netlists after clock-tree synthesis, global routing and detailed routing
+gave the same lengths and passed too. Both self-test cases failed as they
+should on each of them.
+
+Reset X
+~~~~~~~
+
+``scripts/check_reset_x.sh [NETLIST]`` holds both resets for 200 ns with every
+input known, releases them and, from four cycles of each clock later, samples
+the control outputs at every falling clock edge: ``s_axis_sym_tready``,
+``s_axis_app_tready``, ``m_axis_llr_tvalid``, ``scan_out`` and ``csr_ack``
+always, ``m_axis_llr_tlast`` and ``m_axis_llr_tuser`` while
+``m_axis_llr_tvalid`` is high, and ``csr_rdata`` while ``csr_ack`` is high. The
+bench reads ``ID``, sends a burst of four beats and waits for the LLR pass that
+follows, so that the qualified outputs are sampled too. It fails on any unknown
+bit, on a wrong ``ID``, and when no LLR beat with TLAST or no acknowledge was
+seen.
+
+Without an argument the check reads the RTL. Icarus 13 cannot read it
+(unpacked array parameters in ``bpe_angle`` and ``bpe_sine_table``, and a
+struct assignment pattern with member names in ``bpe_datapath``), so the check
+says so and simulates the synthesized netlist ``build/flow/1_2_yosys.v``
+instead, which must therefore be current. With a netlist argument it
+simulates that netlist.
+
+``scripts/check_reset_x.sh --selftest [NETLIST]`` removes the reset of the
+flip-flop behind ``csr_ack`` (it holds its value until a request comes) and
+expects ``csr_ack`` to be reported unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Samples
+     - Unknown
+     - Result
+   * - synthesized netlist (in place of the RTL)
+     - 419
+     - none
+     - pass
+   * - final netlist, and the netlists after clock-tree synthesis and routing
+     - 419
+     - ``scan_out`` in 353 samples
+     - fail
+
+The stitched netlists fail because six of the nine chains (1, 3, 5, 6, 7 and 8)
+end in flip-flops without an asynchronous reset, in the datapath and the output
+registers. Bits 3, 5, 6 and 8 of ``scan_out`` were unknown after the settling
+time. Either every chain must end in a flip-flop with a reset, or ``scan_out``
+must be gated with ``test_mode``. The self-test failed on ``csr_ack`` on every
+netlist, as it should.
+
+SRAM inputs
+~~~~~~~~~~~
+
+``scripts/check_sram_observe.py NETLIST`` propagates constants from the tie
+cells and from ``test_mode`` = 1 through the kit's Liberty functions. For each
+macro it takes the capture register (the flip-flops that ``A_DOUT`` reaches)
+and checks that every input except ``A_CLK`` and ``A_BIST_CLK`` reaches one of
+those flip-flops' ``D`` or ``SCD`` pins through combinational cells whose
+inputs ``test_mode`` leaves open. Repair and hold buffers sit between the
+fold's tap and the pin, so an input driven through buffers or inverters is
+traced from every net up that buffer tree, and the buffers themselves are not
+covered. It prints each input with the flip-flops it reaches, and fails on an
+input that reaches none, reaches one only through a cell that ``test_mode``
+blocks, or is held constant by ``test_mode``. Inputs driven by tie cells
+(``A_BM``, ``A_BIST_BM``, ``A_DLY``) cannot be observed and are listed apart.
+
+``scripts/check_sram_observe.py --selftest NETLIST`` cuts the fold tap of
+``A_DIN[5]`` of the first macro and expects that input to fail.
+
+On the final netlist all 13 macros passed in about 15 s, with 1,099 inputs
+observed and 813 tied. The synthesized netlist and the netlists after clock-tree
+synthesis and routing gave the same counts. In the self-test the cut
+failed ``A_DIN[5]`` of the three F0 soft banks, which share the write data and,
+after synthesis, the fold gate.
+
+Own layout checks
+-----------------
+
+``signoff`` does not measure the block's clock skew, its utilization, the power
+of the power virus against the workload, or where on the die the supply drops.
+Four scripts cover these on the flow's final views and on the parasitics that
+``signoff`` extracts. Each prints its figures as it runs and exits non-zero on a
+failure or on anything it cannot read. ``make signoff`` builds the flow's
+``final`` target, runs ``signoff run signoff/bpe.toml --out build/signoff`` and
+then every own check, including the scan shift, four-state reset and SRAM
+observation scripts, even when one fails. It ends with a summary and fails if
+any check failed. Each check also has a target of its own (``make check-skew``,
+``check-utilization``, ``check-power``, ``check-ir-maps``), with its log in
+``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Measured on ``6_final.odb``
+   * - clock skew, ``clk``, slow / fast
+     - 0.6 ns
+     - 0.611 (fails) / 0.255 ns
+   * - clock skew, ``csr_clk``, slow / fast
+     - 0.6 ns
+     - 0.063 / 0.028 ns
+   * - utilization
+     - 56%
+     - 56.32% (fails)
+   * - standard-cell power, workload / power virus
+     - virus above workload
+     - 59.63 / 62.32 mW, ratio 1.045
+   * - worst static drop, VDD / VSS
+     - 1.6%, judged by ``signoff``
+     - 9.06 / 11.90 mV (0.76% / 0.99%)
+
+The figures come from the first database that the flow took to GDS, with the
+parasitics that ``signoff run signoff/bpe.toml --only parasitics`` extracted.
+The run record of the own layout checks gives the details.
+
+Clock skew
+~~~~~~~~~~
+
+``scripts/check_skew.tcl`` loads one corner per OpenROAD session, since the
+latencies of several corners mix in one session. It reads the mode's SDC
+(``MODE``, default ``func``), propagates the clocks and takes
+``parasitics/CORNER.spef`` from the ``signoff`` run where it exists, otherwise it
+estimates parasitics from placement and says so. The SDC's derates are
+removed, since they scale every latency alike. For each clock it takes the late
+arrival of the rising edge at every flop's clock pin and at the ``A_CLK`` and
+``A_BIST_CLK`` pins of the 13 SRAMs, and prints the earliest and latest pin and
+the spread for flops, SRAM pins and both together. The spread of both together
+must be at most 0.6 ns. ``report_clock_skew`` is not used, because on this kit it
+read 1.1 ns where the registers' arrivals spread by 0.35 ns. A sink without
+an arrival, or a register clocked on the falling edge, fails the check.
+
+::
+
+   ODB=build/flow/6_final.odb CORNER=slow openroad -no_init -exit scripts/check_skew.tcl
+
+Utilization
+~~~~~~~~~~~
+
+``scripts/check_utilization.tcl`` divides the area of the standard cells and
+macros by the core area and fails above 56% (``UTILIZATION_LIMIT``). Filler and
+decap cells (LEF class ``CORE SPACER``) are counted apart, as they only fill what
+is left.
+
+Power virus against workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_power.sh NETLIST`` writes two-state cell models from the typical
+Liberty with Yosys (the clock gate takes the project's own model), builds the
+bench on the netlist with Verilator, and runs ``+test=workload`` and
+``+test=power_virus`` as ``signoff``'s bench check does, with ``+period_ns``
+last. ``tb/bpe_activity_tb.sv`` wraps the bench and dumps a SAIF file of each
+run. The activity is read into OpenROAD on the database at the typical corner
+(``typ_1p20V_25C``, the ``signoff`` power corner) with ``read_saif -scope
+bpe_activity_tb/bench/dut``. Each run must pass and annotate at least 90% of the
+pins. The standard-cell power (total less macros and pads) of the power virus
+must exceed the workload's. The build takes about ten minutes and is reused
+while the netlist and bench are unchanged.
+
+IR maps
+~~~~~~~
+
+``scripts/ir_maps.py FOLDER`` solves the static drop of VDD and VSS with
+``analyze_power_grid`` at the power virus's activity (``ACTIVITY``, left by the
+power check) and writes ``ir_VDD.png`` and ``ir_VSS.png``: the worst drop in
+each 10 um bin, with a colour scale and the worst drop in mV in the title. The
+limit of 1.6% is judged by ``signoff``'s own IR check, so the script only
+reports the figures. It fails on an activity file that annotates under 90% of
+the pins, or on cells whose supply pins are on no net, which the solver would
+leave out. The maps taken before any work on hot spots are kept in
+``runs/ir_before``. On the final database they read 9.06 mV (VDD) and 11.90 mV
+(VSS) where ``signoff``'s IR check read 7.32 and 6.89 mV at the same power, so
+use them for where the drop is and ``signoff`` for how much.
+
+Expected failures
+~~~~~~~~~~~~~~~~~
+
+``make check-failures`` shows that each check can fail. It runs the skew check
+with a 0.01 ns limit, the utilization check with a 20% limit, the power check
+with a ratio of 100 and the IR maps with ``tests/cases/foreign_activity.saif``,
+the activity of another design, and prints "failed as it should" for each.
