@@ -158,12 +158,13 @@ module reset_x_tb;
       wrong = wrong + 1;
     end
 
-    // One burst of four beats, the shortest, so that a code-aided pass sends LLR beats.
+    // One burst of four beats, the shortest, so that a code-aided pass sends LLR beats. FIRST (bit 16)
+    // marks its first beat, since the writer drops beats outside a burst without it.
     $display("reset_x_tb: sending a burst of 4 beats");
     for (beat = 0; beat < 4; beat = beat + 1) begin
       @(posedge clk);
       sym_tdata <= {16{4'h5 + beat[3:0]}};
-      sym_tuser <= 32'h0000_2A17;
+      sym_tuser <= (beat == 0) ? 32'h0001_2A17 : 32'h0000_2A17;
       sym_tvalid <= 1'b1;
       sym_tlast <= (beat == 3);
       @(negedge clk);
