@@ -170,23 +170,23 @@ any check failed. Each check also has a target of its own (``make check-skew``,
      - Measured on ``6_final.odb``
    * - clock skew, ``clk``, slow / fast
      - 0.6 ns
-     - 0.611 (fails) / 0.255 ns
+     - 0.799 (fails) / 0.305 ns
    * - clock skew, ``csr_clk``, slow / fast
      - 0.6 ns
-     - 0.063 / 0.028 ns
+     - 0.083 / 0.033 ns
    * - utilization
      - 56%
-     - 56.32% (fails)
+     - 54.89%
    * - standard-cell power, workload / power virus
      - virus above workload
-     - 59.63 / 62.32 mW, ratio 1.045
+     - 69.59 / 72.71 mW, ratio 1.045
    * - worst static drop, VDD / VSS
      - 1.6%, judged by ``signoff``
-     - 9.06 / 11.90 mV (0.76% / 0.99%)
+     - 18.20 / 20.40 mV in the maps (``signoff``: 0.67%)
 
-The figures come from the first database that the flow took to GDS, with the
-parasitics that ``signoff run signoff/bpe.toml --only parasitics`` extracted.
-The run record of the own layout checks gives the details.
+The figures come from the freeze run's database, with the parasitics of its
+whole ``signoff`` run. The run records give the details, and those of the first
+database that the flow took to GDS.
 
 Clock skew
 ~~~~~~~~~~

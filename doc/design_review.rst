@@ -5,7 +5,8 @@ The plan was read against the statement of work in three independent passes:
 ordinary operation, limits and mode changes, and budgets. Each finding below
 gives the failing case, the fix that the plan and the specification now carry,
 and the test or run that covers it. The status column says whether that test or
-run exists and passes at commit 852a1ae.
+run exists and passes at the RTL freeze (commit 896c8f1), on the database of
+the freeze run.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +71,7 @@ run exists and passes at commit 852a1ae.
        centres.
      - model tests, bench bursts in neighbouring slots at very different
        phases
-     - passes on RTL; gate-level runs not yet made
+     - passes on the RTL, and at gate level on the synthesized and final netlists
    * - DR-7
      - blocking
      - SRAM input hold is 0.85 to 0.91 ns at the slow corner, and an early SRAM
@@ -78,7 +79,10 @@ run exists and passes at commit 852a1ae.
      - SRAM clock pins are balanced with the flip-flops, and SRAM inputs get
        delay cells where hold needs them.
      - sign-off hold at the slow and fast corners, and the skew script
-     - open: no clock tree yet
+     - open: hold passes at every corner in the whole sign-off run, and the
+       SRAM clock pins arrive 3.18 to 3.47 ns against the flops' 2.69 to
+       3.49 ns at the slow corner, but the flops alone spread 0.80 ns against
+       0.6 ns
    * - DR-8
      - serious
      - Without adder or enable flip-flop cells, control and estimator need
@@ -132,7 +136,8 @@ run exists and passes at commit 852a1ae.
        in test mode, and decoder-facing inputs are captured by boundary
        registers.
      - the scan shift simulation and the SRAM-input trace on the final netlist
-     - open: scan not stitched yet
+     - passes: 1,099 macro inputs reach a capture register in test mode on the
+       final netlist, and all nine chains shift
    * - DR-15
      - serious
      - Counted, not matched, APP completion let stale beats after an ``rst_n``

@@ -9,11 +9,10 @@ specification, and the sizes and margins are derived in the design plan.
 Views
 -----
 
-``make`` builds every view from the repository and the installed tools. The
-hand-off views are the GDS, the LEF abstract, a Liberty timing model for each
-corner, the netlist, the SPEF and the SDC of each mode. In this release the flow
-reaches global placement only, so the routed views are not yet built (see the
-README for what is open).
+``make final`` builds the routed database, the GDS, the netlist and the SDC
+from the repository and the installed tools. The LEF abstract and a Liberty
+timing model for each corner are not built yet, and the block is not signed
+off (see the README for what is open).
 
 Placement in the chip
 ---------------------

@@ -59,3 +59,23 @@ tree and routing exist.
      - 0
      - 800,546
      - `first route <2026-12-23-first-route.rst>`_
+   * - route of the APP-driven RTL, ECO copied by hand
+     - 11d8f33, flow 0a824b6
+     - detailed route, GDS
+     - -0.836
+     -
+     - -0.086
+     - 0
+     - 0
+     - 954,574
+     - `APP-driven route <2026-12-24-app-driven-route.rst>`_
+   * - freeze run, whole sign-off
+     - 896c8f1, flow a7515f1
+     - GDS, whole sign-off
+     - -0.818
+     - -6.60
+     - +0.023
+     - 0
+     - 0
+     - 946,901
+     - `freeze run <2026-12-24-freeze-route.rst>`_
