@@ -25,7 +25,7 @@ utilization exceeds 56%. That gives 360 rows:
      - 2,075.22 x 1,383.48
    * - die area (um2)
      - 2,934,123
-     - 2,871,006
+     - 2,871,025
    * - core (um)
      - 2,077.44 x 1,375.92
      - 2,054.88 x 1,360.80
@@ -122,4 +122,4 @@ Result
 
 The release run's placed cells take 917,796 um2 and the macros 621,989 um2,
 55.07% of the 2,796,281 um2 core (own utilization check in the release run),
-on a die of 2,871,006 um2 against the goal of 2,880,000 um2.
+on a die of 2,871,025 um2 against the goal of 2,880,000 um2.
