@@ -23,7 +23,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 COMMON := flow/config.mk flow/load.tcl constraints/flow.sdc constraints/interfaces.sdc
 
-.PHONY: synth floorplan place cts route final check early picture ci clean
+.PHONY: synth floorplan place cts route final check early picture unit-picture clock-picture picture-failures ci clean
 .PHONY: do-synth do-floorplan do-macros do-pins do-scan do-pdn do-place do-timing
 .PHONY: do-stitch do-tree do-repair do-report do-global_route do-detail_route do-eco do-final do-final_timing do-gds
 
@@ -139,6 +139,34 @@ early: place
 # layout picture of the placed design
 picture: place
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/3_place.odb $(BUILD)/layout.png
+
+# Cells coloured by design unit, and the clock tree, from any database after the clock tree (ODB=).
+ODB ?= $(BUILD)/6_final.odb
+unit-picture:
+	$(PYTHON_EXE) scripts/unit_picture.py $(ODB) build/unit_picture.png
+
+clock-picture:
+	$(PYTHON_EXE) scripts/clock_picture.py $(ODB) build/clock_picture.png
+
+# Show that both pictures refuse a renamed unit, flattened names and a database without clock nets.
+PICTURE_WORK := build/picture_work
+picture-failures:
+	@mkdir -p $(PICTURE_WORK)
+	@failed=""; \
+	dump=$(PICTURE_WORK)/$$(basename $(ODB) .odb)_picture.json; \
+	openroad -python -no_init -no_splash scripts/picture_dump.py $(ODB) $$dump > $(PICTURE_WORK)/dump.log; \
+	for mode in angle bist flat unclocked; do \
+	  python3 tests/cases/picture_renamed.py $$mode $$dump $(PICTURE_WORK)/$$mode.json; \
+	  case $$mode in unclocked) script=clock_picture.py ;; *) script=unit_picture.py ;; esac; \
+	  if $(PYTHON_EXE) scripts/$$script $(PICTURE_WORK)/$$mode.json $(PICTURE_WORK)/$$mode.png \
+	      > $(PICTURE_WORK)/$$mode.log 2>&1; then \
+	    echo "$$mode: passed where it should have failed"; failed="$$failed $$mode"; \
+	  else \
+	    grep FAIL $(PICTURE_WORK)/$$mode.log; echo "$$mode: failed as it should"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "picture-failures: FAIL ($$failed )"; exit 1; fi; \
+	echo "picture-failures: both pictures refused every bad dump"
 
 # checks run on every landing
 ci:
