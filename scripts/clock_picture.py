@@ -202,8 +202,8 @@ canvas.text(text_layer, heading, die[0], die[3] + 30 * pixel, 20 * pixel)
 entries = [(branch_layers[branch], f"{title(branch)} tree  {flops[branch]} flops") for branch in branches]
 entries += [(trunk_layer, f"trunk  {len(trunk_cells)} buffers")]
 entries += [(master_layers[master], f"{master.replace('sg13g2_', '')}  {len(buffers[master])}") for master in masters]
-entries += [(gate_layer, f"clock gate  {len(gate_points)}"), (sram_layer, f"SRAM clock pin  {len(sram_pins)}"),
-            ]
+entries += [(gate_layer, f"clock gate  {len(gate_points)}"),
+            (sram_layer, f"SRAM clock pin  {len(sram_pins)} on {len(clocked_macros)} macros")]
 rows = 6
 row_height = 22 * pixel
 top = die[1] - 25 * pixel
