@@ -162,17 +162,18 @@ for index in macros:
 canvas.box(outline_layer, *die)
 
 # Draw the routed shapes where the net has them, or else a straight line from driver to each load.
-line_width = 1.2 * pixel
+# Routed shapes are widened to about a pixel and a half, since at this scale the real widths vanish.
 for number, net in enumerate(clock_nets):
     layer = trunk_layer if number in trunk_nets else branch_layers[branch_of[number]]
+    width = (5.0 if number in trunk_nets else 1.5) * pixel
     if net.get("wires"):
         for _, x0, y0, x1, y1 in net["wires"]:
-            if number in trunk_nets:
-                x0, y0, x1, y1 = x0 - 2 * pixel * dbu, y0 - 2 * pixel * dbu, x1 + 2 * pixel * dbu, y1 + 2 * pixel * dbu
-            canvas.box(layer, x0 / dbu, y0 / dbu, x1 / dbu, y1 / dbu)
+            x0, y0, x1, y1 = [value / dbu for value in (x0, y0, x1, y1)]
+            grow_x = max(0.0, (width - (x1 - x0)) / 2)
+            grow_y = max(0.0, (width - (y1 - y0)) / 2)
+            canvas.box(layer, x0 - grow_x, y0 - grow_y, x1 + grow_x, y1 + grow_y)
         continue
     _, _, x, y = driver_of[number]
-    width = 5 * pixel if number in trunk_nets else line_width
     for pin in net["pins"]:
         if pin[2] != "OUTPUT":
             canvas.line(layer, [(x, y), (pin[3] / dbu, pin[4] / dbu)], width)
