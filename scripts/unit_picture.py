@@ -15,19 +15,19 @@ source, png = sys.argv[1:]
 # Units by instance name, first match wins. Synthesis flattens the design and names flops, clock gates
 # and macros by their hierarchy, while most gates come out anonymous (_085238_) and are placed below.
 UNITS = [
-    ("lane 0", "#1f4fb4", r"u_datapath\.g_lane\[0\]\.u_lane\."),
-    ("lane 1", "#72a7ff", r"u_datapath\.g_lane\[1\]\.u_lane\."),
-    ("fourth power and windows", "#2ca02c",
+    ("lane 0", "lane 0", "#1f4fb4", r"u_datapath\.g_lane\[0\]\.u_lane\."),
+    ("lane 1", "lane 1", "#72a7ff", r"u_datapath\.g_lane\[1\]\.u_lane\."),
+    ("fourth power and windows", "fourth power", "#2ca02c",
      r"u_datapath\.(g_lane\[\d+\]\.u_fourth|u_fourth_subblock|u_fourth_window|u_app_subblock|u_app_window)\."),
-    ("angle", "#d62728", r"u_datapath\.u_angle\."),
-    ("datapath control and phase port", "#f7a8a8", r"u_datapath\."),
-    ("symbol writer", "#8c564b", r"u_writer\."),
-    ("a-priori input", "#e377c2", r"u_app_in\."),
-    ("LLR output", "#ff8c0e", r"u_llr_out\."),
-    ("sequencer", "#9467bd", r"u_sequencer\."),
-    ("bank logic", "#b5b800", r"u_banks\."),
-    ("CSR port, registers, resets", "#17becf", r"u_(csr_port|regs|rst_\w+)\."),
-    ("BIST", "#2b2d6e", r"u_bist\."),
+    ("angle", "angle", "#d62728", r"u_datapath\.u_angle\."),
+    ("datapath control and phase port", "control", "#f7a8a8", r"u_datapath\."),
+    ("symbol writer", "writer", "#8c564b", r"u_writer\."),
+    ("a-priori input", "a-priori", "#e377c2", r"u_app_in\."),
+    ("LLR output", "LLR out", "#ff8c0e", r"u_llr_out\."),
+    ("sequencer", "sequencer", "#9467bd", r"u_sequencer\."),
+    ("bank logic", "banks", "#b5b800", r"u_banks\."),
+    ("CSR port, registers, resets", "CSR", "#17becf", r"u_(csr_port|regs|rst_\w+)\."),
+    ("BIST", "BIST", "#2b2d6e", r"u_bist\."),
 ]
 UNASSIGNED_LIMIT = 0.01
 GREY = "#c4c4c4"
@@ -47,7 +47,7 @@ count = len(instances)
 
 
 def unit_of(name):
-    for number, (_, _, pattern) in enumerate(UNITS):
+    for number, (_, _, _, pattern) in enumerate(UNITS):
         if re.match(pattern, name):
             return number
     return None
@@ -153,7 +153,7 @@ for index in order:
 logic = [index for index in range(count) if kinds[index] == "logic"]
 shares = collections.Counter(labels[index] for index in logic)
 print(f"unit_picture: {len(logic)} logic cells")
-for number, (title, _, _) in enumerate(UNITS):
+for number, (title, _, _, _) in enumerate(UNITS):
     print(f"  {title:34s} {shares[number]:6d}  {100.0 * shares[number] / len(logic):5.1f} %")
 unassigned = shares[None]
 print(f"  {'unassigned':34s} {unassigned:6d}  {100.0 * unassigned / len(logic):5.1f} %")
@@ -163,7 +163,7 @@ print("unit_picture: not drawn by unit: " + ", ".join(f"{number} {kind}" for kin
 failures = []
 if unassigned > UNASSIGNED_LIMIT * len(logic):
     failures.append(f"{unassigned} logic cells fit no unit, over {100 * UNASSIGNED_LIMIT:.0f} %")
-empty = [title for number, (title, _, _) in enumerate(UNITS) if shares[number] == 0]
+empty = [title for number, (title, _, _, _) in enumerate(UNITS) if shares[number] == 0]
 if empty:
     failures.append("no cells in " + ", ".join(empty))
 if unmatched:
@@ -180,7 +180,7 @@ die = [value / dbu for value in dump["die"]]
 die_width = die[2] - die[0]
 pixel = die_width / (WIDTH_PX - 300)
 canvas = picture_canvas.Canvas(dump["design"])
-unit_layers = [canvas.style(colour) for _, colour, _ in UNITS]
+unit_layers = [canvas.style(colour) for _, _, colour, _ in UNITS]
 grey_layer = canvas.style(GREY)
 macro_layer = canvas.style("#404040", fill=False, width=2)
 outline_layer = canvas.style("#000000", fill=False, width=1)
@@ -196,6 +196,36 @@ for index, (name, master, box, _, _, _) in enumerate(instances):
     elif kinds[index] in ("logic", "buffer", "clock", "tie"):
         canvas.box(grey_layer, x0, y0, x1, y1)
         grey += 1
+
+# Name each unit on the square of about 60 by 60 px where it is both dense and alone (its count
+# squared over all cells there), skipping squares that an earlier name covers, largest unit first.
+square = 60 * pixel
+density = collections.defaultdict(collections.Counter)
+crowd = collections.Counter()
+for index in logic:
+    if labels[index] is not None:
+        box = instances[index][2]
+        place = (int((box[0] / dbu - die[0]) // square), int((box[1] / dbu - die[1]) // square))
+        density[labels[index]][place] += 1
+        crowd[place] += 1
+for counts in density.values():
+    for place in counts:
+        counts[place] = counts[place] ** 2 / crowd[place]
+backdrop_layer = canvas.style("#ffffff", frame="#000000")
+label_layer = canvas.style("#000000")
+taken = []
+for number in sorted(density, key=lambda unit: -shares[unit]):
+    text = UNITS[number][1]
+    width = 0.75 * len(text) * 13 * pixel + 8 * pixel
+    height = 20 * pixel
+    for (column, row), _ in density[number].most_common():
+        x = die[0] + (column + 0.5) * square
+        y = die[1] + (row + 0.5) * square
+        if all(abs(x - other_x) > (width + other_width) / 2 or abs(y - other_y) > height
+               for other_x, other_y, other_width in taken):
+            taken.append((x, y, width))
+            canvas.text(label_layer, text, x, y - 6.5 * pixel, 13 * pixel, "centre", backdrop=backdrop_layer)
+            break
 
 # SRAM macros with their bank names
 for index, (name, master, box, _, is_block, _) in enumerate(instances):
@@ -259,7 +289,7 @@ for side, labels_on_side in sides.items():
 heading = f"{dump['design']} placement by design unit ({os.path.basename(source)}), data flows from west to east"
 canvas.text(text_layer, heading, die[0], die[3] + 40 * pixel, 20 * pixel)
 entries = [(unit_layers[number], f"{title}  {shares[number]}  ({100.0 * shares[number] / len(logic):.1f} %)")
-           for number, (title, _, _) in enumerate(UNITS)]
+           for number, (title, _, _, _) in enumerate(UNITS)]
 entries.append((grey_layer, f"buffers, clock tree, ties  {grey}"))
 entries.append((macro_layer, "SRAM macro"))
 
