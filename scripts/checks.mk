@@ -9,9 +9,9 @@ IR_MAPS := $(CHECKS_OUT)/ir_maps
 POWER_WORK := build/power
 CHECK_ENV := ODB=$(FINAL_ODB) SIGNOFF_OUT=$(SIGNOFF_OUT)
 SIGNOFF_ARGS ?=
-OWN_CHECKS := skew utilization power ir-maps scan-shift reset-x sram-observe
+OWN_CHECKS := skew utilization power ir-maps scan-shift reset-x sram-observe antenna-strict
 
-.PHONY: signoff $(OWN_CHECKS:%=check-%) check-antenna-strict check-failures
+.PHONY: signoff $(OWN_CHECKS:%=check-%) check-failures
 
 # Run both corners, each in a session of its own, even when the first fails.
 check-skew:
@@ -103,5 +103,10 @@ check-failures:
 	openroad -no_init -exit $(CHECKS_OUT)/stray_pin.tcl > $(CHECKS_OUT)/stray_pin.log 2>&1; \
 	expect_failure ir_maps_tap env $(CHECK_ENV) ODB=$(CHECKS_OUT)/stray_pin.odb ACTIVITY=$(POWER_WORK)/power_virus.saif \
 	  $(PYTHON_EXE) scripts/ir_maps.py $(CHECKS_OUT)/ir_maps_stray_pin; \
+	$(PYTHON_EXE) tests/cases/antenna_long_wire.py $(CHECKS_OUT)/antenna_long_wire.gds > $(CHECKS_OUT)/antenna_long_wire.log; \
+	expect_failure antenna_strict scripts/check_antenna_strict.sh $(CHECKS_OUT)/antenna_long_wire.gds \
+	  $(CHECKS_OUT)/antenna_long_wire antenna_case; \
+	grep -q 'FAIL, 14 violations' $(CHECKS_OUT)/antenna_strict.expected_failure.log \
+	  || { echo "antenna_strict: not the 14 violations that the case draws"; failed="$$failed antenna_strict"; }; \
 	if [ -n "$$failed" ]; then echo "check-failures: FAIL ($$failed )"; exit 1; fi; \
 	echo "check-failures: every own check failed on its bad input"
