@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-The block is signed off by the installed ``signoff`` command. Seven short scripts
+The block is signed off by the installed ``signoff`` command. Eight short scripts
 of the project cover what it does not measure, and ``make signoff`` runs them
 after it. Each is seen to fail on a bad input by its self-test or by ``make
 check-failures``.
@@ -157,7 +157,7 @@ Four scripts cover these on the flow's final views and on the parasitics that
 failure or on anything it cannot read. ``make signoff`` builds the flow's
 ``final`` target, runs ``signoff run signoff/bpe.toml --out build/signoff`` and
 then every own check, including the scan shift, four-state reset and SRAM
-observation scripts, even when one fails. It ends with a summary and fails if
+observation scripts and the stricter antenna deck, even when one fails. It ends with a summary and fails if
 any check failed. Each check also has a target of its own (``make check-skew``,
 ``check-utilization``, ``check-power``, ``check-ir-maps``), with its log in
 ``build/checks``.
@@ -252,7 +252,10 @@ Expected failures
 ``make check-failures`` shows that each check can fail. It runs the skew check
 with a 0.01 ns limit, the utilization check with a 20% limit, the power check
 with a ratio of 100 and the IR maps with ``tests/cases/foreign_activity.saif``,
-the activity of another design, and prints "failed as it should" for each.
+the activity of another design, and prints "failed as it should" for each. It
+also runs the stricter antenna deck on a small GDS that
+``tests/cases/antenna_long_wire.py`` draws, and there it must report exactly
+14 violations (see below).
 
 Hand-off checks
 ---------------
@@ -287,8 +290,37 @@ it joins the net below the gate's top metal. The kit's own deck counts a
 driver that only a higher metal joins, and so passes most nets that cross an
 SRAM's edge. The flow places antenna diodes only where the router's check
 asks for them, so this run is the evidence that the nets into and out of the
-SRAMs need no more. It takes about 13 minutes on one core, and ``make
-signoff`` does not run it. It fails on a missing GDS or deck, a deck that the
-rewrite did not change, a KLayout error, a missing report, or any violation.
-It passed on the release GDS and on the freeze run's GDS, and it has not yet
-been seen to fail on a bad input.
+SRAMs need no more. ``make signoff`` runs it with the other own checks. On
+the final GDS it takes about 12 minutes on one thread and 2.5 GB of memory.
+You can run it on another layout with ``scripts/check_antenna_strict.sh GDS
+OUTDIR [TOPCELL]``, which writes only into ``OUTDIR``.
+
+The script prints the violations of each rule and a last line with the total.
+It fails on any violation, and also on a missing GDS or deck, a rewrite that
+missed one of its three edits, a KLayout error or time-out (90 minutes), a
+missing or unreadable report, a report for another top cell, or a report that
+lacks any of the deck's 31 rules.
+
+``tests/cases/antenna_long_wire.py`` draws two gates of 0.2 x 0.5 um, each
+with a 100 um Metal1 wire (a ratio of 500 against the limit of 200). The
+first has no diode and a further Metal2 wire. The second reaches a 1 um2
+diode only through a Metal2 jumper, so the kit's deck passes it. The script
+must report 14 violations, Ant.b_Metal1 to Ant.b_TopMetal2 on both gates,
+where the kit's deck reports 7::
+
+      Ant.b_Metal1: 2
+      ...
+      Ant.b_TopMetal2: 2
+    check_antenna_strict: FAIL, 14 violations in 7 of 31 rules
+
+``tests/antenna_check_test.py`` runs the same case in ``make ci``, and also
+replaces KLayout with a stand-in that crashes, writes no report, or writes a
+truncated, empty or foreign one. Each of these must fail.
+
+The check passed on the release GDS and on the freeze run's GDS. A later
+rebuild of release 1.0 from the same flow files by ``make final`` routed
+differently (2,761,752 um of wire against 2,765,906 um) and fails it with 66
+violations on six nets.
+Five of them are inputs of the SRAMs ``u_bank_0_s1``, ``u_bank_1_s1`` and
+``u_bank_1_f1``, and one is an input of a flip-flop in ``u_app_in``. Their
+ratios are 200.3, 205.5, 207.0, 209.0, 230.8 and 253.9.
