@@ -11,7 +11,7 @@ CHECK_ENV := ODB=$(FINAL_ODB) SIGNOFF_OUT=$(SIGNOFF_OUT)
 SIGNOFF_ARGS ?=
 OWN_CHECKS := skew utilization power ir-maps scan-shift reset-x sram-observe
 
-.PHONY: signoff $(OWN_CHECKS:%=check-%) check-antenna-strict check-failures
+.PHONY: signoff $(OWN_CHECKS:%=check-%) check-antenna-strict check-failures clock-power
 
 # Run both corners, each in a session of its own, even when the first fails.
 check-skew:
@@ -30,6 +30,15 @@ check-utilization:
 check-power:
 	@mkdir -p $(CHECKS_OUT)
 	$(CHECK_ENV) WORK_DIR=$(POWER_WORK) scripts/check_power.sh $(FINAL_NETLIST) 2>&1 | tee $(CHECKS_OUT)/power.log
+
+# Split the clock group of signoff's power by part, master and tree level, with the clock gates'
+# enable duties. It reads the activity that check-power leaves and signoff's typical parasitics, and
+# is no part of make signoff.
+clock-power:
+	@mkdir -p $(CHECKS_OUT)/clock_power
+	$(CHECK_ENV) SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef SAIF=$(POWER_WORK)/power_virus.saif \
+	  WORKLOAD_SAIF=$(POWER_WORK)/workload.saif OUT=$(CHECKS_OUT)/clock_power \
+	  timeout 1800 openroad -no_init -exit -threads 2 scripts/clock_power.tcl 2>&1 | tee $(CHECKS_OUT)/clock_power/clock_power.log
 
 # The maps take the power virus's activity that check-power leaves. A VDD pin off every strap must
 # fail the tap check (check-failures).
@@ -97,6 +106,9 @@ check-failures:
 	expect_failure power env $(CHECK_ENV) WORK_DIR=$(POWER_WORK) MIN_RATIO=100 scripts/check_power.sh $(FINAL_NETLIST); \
 	expect_failure ir_maps env $(CHECK_ENV) ACTIVITY=tests/cases/foreign_activity.saif \
 	  $(PYTHON_EXE) scripts/ir_maps.py $(CHECKS_OUT)/ir_maps_foreign; \
+	expect_failure clock_power env $(CHECK_ENV) SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	  SAIF=tests/cases/foreign_activity.saif WORKLOAD_SAIF=$(POWER_WORK)/workload.saif OUT=$(CHECKS_OUT)/clock_power_foreign \
+	  openroad -no_init -exit -threads 2 scripts/clock_power.tcl; \
 	printf '%s\n' 'read_db $(FINAL_ODB)' 'set pin [odb::dbBPin_create [[ord::get_db_block] findBTerm VDD]]' \
 	  'odb::dbBox_create $$pin [[ord::get_db_tech] findLayer TopMetal1] 0 0 2000 2000' \
 	  '$$pin setPlacementStatus FIRM' 'write_db $(CHECKS_OUT)/stray_pin.odb' > $(CHECKS_OUT)/stray_pin.tcl; \
