@@ -246,13 +246,94 @@ leave out. The maps taken before any work on hot spots are kept in
 (VSS) where ``signoff``'s IR check read 7.32 and 6.89 mV at the same power, so
 use them for where the drop is and ``signoff`` for how much.
 
+Clock power split
+~~~~~~~~~~~~~~~~~
+
+``make clock-power`` runs ``scripts/clock_power.tcl``, which splits the clock
+group of ``signoff``'s power check and reports how much of the block the clock
+gates stop. It is an analysis for work on the clock tree, so ``make signoff``
+does not run it. It reads the database (``ODB``), the typical parasitics
+(``SPEF``, by default those of the ``signoff`` run), the power virus's activity
+(``SAIF``) and the workload's (``WORKLOAD_SAIF``), both as left by
+``check-power``, and writes its tables and CSV files to ``OUT``
+(``build/checks/clock_power``). ``SPEF=placement`` estimates the parasitics
+instead, for a database before routing. A run takes about a minute.
+
+The power is found as ``signoff`` finds it, in an OpenROAD session of its own
+that takes only the ports' loads and drivers from the SDC. With the SDC's
+clocks, OpenSTA runs every clock pin that no annotated pin reaches at the SDC's
+rate. It also carries no activity across the clock to output arcs of the SRAMs,
+so that session reads copies of their Liberty files with those arcs made
+combinational. The clock group holds every instance with an output that
+carries a clock in the ``func`` mode. Its power is split into these parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Contents
+   * - leaf switching
+     - Nets driven by a clock cell that reach a flip-flop, SRAM or clock-gate
+       clock pin, from their capacitance (pins and wire) and SAIF toggle rate
+   * - upper switching
+     - The other nets driven by a clock cell, which reach only buffers
+   * - buffer internal
+     - Internal power of the clock buffers and inverters, dummy loads included
+   * - gate internal
+     - Internal power of the ``sg13g2_slgcp_1`` clock gates
+   * - leakage
+     - Leakage of all of them
+
+Each part is broken down by the master of the driving cell and by tree level,
+which counts the clock buffers from the clock port down to the cell. A clock
+gate keeps the level of its input. A dummy load is a clock cell whose output
+drives nothing. The net switching is computed from the SAIF apart from the
+timer, so the parts must add up to the group within 1%. The script also sums
+the routed wire of the clock nets by layer, and gives for each clock gate the
+flip-flops and SRAM clock pins behind it and the fraction of the time its
+``GATE`` pin is high in both tests.
+
+The script fails on a missing input, a SPEF that does not fit the database, a
+SAIF that annotates under 90% of the pins, a missing report row or SAIF net, a
+flip-flop that the traced tree does not reach, or parts that miss the group by
+more than 1%.
+
+On the release database it read 92.219 mW in total and 34.619 mW for the clock
+group, where ``signoff`` read 92.217 and 34.619 mW. ``report_power`` with the
+SDC's clocks reads 91.877 mW, because it loses the activity behind the SRAMs'
+outputs, and gives the same clock group.
+
+.. list-table:: Clock group of the release database, power virus
+   :header-rows: 1
+
+   * - Part
+     - mW
+     - Share
+   * - leaf switching
+     - 6.690
+     - 19.3%
+   * - upper switching
+     - 5.466
+     - 15.8%
+   * - buffer internal
+     - 22.443
+     - 64.8%
+   * - clock gates and leakage
+     - 0.020
+     - 0.1%
+
+Of the 1,525 clock cells, 1,236 are ``sg13g2_buf_16``, and they draw 33.78 mW.
+The six clock gates hold 1,191 of the 6,791 flip-flops (17.5%) and none of the
+26 SRAM clock pins.
+
 Expected failures
 ~~~~~~~~~~~~~~~~~
 
 ``make check-failures`` shows that each check can fail. It runs the skew check
 with a 0.01 ns limit, the utilization check with a 20% limit, the power check
-with a ratio of 100 and the IR maps with ``tests/cases/foreign_activity.saif``,
-the activity of another design, and prints "failed as it should" for each.
+with a ratio of 100, and the IR maps and the clock power split with
+``tests/cases/foreign_activity.saif``, the activity of another design, and
+prints "failed as it should" for each.
 
 Hand-off checks
 ---------------

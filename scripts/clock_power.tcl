@@ -135,9 +135,12 @@ foreach path $inputs {
   }
 }
 file mkdir $out
-puts "clock_power: database $odb"
-puts "clock_power: parasitics $spef"
-puts "clock_power: activity $virus_saif, enable duties also from $workload_saif"
+set step [setting CLOCK_POWER_STEP split]
+if {$step eq "split"} {
+  puts "clock_power: database $odb"
+  puts "clock_power: parasitics $spef"
+  puts "clock_power: activity $virus_saif, enable duties also from $workload_saif"
+}
 
 # Read the database, then the typical Liberty of the cells and of every macro in it.
 read_db $odb
@@ -159,25 +162,36 @@ foreach lib [[ord::get_db] getLibs] {
     if {$found eq ""} {
       fail "no Liberty for the macro $name at $corner"
     }
-    read_liberty $found
+
     dict set macros $name 1
+    if {$step eq "split"} {
+      read_liberty $found
+      continue
+    }
+
+    # Give the power session a copy whose clocked arcs are combinational. OpenSTA carries no
+    # activity across a clock to output arc of a cell without a register model, so every net behind
+    # an SRAM's outputs would keep none, simulated or not.
+    set file [open $found]
+    set text [read $file]
+    close $file
+    regsub -all {timing_type\s*:\s*"?(rising|falling)_edge"?} $text {timing_type : combinational} text
+    set copy $out/${name}_$corner.lib
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+    read_liberty $copy
   }
 }
 
-# Read the constraints before the parasitics. A load set on a supply port after the timing graph
-# exists crashes the timer, and 'set_load ... [get_ports *]' sets one.
-set ::clock_tree_built 1
-sta::redirect_string_begin
-read_sdc $sdc
-set messages [sta::redirect_string_end]
-if {[regexp {STA-0366|STA-0367|STA-0368|not found} $messages]} {
-  puts $messages
-  fail "$sdc names objects that the database lacks"
-}
-if {$spef eq "placement"} {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-} else {
+proc read_parasitics {} {
+  global spef platform
+  if {$spef eq "placement"} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    return
+  }
+
   # Take the divider from the SPEF, as sign-off writes a bar where names hold a slash.
   set file [open $spef]
   set header [read $file 4000]
@@ -190,28 +204,77 @@ if {$spef eq "placement"} {
   read_spef $spef
   set messages [sta::redirect_string_end]
   sta::set_path_divider /
-  if {[regexp {not found} $messages]} {
-    puts $messages
-    fail "$spef names nets or pins that the database lacks"
+  if {[regexp {not found|not connected} $messages]} {
+    puts [join [lrange [split $messages "\n"] 0 4] "\n"]
+    fail "$spef does not fit the database: it names nets or pins that the database lacks or connects otherwise"
   }
 }
+
+proc annotate {} {
+  global scope virus_saif
+  sta::redirect_string_begin
+  read_saif -scope $scope $virus_saif
+  report_activity_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp -line {^saif\s+(\d+)} $annotation -> annotated] || ![regexp -line {^unannotated\s+(\d+)} $annotation -> unannotated]} {
+    puts $annotation
+    fail "no pin took its activity from $virus_saif (report_activity_annotation gives no saif count)"
+  }
+  set share [expr {100.0 * $annotated / ($annotated + $unannotated)}]
+  puts [format "clock_power: %d pins annotated from the SAIF (%.1f%%)" $annotated $share]
+  if {$share < 90} {
+    fail "under 90% of the pins took their activity from $virus_saif"
+  }
+}
+
+proc power_report {} {
+  sta::redirect_string_begin
+  report_power -digits 6
+  set report [sta::redirect_string_end]
+  set rows [dict create]
+  foreach group {Clock Total} {
+    if {![regexp -line "^$group\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $report -> - - - watts]} {
+      puts $report
+      fail "report_power has no $group row"
+    }
+    dict set rows $group $watts
+  }
+  return $rows
+}
+
+# Sign-off's power session takes only the ports' loads and drivers from the SDC. OpenSTA runs a
+# defined clock at its SDC rate from the clock port down to the first pin that the simulation
+# reaches, and removing the clocks from a session crashes it on the port budgets, which refer to
+# clock pins. So the power is found in a session of its own, which the split session starts.
+if {$step eq "power"} {
+  source $out/ports.sdc
+  read_parasitics
+  annotate
+  set file [open $out/report_power.txt w]
+  puts $file [dict get [power_report] Total]
+  close $file
+  set file [open $out/instances.tsv w]
+  foreach inst [sta::network_leaf_instances] {
+    puts $file [join [list [get_full_name $inst] {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
+  }
+  close $file
+  exit 0
+}
+
+# Read the constraints before the parasitics. A load set on a supply port after the timing graph
+# exists crashes the timer, and 'set_load ... [get_ports *]' sets one.
+set ::clock_tree_built 1
+sta::redirect_string_begin
+read_sdc $sdc
+set messages [sta::redirect_string_end]
+if {[regexp {STA-0366|STA-0367|STA-0368|not found} $messages]} {
+  puts $messages
+  fail "$sdc names objects that the database lacks"
+}
+read_parasitics
 set_propagated_clock [all_clocks]
 set scene [sta::cmd_scene]
-
-# annotate the power virus
-sta::redirect_string_begin
-read_saif -scope $scope $virus_saif
-report_activity_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp -line {^saif\s+(\d+)} $annotation -> annotated] || ![regexp -line {^unannotated\s+(\d+)} $annotation -> unannotated]} {
-  puts $annotation
-  fail "no pin took its activity from $virus_saif (report_activity_annotation gives no saif count)"
-}
-set annotated_share [expr {100.0 * $annotated / ($annotated + $unannotated)}]
-puts [format "clock_power: %d pins annotated from the SAIF (%.1f%%)" $annotated $annotated_share]
-if {$annotated_share < 90} {
-  fail "under 90% of the pins took their activity from $virus_saif"
-}
+annotate
 
 # Group the instances as sign-off does: a clock instance has an output that carries a clock.
 set clock_instances [dict create]
@@ -235,15 +298,8 @@ foreach clock [all_clocks] {
 }
 puts "clock_power: [dict size $clock_instances] clock instances below [join $roots {, }]"
 
-# report_power's groups
-sta::redirect_string_begin
-report_power -digits 6
-set report [sta::redirect_string_end]
-if {![regexp -line {^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $report -> - - - report_clock]
-    || ![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $report -> - - - report_total]} {
-  puts $report
-  fail "report_power has no Clock or Total row"
-}
+# report_power with the SDC's clocks, as check-power runs it
+set with_clocks [power_report]
 
 # Trace the tree from each clock port, counting buffers and remembering the nearest clock gate.
 set nets [dict create]
@@ -276,7 +332,7 @@ while {$queue ne {}} {
     set port [get_property $pin lib_pin_name]
     if {[string match sg13g2_slgcp_* $master] && $port eq "CLK"} {
       dict incr counts gate
-      dict set gates $inst_name [dict create object $inst level $level parent $gate root [dict get $record root]]
+      dict set gates $inst_name $inst
       set next_level $level
       set next_gate $inst_name
     } elseif {[dict exists $clock_instances $inst_name] && [regexp {^sg13g2_(buf|inv)_} $master]} {
@@ -323,24 +379,61 @@ if {$unknown_loads} {
   puts "clock_power: $unknown_loads clock loads are neither a buffer, a clock gate, a flop clock pin nor an SRAM"
 }
 
-set total 0.0
-foreach inst [sta::network_leaf_instances] {
-  set total [expr {$total + [lindex [sta::instance_power $inst $scene] 3]}]
+# Find the power in a session with the ports' constraints alone, as sign-off does.
+set supplies {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    lappend supplies [$bterm getName]
+  }
 }
-set group [dict create internal 0.0 switching 0.0 leakage 0.0 total 0.0]
+write_sdc -no_timestamp $out/mode.sdc
+set file [open $out/mode.sdc]
+set lines [split [string map [list "\\\n" " "] [read $file]] "\n"]
+close $file
+set file [open $out/ports.sdc w]
+foreach line $lines {
+  if {[regexp {^set_(load|drive|driving_cell|input_transition) .*\[get_ports \{?([^\]\}]+)} $line -> - port]
+      && [string trim $port] ni $supplies} {
+    puts $file $line
+  }
+}
+close $file
+puts "clock_power: finding the power without the SDC's clocks (log in $out/power_session.log)"
+foreach name {instances.tsv report_power.txt} {
+  file delete $out/$name
+}
+set ::env(CLOCK_POWER_STEP) power
+if {[catch {exec openroad -no_init -exit -threads [sta::thread_count] [file normalize [info script]] >& $out/power_session.log}]
+    || ![file isfile $out/instances.tsv]} {
+  fail "the power session stopped, see $out/power_session.log"
+}
+unset ::env(CLOCK_POWER_STEP)
+set file [open $out/report_power.txt]
+set report_total [string trim [read $file]]
+close $file
+
+set total 0.0
 set instance_power [dict create]
+set file [open $out/instances.tsv]
+while {[gets $file line] >= 0} {
+  set fields [split $line \t]
+  dict set instance_power [lindex $fields 0] [lrange $fields 1 end]
+  set total [expr {$total + [lindex $fields 4]}]
+}
+close $file
+set group [dict create internal 0.0 switching 0.0 leakage 0.0 total 0.0]
 dict for {name inst} $clock_instances {
-  set power [sta::instance_power $inst $scene]
-  dict set instance_power $name $power
-  foreach key {internal switching leakage total} value $power {
+  if {![dict exists $instance_power $name]} {
+    fail "the power session has no instance $name"
+  }
+  foreach key {internal switching leakage total} value [dict get $instance_power $name] {
     dict set group $key [expr {[dict get $group $key] + $value}]
   }
 }
-puts [format "clock_power: report_power total %s mW, Clock %s mW; instances %s mW, clock instances %s mW" \
-  [milliwatts $report_total] [milliwatts $report_clock] [milliwatts $total] [milliwatts [dict get $group total]]]
-if {abs([dict get $group total] - $report_clock) > 0.001 * $report_clock} {
-  fail "the clock instances draw [milliwatts [dict get $group total]] mW, not report_power's [milliwatts $report_clock] mW"
-}
+puts [format "clock_power: report_power with the SDC's clocks: total %s mW, Clock %s mW" \
+  [milliwatts [dict get $with_clocks Total]] [milliwatts [dict get $with_clocks Clock]]]
+puts [format "clock_power: without them, as sign-off: total %s mW (report_power %s mW), clock group %s mW" \
+  [milliwatts $total] [milliwatts $report_total] [milliwatts [dict get $group total]]]
 
 # Take each clock net's switching from its capacitance and its toggle rate in the SAIF.
 set file [open $cell_lib]
@@ -355,33 +448,13 @@ lassign [read_saif_scope $workload_saif $scope] workload_seconds workload_ticks 
 puts [format "clock_power: SAIF lengths %.1f us (power virus) and %.1f us (workload)" \
   [expr {1e6 * $virus_seconds}] [expr {1e6 * $workload_seconds}]]
 
-proc toggles {saif_nets name} {
+proc toggles {saif_nets name path} {
   set key [plain $name]
   if {![dict exists $saif_nets $key]} {
-    fail "the SAIF has no net $key"
+    fail "$path has no net $key"
   }
   return [dict get $saif_nets $key]
 }
-
-# Sign-off finds the power without the SDC's clocks, since OpenSTA runs a clock pin that no annotated
-# pin reaches at its SDC rate. Clock cells above the gates are such pins, so their rate must equal
-# the simulated one, or the group would not be sign-off's.
-set checked 0
-dict for {name inst} $clock_instances {
-  foreach pin [get_pins -of_objects $inst -filter {direction == output}] {
-    lassign [get_property $pin activity] density duty origin
-    if {$origin in {saif user} || [$pin net] eq "NULL"} {
-      continue
-    }
-    set simulated [expr {[lindex [toggles $virus_nets [get_full_name [$pin net]]] 1] / $virus_seconds}]
-    if {abs($density - $simulated) > 0.005 * $simulated} {
-      fail [format "%s runs at %.4g toggles/s from the SDC, where the simulation gives %.4g" \
-        [plain [get_full_name $pin]] $density $simulated]
-    }
-    incr checked
-  }
-}
-puts "clock_power: $checked clock cell outputs run at the SDC's rate, which equals the simulated one within 0.5%"
 
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
@@ -413,7 +486,7 @@ proc wire_by_layer {net} {
 }
 
 set parts [dict create]
-set part_names {"leaf switching" "upper switching" "buffer internal" "gate internal" "other internal" leakage}
+set part_names {"leaf switching" "upper switching" "buffer internal" "gate internal" "other cells" leakage}
 foreach part $part_names {
   dict set parts $part [dict create total 0.0 masters {} levels {}]
 }
@@ -450,7 +523,7 @@ dict for {name record} $nets {
     continue
   }
   set driver [dict get $record driver]
-  lassign [toggles $virus_nets $name] high count
+  lassign [toggles $virus_nets $name $virus_saif] high count
   set capacitance [sta::Net_capacitance $net $scene max]
   set watts [expr {0.5 * $capacitance * $volts * $volts * $count / $virus_seconds}]
   add_part "$kind switching" $master $level $watts
@@ -464,9 +537,8 @@ dict for {name record} $nets {
 # A clock cell whose output drives nothing is a dummy load, which the tree builder adds for balance.
 set masters [dict create]
 set level_cells [dict create]
-dict for {name power} $instance_power {
-  lassign $power internal switching leakage
-  set inst [dict get $clock_instances $name]
+dict for {name inst} $clock_instances {
+  lassign [dict get $instance_power $name] internal switching leakage
   set master [get_property $inst ref_name]
   set level [expr {[dict exists $instance_level $name] ? [dict get $instance_level $name] : "untraced"}]
   set role cells
@@ -487,12 +559,12 @@ dict for {name power} $instance_power {
   } elseif {[string match sg13g2_slgcp_* $master]} {
     set part "gate internal"
   } else {
-    set part "other internal"
+    set part "other cells"
   }
   add_part $part $master $level $internal
   add_part leakage $master $level $leakage
   if {$level eq "untraced"} {
-    add_part "other internal" $master $level $switching
+    add_part "other cells" $master $level $switching
   }
 }
 if {$untraced ne {}} {
@@ -511,18 +583,18 @@ set error [expr {100.0 * ($sum - $group_total) / $group_total}]
 
 # report the split
 set rows [list [list part mW "% of group"]]
-set csv [list [list section item count mW]]
+set csv [list [list section item count value unit]]
 lappend rows [list "total (all instances)" [milliwatts $total] ""]
 lappend rows [list "clock group" [milliwatts $group_total] 100.0]
-lappend csv [list total all "" [milliwatts $total]] [list group clock [dict size $clock_instances] [milliwatts $group_total]]
-lappend csv [list report_power total "" [milliwatts $report_total]] [list report_power clock "" [milliwatts $report_clock]]
+lappend csv [list total all "" [milliwatts $total] mW] [list group clock [dict size $clock_instances] [milliwatts $group_total] mW]
+lappend csv [list sdc_clocks total "" [milliwatts [dict get $with_clocks Total]] mW] [list sdc_clocks clock "" [milliwatts [dict get $with_clocks Clock]] mW]
 foreach part $part_names {
   set watts [dict get $parts $part total]
-  if {$watts == 0 && $part eq "other internal"} {
+  if {$watts == 0 && $part eq "other cells"} {
     continue
   }
   lappend rows [list "  $part" [milliwatts $watts] [format %.1f [expr {100.0 * $watts / $group_total}]]]
-  lappend csv [list part $part "" [milliwatts $watts]]
+  lappend csv [list part $part "" [milliwatts $watts] mW]
 }
 lappend rows [list "  sum of parts" [milliwatts $sum] [format "%+.2f%% off" $error]]
 print_table "Clock group, power virus, $corner" $rows
@@ -552,7 +624,7 @@ foreach {table key_name title} [list masters master "By master (mW; a net's swit
     foreach part $shown {
       set watts [expr {[dict exists $parts $part $parts_key $key] ? [dict get $parts $part $parts_key $key] : 0.0}]
       lappend row [milliwatts $watts]
-      lappend csv [list "$key_name:$part" $key [expr {$cells + $dummies}] [milliwatts $watts]]
+      lappend csv [list "$key_name:$part" $key [expr {$cells + $dummies}] [milliwatts $watts] mW]
     }
     lappend rows $row
   }
@@ -615,20 +687,24 @@ set all_flops [dict size $flop_clock_pins]
 set rows [list [list gate flops "SRAM pins" "workload duty" "virus duty" "virus clock ratio"]]
 set gate_csv [list [list gate master flops sram_pins workload_enable_duty virus_enable_duty virus_clock_ratio]]
 foreach name [lsort [dict keys $gates]] {
-  set inst [dict get $gates $name object]
+  set inst [dict get $gates $name]
+  array unset net_of
   foreach pin [get_pins -of_objects $inst] {
     set port_name [get_property $pin lib_pin_name]
-    if {$port_name in {GATE CLK GCLK}} {
-      set net_of($port_name) [get_full_name [get_nets -of_objects $pin]]
+    if {$port_name in {GATE CLK GCLK} && [$pin net] ne "NULL"} {
+      set net_of($port_name) [get_full_name [$pin net]]
     }
   }
+  if {[array size net_of] != 3} {
+    fail "the clock gate [plain $name] has no net on GATE, CLK or GCLK"
+  }
   set duties {}
-  foreach saif_nets [list $workload_nets $virus_nets] ticks [list $workload_ticks $virus_ticks] {
-    lassign [toggles $saif_nets $net_of(GATE)] high count
+  foreach saif_nets [list $workload_nets $virus_nets] ticks [list $workload_ticks $virus_ticks] path [list $workload_saif $virus_saif] {
+    lassign [toggles $saif_nets $net_of(GATE) $path] high count
     lappend duties [format %.4f [expr {double($high) / $ticks}]]
   }
-  set clock_count [lindex [toggles $virus_nets $net_of(CLK)] 1]
-  set ratio [expr {$clock_count ? double([lindex [toggles $virus_nets $net_of(GCLK)] 1]) / $clock_count : 0.0}]
+  set clock_count [lindex [toggles $virus_nets $net_of(CLK) $virus_saif] 1]
+  set ratio [expr {$clock_count ? double([lindex [toggles $virus_nets $net_of(GCLK) $virus_saif] 1]) / $clock_count : 0.0}]
   set flops [expr {[dict exists $under "$name flop"] ? [dict get $under "$name flop"] : 0}]
   set srams [expr {[dict exists $under "$name sram"] ? [dict get $under "$name sram"] : 0}]
   lappend rows [list [plain $name] $flops $srams {*}$duties [format %.4f $ratio]]
@@ -639,8 +715,8 @@ set flop_share [expr {[dict get $sinks flop] ? 100.0 * [dict get $sinks gated_fl
 set sram_share [expr {[dict get $sinks sram] ? 100.0 * [dict get $sinks gated_sram] / [dict get $sinks sram] : 0.0}]
 puts [format "  flops behind a clock gate: %d of %d (%.1f%%); SRAM clock pins: %d of %d (%.1f%%)" \
   [dict get $sinks gated_flop] [dict get $sinks flop] $flop_share [dict get $sinks gated_sram] [dict get $sinks sram] $sram_share]
-lappend csv [list share gated_flops [dict get $sinks flop] [format %.2f $flop_share]]
-lappend csv [list share gated_sram_pins [dict get $sinks sram] [format %.2f $sram_share]]
+lappend csv [list share gated_flops [dict get $sinks flop] [format %.2f $flop_share] %]
+lappend csv [list share gated_sram_pins [dict get $sinks sram] [format %.2f $sram_share] %]
 
 write_csv $out/clock_power.csv $csv
 write_csv $out/clock_wire.csv $wire_csv
