@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-The block is signed off by the installed ``signoff`` command. Seven short scripts
+The block is signed off by the installed ``signoff`` command. Eight short scripts
 of the project cover what it does not measure, and ``make signoff`` runs them
 after it. Each is seen to fail on a bad input by its self-test or by ``make
 check-failures``.
@@ -253,6 +253,134 @@ Expected failures
 with a 0.01 ns limit, the utilization check with a 20% limit, the power check
 with a ratio of 100 and the IR maps with ``tests/cases/foreign_activity.saif``,
 the activity of another design, and prints "failed as it should" for each.
+It also runs ``make check-model-failure`` (see below).
+
+Timing models against flat timing
+---------------------------------
+
+``scripts/check_model.py`` times every port of the block twice at each corner,
+once flat and once through the committed model (``views/bpe_CORNER.lib``), and
+fails when the two disagree. ``make check-model`` runs it, and ``make
+signoff`` runs it with the other own checks. Each corner takes two sessions with
+only that corner's Liberty loaded:
+
+#. Flat. OpenROAD loads ``6_final.odb``, the corner's cell and SRAM Liberty and
+   the flow's ``6_final_CORNER.spef`` as ``scripts/views_load.tcl`` does for
+   the views, reads ``constraints/func.sdc`` and propagates the clocks. It
+   records each clock's mean register arrival and the register pin that the
+   port delays count from, with that pin's early and late arrival. For every
+   port it records the slack of the worst setup and hold path from an input or
+   to an output, and it writes the constraints as read.
+#. Model. OpenSTA reads the cell Liberty and the model, and a wrapper netlist
+   that instantiates ``bpe``, generated in ``build/checks/model``. The wrapper
+   takes the constraints that the flat session wrote, without the case setting
+   on the inner BIST pin. Every port delay is moved from its reference pin to
+   the clock's ideal edge, since the wrapper has no register to count from.
+
+The move uses the reference pin's own arrival, the late one for ``-max`` delays
+and the early one for ``-min`` delays, added at inputs and subtracted at
+outputs, because that is how OpenSTA times a ``-reference_pin``. The mean
+arrival would be off by half the pin's early-to-late spread, 92 ps for ``clk``
+at the slow corner. A port fails when its setup or hold slack differs by more
+than 20 ps, or when it is timed on one side only. The check prints the six
+worst ports of each corner and check, writes every failure to
+``build/checks/model/failures.txt`` and ends with a ``PASS`` or ``FAIL`` line.
+A session that stops, prints an error or a warning, or leaves a line unparsed
+fails it too. Both corners take under two minutes.
+
+The move itself was checked on the release database with the derates,
+driving cells and loads taken out of both sides and out of the models' own
+constraints. Every port then agreed within 0.3 ps, apart from the resets below.
+
+``make check-model-failure`` scales the clock-to-output delay of
+``m_axis_llr_tvalid`` in a copy of the slow model by 1.25
+(``tests/cases/model_wrong_arc.py``) and passes only when the check fails on
+that port by 100 ps or more. On the release database it failed there by
+-685 ps (setup) and +604 ps (hold), where the committed model is within 8 ps.
+
+Result on the release database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The committed models fail the check. 405 port checks are beyond 20 ps:
+
+.. list-table:: Model slack less flat slack, worst ports
+   :header-rows: 1
+
+   * - Corner and check
+     - Beyond 20 ps
+     - Worst ports (ps)
+   * - slow, setup
+     - 57 of 232
+     - ``rst_n`` +1,514, ``csr_rst_n`` +226, ``csr_addr[0]`` -178
+   * - slow, hold
+     - 181 of 230
+     - ``s_axis_sym_tvalid`` +318, ``csr_req`` +256, ``csr_addr[0]`` +255
+   * - fast, setup
+     - 20 of 232
+     - ``rst_n`` +672, ``csr_rst_n`` +116, ``csr_addr[0]`` -50
+   * - fast, hold
+     - 147 of 230
+     - ``s_axis_sym_tvalid`` +121, ``s_axis_app_tdata[14]`` +97
+
+A positive difference means that the model promises more slack than the
+block has. The outputs on ``clk`` agree within 19 ps at both corners, and those
+on ``csr_clk`` within 11 ps at the fast corner but only within 78 ps at the
+slow one. The setup of the inputs on ``clk`` differs by -29 to +82 ps at the
+slow corner. The hold of every timed input is optimistic in the model, by 202 to
+318 ps at the slow corner and by 69 to 121 ps at the fast one.
+
+Each cause was measured by taking one difference away at a time from both
+sides, with models written from the release database as ``make views`` writes
+them. The figures are medians over the ports at the slow corner, in ps:
+
+.. list-table:: Causes of the differences, slow corner
+   :header-rows: 1
+
+   * - Cause
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - the 5% derates are not in the model's setup and hold arcs
+     - +117
+     - +116
+     - 0
+     - 0
+   * - the ``sg13g2_buf_2`` on each data input is in the model's arcs and is
+       added again in front of the pin
+     - -73
+     - +79
+     - 0
+     - 0
+   * - the model was written without the clock ports' driving cell, so its
+       latency has the edge of an ideal clock port
+     - -32
+     - +32
+     - +32
+     - -32
+   * - the 15 fF port load is in the model's pin capacitance and output arcs,
+       and is added again at the pin
+     - 0
+     - 0
+     - -36
+     - +33
+
+At the fast corner the four causes give +51, -30, -6 and 0 ps on input setup,
+and 0, 0, +6 and -15 ps on output setup.
+
+The derates and the resets are the tool's. ``write_timing_model`` sets the
+SDC's derates aside while it times the block, so the scalar setup and hold
+values carry no on-chip variation, and a derate at the chip level scales only
+the model's clock-to-output arcs. It also keeps the clock latency in the setup
+arc of a path that ``set_max_delay -ignore_clock_latency`` bounds, so the two
+resets read 1,514 ps and 226 ps optimistic at the slow corner. The other
+causes come from how ``scripts/views_model.tcl`` writes the models. It
+runs ``report_checks`` before ``write_timing_model``, which leaves the 15 fF
+loads in the pin capacitances and output arcs (a model written without the
+reports has neither), and the model constraints keep the data inputs' driving
+cell but drop the clock ports'. The derates alone keep the inputs beyond 20 ps
+at both corners, so no model from ``write_timing_model`` can pass the check at
+the project's tolerance.
 
 Hand-off checks
 ---------------

@@ -282,6 +282,16 @@ every input, reads ``clk`` arrivals of 1.694 to 2.085 ns at the slow corner. Its
 ``clk`` skew is 0.390 ns at the slow corner and 0.184 ns at the fast one. The block's internal paths are not in the models. The
 release run meets setup (+0.330 ns) and hold (+0.049 ns) inside the block.
 
+The models do not match the block's flat timing within the project's 20 ps.
+Timed port by port with the block's own port constraints, the clock-to-output
+arcs on ``clk`` agree within 19 ps, but the setup and hold arcs carry none of
+the 5% derates. Each model promises more input hold slack than the block has,
+0.20 to 0.32 ns at the slow corner and 0.07 to 0.12 ns at the fast one, and
+bounds ``rst_n`` 1.5 ns and ``csr_rst_n`` 0.23 ns too loosely at the slow
+corner. Give the block's inputs that much more hold margin at the chip level,
+or time the block flat. Own checks, section Timing models against flat timing,
+gives the figures and their causes.
+
 Stream ports
 ------------
 
@@ -378,8 +388,13 @@ How the views were checked
    * - switching activity and power of both tests
      - ``make activity``
      - power virus 1.040 times the workload's standard-cell power
+   * - models against flat timing, port by port, both corners
+     - ``make check-model``
+     - fail, 405 port checks beyond 20 ps
+   * - the same check with one arc of the slow model made wrong
+     - ``make check-model-failure``
+     - fails on that port, as it should
 
-The models were not compared with flat timing at a chip level, since no chip
-level exists yet. The GDS and the netlist are the flow's own and are checked by
+The GDS and the netlist are the flow's own and are checked by
 the whole sign-off of the release run, which found no DRC violation and passed
 LVS with the SRAMs as black boxes.

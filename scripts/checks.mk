@@ -9,9 +9,11 @@ IR_MAPS := $(CHECKS_OUT)/ir_maps
 POWER_WORK := build/power
 CHECK_ENV := ODB=$(FINAL_ODB) SIGNOFF_OUT=$(SIGNOFF_OUT)
 SIGNOFF_ARGS ?=
-OWN_CHECKS := skew utilization power ir-maps scan-shift reset-x sram-observe
+OWN_CHECKS := skew utilization power ir-maps scan-shift reset-x sram-observe model
+MODEL_OUT := $(CHECKS_OUT)/model
+WRONG_ARC_PIN := m_axis_llr_tvalid
 
-.PHONY: signoff $(OWN_CHECKS:%=check-%) check-antenna-strict check-failures
+.PHONY: signoff $(OWN_CHECKS:%=check-%) check-antenna-strict check-failures check-model-failure
 
 # Run both corners, each in a session of its own, even when the first fails.
 check-skew:
@@ -53,6 +55,25 @@ check-antenna-strict:
 check-sram-observe:
 	@mkdir -p $(CHECKS_OUT)
 	python3 scripts/check_sram_observe.py $(FINAL_NETLIST) 2>&1 | tee $(CHECKS_OUT)/sram_observe.log
+
+# Time every port through the committed models and flat at each corner, and fail beyond 20 ps.
+check-model:
+	@mkdir -p $(CHECKS_OUT)
+	$(CHECK_ENV) $(PYTHON_EXE) scripts/check_model.py --out $(MODEL_OUT) 2>&1 | tee $(CHECKS_OUT)/model.log
+
+# A slow model whose LLR valid delay is a quarter too long must fail, and by 100 ps or more on that port.
+check-model-failure:
+	@mkdir -p $(CHECKS_OUT)
+	@$(PYTHON_EXE) tests/cases/model_wrong_arc.py --pin $(WRONG_ARC_PIN) views/bpe_slow_1p08V_125C.lib \
+	  $(CHECKS_OUT)/model_wrong_arc.lib
+	@if $(CHECK_ENV) $(PYTHON_EXE) scripts/check_model.py --out $(CHECKS_OUT)/model_wrong_arc \
+	  --model slow=$(CHECKS_OUT)/model_wrong_arc.lib slow > $(CHECKS_OUT)/model.expected_failure.log 2>&1; then \
+	  echo "model: passed where it should have failed"; exit 1; \
+	fi; \
+	tail -1 $(CHECKS_OUT)/model.expected_failure.log; \
+	grep -E '^slow: $(WRONG_ARC_PIN) (setup|hold) differs by [-+][0-9]{3,}\.' $(CHECKS_OUT)/model_wrong_arc/failures.txt \
+	  || { echo "model: failed, but not on $(WRONG_ARC_PIN)"; exit 1; }; \
+	echo "model: failed on $(WRONG_ARC_PIN) as it should"
 
 # Run signoff and then every own check, each even when an earlier one failed, and fail at the end if
 # any did. The checks read the flow's final views and signoff's parasitics, so the flow runs once, here.
@@ -103,5 +124,6 @@ check-failures:
 	openroad -no_init -exit $(CHECKS_OUT)/stray_pin.tcl > $(CHECKS_OUT)/stray_pin.log 2>&1; \
 	expect_failure ir_maps_tap env $(CHECK_ENV) ODB=$(CHECKS_OUT)/stray_pin.odb ACTIVITY=$(POWER_WORK)/power_virus.saif \
 	  $(PYTHON_EXE) scripts/ir_maps.py $(CHECKS_OUT)/ir_maps_stray_pin; \
+	$(MAKE) --no-print-directory check-model-failure || failed="$$failed model"; \
 	if [ -n "$$failed" ]; then echo "check-failures: FAIL ($$failed )"; exit 1; fi; \
 	echo "check-failures: every own check failed on its bad input"
