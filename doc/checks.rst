@@ -292,10 +292,10 @@ The move itself was checked on the release database with the derates,
 driving cells and loads taken out of both sides and out of the models' own
 constraints. Every port then agreed within 0.3 ps, apart from the resets below.
 
-``make check-model-failure`` scales the clock-to-output delay of
-``m_axis_llr_tvalid`` in a copy of the slow model by 1.25
-(``tests/cases/model_wrong_arc.py``) and passes only when the check fails on
-that port by 100 ps or more. On the release database it failed there by
+``make check-model-failure`` (``scripts/check_model_failure.sh``) scales the
+clock-to-output delay of ``m_axis_llr_tvalid`` in a copy of the slow model by
+1.25 with ``tests/cases/model_wrong_arc.py``, and passes only when the check
+fails on that port by 100 ps or more. On the release database it failed there by
 -685 ps (setup) and +604 ps (hold), where the committed model is within 8 ps.
 
 Result on the release database

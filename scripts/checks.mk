@@ -11,7 +11,6 @@ CHECK_ENV := ODB=$(FINAL_ODB) SIGNOFF_OUT=$(SIGNOFF_OUT)
 SIGNOFF_ARGS ?=
 OWN_CHECKS := skew utilization power ir-maps scan-shift reset-x sram-observe model
 MODEL_OUT := $(CHECKS_OUT)/model
-WRONG_ARC_PIN := m_axis_llr_tvalid
 
 .PHONY: signoff $(OWN_CHECKS:%=check-%) check-antenna-strict check-failures check-model-failure
 
@@ -61,19 +60,9 @@ check-model:
 	@mkdir -p $(CHECKS_OUT)
 	$(CHECK_ENV) $(PYTHON_EXE) scripts/check_model.py --out $(MODEL_OUT) 2>&1 | tee $(CHECKS_OUT)/model.log
 
-# A slow model whose LLR valid delay is a quarter too long must fail, and by 100 ps or more on that port.
+# A slow model whose LLR valid delay is a quarter too long must fail on that port.
 check-model-failure:
-	@mkdir -p $(CHECKS_OUT)
-	@$(PYTHON_EXE) tests/cases/model_wrong_arc.py --pin $(WRONG_ARC_PIN) views/bpe_slow_1p08V_125C.lib \
-	  $(CHECKS_OUT)/model_wrong_arc.lib
-	@if $(CHECK_ENV) $(PYTHON_EXE) scripts/check_model.py --out $(CHECKS_OUT)/model_wrong_arc \
-	  --model slow=$(CHECKS_OUT)/model_wrong_arc.lib slow > $(CHECKS_OUT)/model.expected_failure.log 2>&1; then \
-	  echo "model: passed where it should have failed"; exit 1; \
-	fi; \
-	tail -1 $(CHECKS_OUT)/model.expected_failure.log; \
-	grep -E '^slow: $(WRONG_ARC_PIN) (setup|hold) differs by [-+][0-9]{3,}\.' $(CHECKS_OUT)/model_wrong_arc/failures.txt \
-	  || { echo "model: failed, but not on $(WRONG_ARC_PIN)"; exit 1; }; \
-	echo "model: failed on $(WRONG_ARC_PIN) as it should"
+	$(CHECK_ENV) scripts/check_model_failure.sh $(CHECKS_OUT)
 
 # Run signoff and then every own check, each even when an earlier one failed, and fail at the end if
 # any did. The checks read the flow's final views and signoff's parasitics, so the flow runs once, here.
@@ -124,6 +113,10 @@ check-failures:
 	openroad -no_init -exit $(CHECKS_OUT)/stray_pin.tcl > $(CHECKS_OUT)/stray_pin.log 2>&1; \
 	expect_failure ir_maps_tap env $(CHECK_ENV) ODB=$(CHECKS_OUT)/stray_pin.odb ACTIVITY=$(POWER_WORK)/power_virus.saif \
 	  $(PYTHON_EXE) scripts/ir_maps.py $(CHECKS_OUT)/ir_maps_stray_pin; \
-	$(MAKE) --no-print-directory check-model-failure || failed="$$failed model"; \
+	if $(CHECK_ENV) scripts/check_model_failure.sh $(CHECKS_OUT) > $(CHECKS_OUT)/model_failure.log 2>&1; then \
+	  tail -2 $(CHECKS_OUT)/model_failure.log; \
+	else \
+	  tail -1 $(CHECKS_OUT)/model_failure.log; failed="$$failed model"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "check-failures: FAIL ($$failed )"; exit 1; fi; \
 	echo "check-failures: every own check failed on its bad input"

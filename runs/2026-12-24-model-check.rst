@@ -1,0 +1,79 @@
+Timing models against flat timing
+=================================
+
+The committed models were compared with flat timing of the release database
+by ``make check-model`` at 6b2cfb4. The database was the rebuild of release
+1.0 by ``make final`` (its ``6_final.def`` equals ``runs/release.def`` byte for
+byte), read through links from ``build/flow`` with the flow's
+``6_final_slow.spef`` and ``6_final_fast.spef``. Models rebuilt from it by
+``make build/views/bpe_slow_1p08V_125C.lib build/views/bpe_fast_1p32V_m40C.lib``
+equal the committed ones byte for byte. Every session ran on two threads::
+
+   make check-model
+   make check-model-failure
+
+Result
+------
+
+The check failed at both corners, in 1.4 min::
+
+   check_model: clk mean arrival 1.8442 ns, reference u_sequencer.report_burst_tag[2]$_DFFE_PN0P_/CLK early 1.7520 late 1.9364
+   check_model: flat session at slow took 41 s
+     slow setup: 232 ports timed on both, 57 beyond 20 ps
+     slow hold: 230 ports timed on both, 181 beyond 20 ps
+     fast setup: 232 ports timed on both, 20 beyond 20 ps
+     fast hold: 230 ports timed on both, 147 beyond 20 ps
+   check_model: FAIL, 405 port checks differ or could not be compared at slow, fast (1.4 min)
+
+Every port was timed on both sides or on neither (``test_mode`` and
+``scan_en`` are held by case analysis). The worst ports and the figures by
+clock are in Own checks, section Timing models against flat timing.
+
+Cause
+-----
+
+Each cause was measured by writing models from the release database with
+``scripts/views_model.tcl`` and timing them as the check does, with one kind of
+constraint taken out of the flat session, the wrapper and the model session
+at a time, each run keeping the earlier removals. Without the derates the
+median input setup difference at the slow corner moved from +13 to -105 ps,
+then without the data inputs' driving cells to -32 ps, and then without the
+clock ports' driving cells to 0 ps. The outputs moved to -36 ps setup without
+the clock drivers and to 0 ps without the 15 fF loads. With all four out, every port agreed within 0.3 ps except the resets,
+which stayed 1,652 ps (``rst_n``) and 335 ps (``csr_rst_n``) optimistic. That
+run also shows that the wrapper's clocks, port delays and reference arrivals
+match the flat session.
+
+Models written without the ``report_checks`` calls that precede
+``write_timing_model`` had a ``clk`` pin capacitance of 19 fF instead of
+34 fF and no load effect on the outputs, so the load belongs to the way the
+models are written. The derates do not: ``write_timing_model`` times the block
+with them set aside, and they are worth +117 ps on input setup and +116 ps on
+input hold at the slow corner, +51 ps at the fast one. The check therefore
+cannot pass at 20 ps with models that this tool writes, and the tolerance was
+left as it is.
+
+Moving the port delays by the mean register arrival instead of the reference
+pin's would put every ``clk`` port a further 92 ps off at the slow corner
+(41 ps at the fast one), since OpenSTA times a reference pin at its late arrival for ``-max``
+and at its early arrival for ``-min``.
+
+Expected failure
+----------------
+
+With ``m_axis_llr_tvalid``'s clock-to-output tables scaled by 1.25 in a copy of
+the slow model, the check failed on that port (0.7 min), where the committed
+model is 7.4 ps (setup) and 3.1 ps (hold) from flat::
+
+   check_model: FAIL, 240 port checks differ or could not be compared at slow (0.7 min)
+   slow: m_axis_llr_tvalid setup differs by -685.0 ps
+   slow: m_axis_llr_tvalid hold differs by +604.4 ps
+   check_model_failure: PASS, the check failed on m_axis_llr_tvalid as it should
+
+Not checked
+-----------
+
+``make signoff`` and ``make check-failures`` were not run as a whole, so the
+summary line of ``make signoff`` with the model check failing was not seen.
+The models were not rewritten, so no model that passes the check exists yet.
+The scan and BIST modes are not in the models and were not compared.
