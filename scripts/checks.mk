@@ -9,9 +9,10 @@ IR_MAPS := $(CHECKS_OUT)/ir_maps
 POWER_WORK := build/power
 CHECK_ENV := ODB=$(FINAL_ODB) SIGNOFF_OUT=$(SIGNOFF_OUT)
 SIGNOFF_ARGS ?=
-OWN_CHECKS := skew utilization power ir-maps scan-shift reset-x sram-observe antenna-strict
+OWN_CHECKS := skew utilization power ir-maps scan-shift reset-x sram-observe antenna-strict model
+MODEL_OUT := $(CHECKS_OUT)/model
 
-.PHONY: signoff $(OWN_CHECKS:%=check-%) check-failures clock-power
+.PHONY: signoff $(OWN_CHECKS:%=check-%) check-failures check-model-failure clock-power
 
 # Run both corners, each in a session of its own, even when the first fails.
 check-skew:
@@ -62,6 +63,15 @@ check-antenna-strict:
 check-sram-observe:
 	@mkdir -p $(CHECKS_OUT)
 	python3 scripts/check_sram_observe.py $(FINAL_NETLIST) 2>&1 | tee $(CHECKS_OUT)/sram_observe.log
+
+# Time every port through the committed models and flat at each corner, and fail beyond 20 ps.
+check-model:
+	@mkdir -p $(CHECKS_OUT)
+	$(CHECK_ENV) $(PYTHON_EXE) scripts/check_model.py --out $(MODEL_OUT) 2>&1 | tee $(CHECKS_OUT)/model.log
+
+# A slow model whose LLR valid delay is a quarter too long must fail on that port.
+check-model-failure:
+	$(CHECK_ENV) scripts/check_model_failure.sh $(CHECKS_OUT)
 
 # Run signoff and then every own check, each even when an earlier one failed, and fail at the end if
 # any did. The checks read the flow's final views and signoff's parasitics, so the flow runs once, here.
@@ -120,5 +130,10 @@ check-failures:
 	  $(CHECKS_OUT)/antenna_long_wire antenna_case; \
 	grep -q 'FAIL, 14 violations' $(CHECKS_OUT)/antenna_strict.expected_failure.log \
 	  || { echo "antenna_strict: not the 14 violations that the case draws"; failed="$$failed antenna_strict"; }; \
+	if $(CHECK_ENV) scripts/check_model_failure.sh $(CHECKS_OUT) > $(CHECKS_OUT)/model_failure.log 2>&1; then \
+	  tail -2 $(CHECKS_OUT)/model_failure.log; \
+	else \
+	  tail -1 $(CHECKS_OUT)/model_failure.log; failed="$$failed model"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "check-failures: FAIL ($$failed )"; exit 1; fi; \
 	echo "check-failures: every own check failed on its bad input"
