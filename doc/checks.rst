@@ -527,9 +527,9 @@ truncated, empty or foreign one. Each of these must fail.
 
 The release record gives no violation on the release GDS and on the freeze
 run's GDS. A later rebuild of release 1.0 from the same flow files by ``make
-final``, whose final timing equals the release run's, fails it with 66
-violations on six nets. The difference is not explained, and the GDS of the
-release run no longer exists to compare.
+final``, whose DEF equals the release DEF byte for byte, fails it with 66
+violations on six nets, so the release record was wrong for that layout. Its
+cause was not found.
 Five of them are inputs of the SRAMs ``u_bank_0_s1``, ``u_bank_1_s1`` and
 ``u_bank_1_f1``, and one is an input of a flip-flop in ``u_app_in``. Their
 ratios are 200.3, 205.5, 207.0, 209.0, 230.8 and 253.9.
