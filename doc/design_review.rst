@@ -225,3 +225,82 @@ the freeze run.
        one pass of the first one lost: only that burst is abandoned, and the
        other matches the model bit for bit
      - passes
+
+Release 1.1 plan review
+-----------------------
+
+The plan for release 1.1, which gives back the clock tree's power, was read
+against the release 1.0 database, its records and the requirements, for
+targets that the tools or physics rule out, steps that would break a released
+figure, and mode and corner cases. The status column gives the state in the
+release 1.1 run (flow of commit 5417f71).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 20 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - CP-1
+     - serious
+     - A comparison of the Liberty models with flat timing under the same port
+       constraints cannot pass on a correct model: ``at_mean_arrival`` finds
+       no register in a wrapper around the model, so its ports count from the
+       ideal edge, while flat timing counts from the mean arrival (1.84 ns at
+       the slow corner).
+     - Each port delay of the wrapper is moved by the arrival that flat timing
+       counts it from, with one tolerance of 20 ps.
+     - ``make check-model``, and ``make check-model-failure`` on a model with
+       a wrong arc (run record timing models against flat timing)
+     - open: the wrong arc fails as it should, but the models differ from
+       flat timing by more than 20 ps on many ports, mainly because
+       ``write_timing_model`` leaves out the 5% derates
+   * - CP-2
+     - serious
+     - The trunk's double-width, double-spaced rule on the whole upper tree
+       would take 1.2 to 1.9% of the Metal5 tracks over the SRAMs. Downsized
+       leaves break the antenna ratio on long drops.
+     - The rule stays on the trunk alone. Antennas are checked on the first
+       global routes, and a clock buffer whose input breaks the rule is
+       raised one size.
+     - Metal5 usage and slack at global route with and without the clock
+       range, and ``signoff`` antenna (run record clock power and clock
+       layers)
+     - passes: Metal5 at 10.87% against 10.87% in release 1.0, seven clock
+       buffers raised, ``signoff`` antenna passes
+   * - CP-3
+     - minor
+     - Power judged on the flow's slow Liberty reads about 0.81 times the
+       typical figure, and placement estimates use less wire capacitance than
+       routed clock wire has.
+     - The clock power is scored at the typical corner with the power
+       virus's activity on the final database, calibrated against the
+       release 1.0 figure.
+     - ``make clock-power`` (run record clock power and clock layers)
+     - passes: 34.619 mW against ``signoff``'s 34.619 mW on release 1.0
+   * - CP-4
+     - minor
+     - Looser targets for setup, hold and skew would give back released
+       margin, and the worst hold path (a bank register into an SRAM data
+       input) fails if the SRAM pins drift 0.05 ns later than the bank
+       registers.
+     - Setup at least +0.30 ns, hold at least +0.04 ns at both corners, skew
+       at most 0.45 / 0.25 ns, SRAM clock pins inside the flops' range at both
+       corners.
+     - release 1.1 sign-off and the own skew check
+     - passes in the flow's final report and the own skew check (see the
+       release 1.1 sign-off record)
+   * - CP-5
+     - minor
+     - A clock layer range applies only to clock nets without register
+       loads, and capping signals at Metal4 would take Metal5 from the bank
+       buses.
+     - The clock range alone is set, and clock wire is reported by layer for
+       leaf and upper-tree nets.
+     - the layer table of ``make clock-power`` (run record clock power and
+       clock layers)
+     - passes
