@@ -164,9 +164,8 @@ twelve pins. Every pin must be joined, because the block's drop is judged with
 each rail fed at all six pins and nowhere else.
 
 The block's own static drop may take 1.6% of the 1.2 V supply (19.2 mV) at the
-power virus's power. The release run measured 0.61% (7.34 mV on VSS, 7.27 mV on
-VDD) at 92.2 mW, with the tap straps widened (0.67%, 8.08 mV, at the freeze
-before that). This drop adds to the drop of the chip's grid up to the pins, so
+power virus's power. The release 1.1 run measured 0.52% (6.19 mV on VSS, 6.01 mV on
+VDD) at 78.1 mW, and release 1.0 0.61% (7.34 mV) at 92.2 mW. This drop adds to the drop of the chip's grid up to the pins, so
 the chip's budget must leave 1.6% for the block.
 
 .. list-table:: Power at the typical corner, 7.5 ns clock
@@ -177,13 +176,13 @@ the chip's budget must leave 1.6% for the block.
      - SRAMs (mW)
      - Standard cells (mW)
    * - ``test=workload``
-     - 87.98
+     - 73.99
      - 7.99
-     - 79.99
+     - 66.01
    * - ``test=power_virus``
-     - 91.88
+     - 77.78
      - 8.71
-     - 83.17
+     - 69.07
 
 Clocks and resets
 -----------------
@@ -256,31 +255,32 @@ files. The models are written without a driving cell on the clock ports, since
      - Slow
      - Fast
    * - ``clk`` insertion delay, min and max, rising edge (ns)
-     - 1.55, 1.94
-     - 0.69, 0.87
+     - 1.58, 1.99
+     - 0.71, 0.90
    * - ``csr_clk`` insertion delay, min and max, rising edge (ns)
-     - 0.33, 0.35
-     - 0.16, 0.17
-   * - ``m_axis_llr_tvalid`` clock-to-output at 1 fF (ns)
+     - 0.34, 0.36
+     - 0.15, 0.17
+   * - ``m_axis_llr_tvalid`` clock-to-output at 1 fF, release 1.0 (ns)
      - 2.54
      - 1.07
    * - ``clk`` pin capacitance (fF)
      - 34
      - 36
    * - ``csr_clk`` pin capacitance (fF)
-     - 117
-     - 101
-   * - largest other input pin capacitance (fF)
+     - 112
+     - 97
+   * - largest other input pin capacitance, release 1.0 (fF)
      - 60 (``test_mode``)
      - 51
 
 Every port has its own buffer inside the block, so no data input loads the
-chip with more than 60 fF. The ``csr_clk`` pin is the largest load, at 117 fF.
+chip with more than 60 fF. The ``csr_clk`` pin is the largest load, at 112 fF.
 The insertion delays leave out the driving cell on the clock ports. The block's
 own skew check, which times the functional SDC with an ``sg13g2_buf_2`` on
-every input, reads ``clk`` arrivals of 1.694 to 2.085 ns at the slow corner. Its
-``clk`` skew is 0.390 ns at the slow corner and 0.184 ns at the fast one. The block's internal paths are not in the models. The
-release run meets setup (+0.330 ns) and hold (+0.049 ns) inside the block.
+every input, reads ``clk`` arrivals of 1.729 to 2.136 ns at the slow corner in
+release 1.1. Its ``clk`` skew is 0.407 ns at the slow corner and 0.195 ns at the
+fast one. The block's internal paths are not in the models. The
+release 1.1 run meets setup (+0.380 ns) and hold (+0.051 ns) inside the block.
 
 The models do not match the block's flat timing within the project's 20 ps.
 Timed port by port with the block's own port constraints, the clock-to-output
@@ -387,10 +387,11 @@ How the views were checked
      - SRAM 12 fails, as it should
    * - switching activity and power of both tests
      - ``make activity``
-     - power virus 1.040 times the workload's standard-cell power
+     - power virus 1.046 times the workload's standard-cell power (release 1.1,
+       own power check)
    * - models against flat timing, port by port, both corners
      - ``make check-model``
-     - fail, 405 port checks beyond 20 ps
+     - fail, 540 port checks beyond 20 ps (release 1.1)
    * - the same check with one arc of the slow model made wrong
      - ``make check-model-failure``
      - fails on that port, as it should

@@ -215,4 +215,91 @@ net; the second round repaired from +0.267 ns. The final report read +0.380 ns.
 Results
 -------
 
-TBD
+The release 1.1 database was built in a clean checkout of commit 5417f71
+(``make final``, eight threads). ``make clock-power`` on it, with the power
+virus's activity on its own netlist:
+
+.. list-table:: Clock group, power virus, typical corner (mW)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.0
+     - Release 1.1
+   * - leaf nets
+     - 6.690
+     - 6.550
+   * - upper-tree nets
+     - 5.466
+     - 3.521
+   * - buffer internal power
+     - 22.443
+     - 10.721
+   * - clock group
+     - 34.619
+     - 20.810
+   * - whole block
+     - 92.219
+     - 78.121
+
+The clock group now holds 72 ``buf_2``, 841 ``buf_4``, 22 ``buf_8`` and 322
+``buf_16`` (with 24 ``buf_16``, 37 ``buf_8`` and 210 inverters as dummy
+loads). Upper-tree nets carry 9.4 pF of pin capacitance against 20.6 pF, since
+they now drive ``buf_4`` inputs. Clock wire by layer (um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Leaf, 1.0
+     - Leaf, 1.1
+     - Upper tree, 1.0
+     - Upper tree, 1.1
+   * - Metal2
+     - 45,211
+     - 42,820
+     - 17,649
+     - 1,430
+   * - Metal3
+     - 52,117
+     - 50,776
+     - 29,140
+     - 31,851
+   * - Metal4
+     - 2,328
+     - 3,414
+     - 16,840
+     - 34,165
+   * - Metal5
+     - 2,770
+     - 3,472
+     - 10,913
+     - 10,494
+
+The 1,430 um of upper-tree wire left on Metal2 are pin drops. ``signoff``
+read the same figures (power 78.12 mW, clock group 20.81 mW) and a clock pin
+slew of 114 ps at the typical corner against 150 ps. The own skew check read
+0.407 ns at the slow corner (flops 1.729 to 2.136 ns, SRAM clock pins 1.771
+to 2.032 ns) and 0.195 ns at the fast corner (flops 0.763 to 0.958 ns, SRAM
+pins 0.771 to 0.946 ns), so the SRAM pins lie inside the flops' range at both
+corners. Setup is +0.380 ns and hold +0.051 ns (fast) and +0.140 ns (slow).
+The release 1.1 sign-off record gives the rest.
+
+Clock gating
+------------
+
+The six gates hold only 1,191 of the 6,791 flops, and 5,600 flops are
+clocked on every cycle. A scratch estimate on the release 1.0 netlist and the power
+virus's activity (per-instance power in OpenSTA with the data pins held, not
+committed) puts the clock-driven power of the ungated flops at 46.0 mW: 27.3
+mW inside the flops and 18.7 mW of leaf wire and leaf buffers. Gating the ten
+largest groups that already have an enable in the RTL (1,868 flops: the LLR
+queue entries, the fourth-power and APP window histories, the report queue,
+the phase port entries and the first half of the APP input) would save
+about 10 to 15 mW. Two of them, the LLR queue and the report queue, are never
+written in either bench, so their share holds only where traffic leaves them
+idle. The estimate is large, but the release 1.1 targets were met by the tree
+alone, and an RTL change needs every bench run, the rtl and equiv proofs and
+full scan again, so it was left out of release 1.1. It is the next power
+step. The estimate also found that OpenSTA adds the flop's unconditional
+clock pin table on top of its conditional ones, about 15 mW of the 92.2 mW;
+``signoff`` scores the same way, so the targets are judged on that basis.

@@ -77,3 +77,13 @@ Not checked
 summary line of ``make signoff`` with the model check failing was not seen.
 The models were not rewritten, so no model that passes the check exists yet.
 The scan and BIST modes are not in the models and were not compared.
+
+Release 1.1
+-----------
+
+On the release 1.1 database and its committed models (``make check-model`` in
+the release 1.1 checkout, 1.5 min) the check failed with 540 port checks beyond
+20 ps: 124 of 232 for setup and 181 of 230 for hold at the slow corner, 88 and
+147 at the fast corner. The causes are those above; the worst fast-corner hold
+difference was ``s_axis_sym_tvalid`` at +118 ps.
+

@@ -149,3 +149,53 @@ tree and routing exist.
      - 0
      - 917,796
      - `release sign-off <2026-12-24-release-signoff.rst>`_
+   * - leaf buffers sized to their loads, on the release 1.0 placement
+     - 4bd1bb8
+     - global route
+     - -0.017
+     - -0.02
+     - +0.050 (tree)
+     - 0
+     - not run
+     - not run
+     - `clock power <2026-12-24-clock-power.rst>`_
+   * - release 1.1 flow, first route (ECO repaired setup only below zero)
+     - 4bd1bb8
+     - detailed route
+     - +0.050
+     - 0.0
+     - -0.124
+     - 0
+     - 0
+     - not run
+     - `clock power <2026-12-24-clock-power.rst>`_
+   * - release 1.1 run, whole sign-off
+     - flow 5417f71, views 833af7a
+     - GDS, whole sign-off
+     - +0.380
+     - 0.0
+     - +0.051
+     - 0
+     - 0
+     - 889,441
+     - `release 1.1 sign-off <2026-12-24-release11-signoff.rst>`_
+   * - antenna margin by repair_antennas -ratio_margin 30 after routing
+     - 0f54d33
+     - GDS
+     - +0.380
+     - 0.0
+     - +0.051
+     - 0
+     - 0
+     - 889,441 (equal to the release 1.1 run)
+     - `stricter antenna <2026-12-24-antenna-strict.rst>`_
+   * - diodes on every driven SRAM input, repair at 70% of the limits
+     - 3817980
+     - ECO (final timing stopped on the SPEF)
+     - +0.068 (first ECO round)
+     - not run
+     - not run
+     - 0
+     - 0
+     - not run
+     - `stricter antenna <2026-12-24-antenna-strict.rst>`_
