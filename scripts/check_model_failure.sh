@@ -11,7 +11,7 @@ mkdir -p "$out"
 "$python" tests/cases/model_wrong_arc.py --pin "$pin" views/bpe_slow_1p08V_125C.lib "$out/model_wrong_arc.lib" \
   || { echo "check_model_failure: FAIL, no wrong model written"; exit 1; }
 
-# The check must fail, and on that port by 100 ps or more, since the committed model differs elsewhere too.
+# Expect the check to fail on that port alone, by 100 ps or more.
 echo "check_model_failure: running the model check at the slow corner"
 if "$python" scripts/check_model.py --out "$out/model_wrong_arc" --model "slow=$out/model_wrong_arc.lib" slow \
   > "$out/model.expected_failure.log" 2>&1; then
@@ -21,4 +21,6 @@ fi
 tail -1 "$out/model.expected_failure.log"
 grep -E "^slow: $pin (setup|hold) differs by [-+][0-9]{3,}\." "$out/model_wrong_arc/failures.txt" \
   || { echo "check_model_failure: FAIL, the check failed, but not on $pin"; exit 1; }
+others=$(grep -v -E "^slow: $pin " "$out/model_wrong_arc/failures.txt" | head -3)
+[ -z "$others" ] || { echo "check_model_failure: FAIL, the check failed on other ports too: $others"; exit 1; }
 echo "check_model_failure: PASS, the check failed on $pin as it should"

@@ -41,19 +41,39 @@ $(VIEWS)/bpe_%.sdc: constraints/%.sdc constraints/interfaces.sdc $(VIEWS)/bpe_$(
 	CORNER=slow MODE=$* SPEF=$(VIEWS)/bpe_$(SLOW).spef SDC_OUT=$@ $(VIEWS_ENV) $(VIEWS_OPENROAD) scripts/views_sdc.tcl \
 	  > $(VIEWS)/sdc_$*.log 2>&1 || { tail -5 $(VIEWS)/sdc_$*.log; exit 1; }
 
-# The models take the functional constraints without a driving cell on the clock ports, since
-# write_timing_model would count that cell's delay into every arc.
+# The models take the functional constraints without driving cells and loads on any port, since
+# write_timing_model would count the driving cells into the arcs, and the consumer's constraints
+# count both again.
 $(VIEWS)/bpe_model.sdc: $(VIEWS)/bpe_func.sdc
-	grep -v -E '^set_driving_cell .*\[get_ports \{(clk|csr_clk)\}\]$$' $< > $@
+	grep -v -E '^set_(driving_cell|load) ' $< > $@
 	@removed=$$(( $$(wc -l < $<) - $$(wc -l < $@) )); \
-	[ $$removed -eq 2 ] || { echo "views: $$removed clock driving cells removed, not 2"; rm $@; exit 1; }
+	expected=$$(grep -c -E '^set_(driving_cell|load) ' $<); \
+	[ $$removed -eq $$expected ] && [ $$removed -gt 0 ] && ! grep -q -E 'set_(driving_cell|load|drive) ' $@ \
+	  || { echo "views: driving cells or loads left in $@"; rm $@; exit 1; }
+
+# The transition that each driving cell gives at its port, at each corner, takes the cell's place in
+# the model session (scripts/views_slews.tcl says why).
+$(VIEWS)/bpe_%.slews: $(VIEWS)/bpe_%.spef $(VIEWS)/bpe_func.sdc scripts/views_slews.tcl scripts/views_load.tcl
+	CORNER=$(firstword $(subst _, ,$*)) SPEF=$< SDC=$(VIEWS)/bpe_func.sdc SLEWS_OUT=$@ $(VIEWS_ENV) \
+	  $(VIEWS_OPENROAD) scripts/views_slews.tcl > $(VIEWS)/slews_$*.log 2>&1 \
+	  || { tail -5 $(VIEWS)/slews_$*.log; exit 1; }
+
+$(VIEWS)/bpe_%.model.sdc: $(VIEWS)/bpe_model.sdc $(VIEWS)/bpe_%.slews
+	cat $^ > $@
+
+# keep them for a look
+.PRECIOUS: $(VIEWS)/bpe_%.slews $(VIEWS)/bpe_%.model.sdc
 
 # Write each corner in a session of its own. With both loaded, the fast model would get the slow
-# clock-to-output and hide hold misses at the top.
-$(VIEWS)/bpe_%.lib: $(VIEWS)/bpe_%.spef $(VIEWS)/bpe_model.sdc scripts/views_model.tcl scripts/views_load.tcl
-	CORNER=$(firstword $(subst _, ,$*)) SPEF=$< SDC=$(VIEWS)/bpe_model.sdc LIB_OUT=$@ $(VIEWS_ENV) \
+# clock-to-output and hide hold misses at the top. The check arcs then get the derates and the
+# latency-free bounds of the constraints (scripts/views_model.tcl says why).
+$(VIEWS)/bpe_%.lib: $(VIEWS)/bpe_%.spef $(VIEWS)/bpe_%.model.sdc scripts/views_model.tcl scripts/views_load.tcl \
+  scripts/model_derates.py
+	CORNER=$(firstword $(subst _, ,$*)) SPEF=$< SDC=$(VIEWS)/bpe_$*.model.sdc LIB_OUT=$@ \
+	  CORRECTIONS_OUT=$(VIEWS)/bpe_$*.corrections $(VIEWS_ENV) \
 	  $(VIEWS_OPENROAD) scripts/views_model.tcl > $(VIEWS)/model_$*.log 2>&1 \
 	  || { tail -5 $(VIEWS)/model_$*.log; exit 1; }
+	$(PYTHON_EXE) scripts/model_derates.py $@.raw $(VIEWS)/bpe_$*.corrections $@
 
 # Copy the abstract and the models into views/ for a commit.
 views-commit: views
