@@ -378,92 +378,76 @@ constraints. Every port then agreed within 0.3 ps, apart from the resets below.
 ``make check-model-failure`` (``scripts/check_model_failure.sh``) scales the
 clock-to-output delay of ``m_axis_llr_tvalid`` in a copy of the slow model by
 1.25 with ``tests/cases/model_wrong_arc.py``, and passes only when the check
-fails on that port by 100 ps or more. On the release database it failed there by
--685 ps (setup) and +604 ps (hold), where the committed model is within 8 ps.
+fails on that port alone, by 100 ps or more. On the release 1.1 database it
+failed there by -691 ps (setup) and +615 ps (hold) and nowhere else.
 
-Result on the release database
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+How the models are written
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The committed models fail the check. 405 port checks are beyond 20 ps:
+``write_timing_model`` times the block with the port delays, port loads and
+derates of its constraints set aside. Three steps of ``make views`` make the
+models agree with flat timing:
 
-.. list-table:: Model slack less flat slack, worst ports
+#. The model session reads the functional constraints without any
+   ``set_driving_cell`` or ``set_load``. In place of each driving cell it takes
+   the transition that the cell gives at that port
+   (``scripts/views_slews.tcl``), so the clock tree's first stage and each
+   input's first gate see the edge they see in the block, while the cell's own
+   delay stays out of the arcs. The consumer adds it in front of the pin.
+#. For each setup and hold arc, ``scripts/views_model.tcl`` finds the worst
+   flat path from the same input edge to the same clock with the 5% derates
+   set, and adds to the arc 5% of its data delay and of its capture latency.
+   ``write_timing_model`` leaves both out, and a derate in the consumer's
+   constraints scales only the clock-to-output arcs, not the check values.
+#. The two resets are bounded to their synchronizers by ``set_max_delay
+   -ignore_clock_latency``, and ``write_timing_model`` still takes the capture
+   latency off their arcs. Each such arc gets the latency back, so that it
+   holds the bound that the block is signed off with.
+
+``scripts/model_derates.py`` adds the corrections and stops the views when a
+check value has no correction or a correction meets no value
+(``tests/model_derates_test.py``). Each correction is listed with its data
+delay, latency and endpoint in ``build/views/bpe_CORNER.corrections``.
+
+Result on the release 1.1 database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the models written so, ``make check-model`` passed at both corners on
+the release 1.1 database (commit fae95a5, 1.6 min). Every difference is
+negative, so the models are slightly pessimistic.
+
+.. list-table:: Model slack less flat slack
    :header-rows: 1
 
    * - Corner and check
+     - Ports compared
      - Beyond 20 ps
      - Worst ports (ps)
    * - slow, setup
-     - 57 of 232
-     - ``rst_n`` +1,514, ``csr_rst_n`` +226, ``csr_addr[0]`` -178
+     - 232
+     - 0
+     - ``csr_rdata[8]`` -14.3, ``scan_out[0]`` -14.2
    * - slow, hold
-     - 181 of 230
-     - ``s_axis_sym_tvalid`` +318, ``csr_req`` +256, ``csr_addr[0]`` +255
+     - 230
+     - 0
+     - ``csr_addr[5]`` -14.3, ``csr_wdata[0]`` -14.1
    * - fast, setup
-     - 20 of 232
-     - ``rst_n`` +672, ``csr_rst_n`` +116, ``csr_addr[0]`` -50
+     - 232
+     - 0
+     - ``csr_rdata[8]`` -12.0, ``scan_out[0]`` -12.0
    * - fast, hold
-     - 147 of 230
-     - ``s_axis_sym_tvalid`` +121, ``s_axis_app_tdata[14]`` +97
-
-A positive difference means that the model promises more slack than the
-block has. The outputs on ``clk`` agree within 19 ps at both corners, and those
-on ``csr_clk`` within 11 ps at the fast corner but only within 78 ps at the
-slow one. The setup of the inputs on ``clk`` differs by -29 to +82 ps at the
-slow corner. The hold of every timed input is optimistic in the model, by 202 to
-318 ps at the slow corner and by 69 to 121 ps at the fast one.
-
-Each cause was measured by taking one difference away at a time from both
-sides, with models written from the release database as ``make views`` writes
-them. The figures are medians over the ports at the slow corner, in ps:
-
-.. list-table:: Causes of the differences, slow corner
-   :header-rows: 1
-
-   * - Cause
-     - Input setup
-     - Input hold
-     - Output setup
-     - Output hold
-   * - the 5% derates are not in the model's setup and hold arcs
-     - +117
-     - +116
+     - 230
      - 0
-     - 0
-   * - the ``sg13g2_buf_2`` on each data input is in the model's arcs and is
-       added again in front of the pin
-     - -73
-     - +79
-     - 0
-     - 0
-   * - the model was written without the clock ports' driving cell, so its
-       latency has the edge of an ideal clock port
-     - -32
-     - +32
-     - +32
-     - -32
-   * - the 15 fF port load is in the model's pin capacitance and output arcs,
-       and is added again at the pin
-     - 0
-     - 0
-     - -36
-     - +33
+     - ``csr_addr[4]`` -12.1, ``csr_we`` -12.1
 
-At the fast corner the four causes give +51, -30, -6 and 0 ps on input setup,
-and 0, 0, +6 and -15 ps on output setup.
-
-The derates and the resets are the tool's. ``write_timing_model`` sets the
-SDC's derates aside while it times the block, so the scalar setup and hold
-values carry no on-chip variation, and a derate at the chip level scales only
-the model's clock-to-output arcs. It also keeps the clock latency in the setup
-arc of a path that ``set_max_delay -ignore_clock_latency`` bounds, so the two
-resets read 1,514 ps and 226 ps optimistic at the slow corner. The other
-causes come from how ``scripts/views_model.tcl`` writes the models. It
-runs ``report_checks`` before ``write_timing_model``, which leaves the 15 fF
-loads in the pin capacitances and output arcs (a model written without the
-reports has neither), and the model constraints keep the data inputs' driving
-cell but drop the clock ports'. The derates alone keep the inputs beyond 20 ps
-at both corners, so no model from ``write_timing_model`` can pass the check at
-the project's tolerance.
+The models of release 1.1 as first committed (833af7a) failed 540 port checks
+at the same tolerance. Taken one at a time from both sides, the causes were
+worth, as medians at the slow corner, +117 ps on input setup and hold for the
+derates, -73 and +79 ps for the data inputs' driving cells counted twice,
+32 ps for the clock ports' ideal edge and 36 ps on the outputs for the 15 fF
+loads, which ``report_checks`` ahead of ``write_timing_model`` left in the
+models. The resets read 1,514 ps (``rst_n``) and 226 ps (``csr_rst_n``)
+optimistic. The run record timing models against flat timing has the tables.
 
 Hand-off checks
 ---------------

@@ -256,9 +256,11 @@ release 1.1 run (flow of commit 5417f71).
        counts it from, with one tolerance of 20 ps.
      - ``make check-model``, and ``make check-model-failure`` on a model with
        a wrong arc (run record timing models against flat timing)
-     - open: the wrong arc fails as it should, but the models differ from
-       flat timing by more than 20 ps on many ports, mainly because
-       ``write_timing_model`` leaves out the 5% derates
+     - closed: the models are written at the driving cells' transitions,
+       with the derates and the reset bounds added to their check arcs, and
+       agree with flat timing within 14.3 ps; the wrong arc fails alone
+       (timing model record, section Models corrected; second release 1.1
+       run)
    * - CP-2
      - serious
      - The trunk's double-width, double-spaced rule on the whole upper tree

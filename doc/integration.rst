@@ -245,8 +245,16 @@ The models are written in the functional mode, with ``test_mode``, ``scan_en``
 and the BIST mode held at 0. They have setup and hold arcs on the inputs,
 clock-to-output arcs on the outputs and the clock tree's insertion delay, all
 against ``clk`` or ``csr_clk``. Scan and BIST timing is in the block's own SDC
-files. The models are written without a driving cell on the clock ports, since
-``write_timing_model`` would otherwise add that cell's delay to every arc.
+files. Each port is characterised at the transition that the block's own
+driving cell (``sg13g2_buf_2``) gives at it, with no load, so the arcs leave
+out the driving cell's delay and the port load, and your constraints add both.
+A faster clock edge at the chip level gives a slightly shorter insertion delay
+than the models hold. The setup and hold values already contain the block's
+5% early and late derates, and the reset arcs hold the block's bound on
+``rst_n`` and ``csr_rst_n`` (one ``clk`` period from the pin to the
+synchronizers, clock latency left out), which is pessimistic against a plain
+recovery check. Derate the model instance at the chip level as any other cell,
+which scales its clock-to-output arcs only.
 
 .. list-table:: Figures of the models
    :header-rows: 1
@@ -255,42 +263,40 @@ files. The models are written without a driving cell on the clock ports, since
      - Slow
      - Fast
    * - ``clk`` insertion delay, min and max, rising edge (ns)
-     - 1.58, 1.99
-     - 0.71, 0.90
+     - 1.65, 2.05
+     - 0.73, 0.92
    * - ``csr_clk`` insertion delay, min and max, rising edge (ns)
-     - 0.34, 0.36
-     - 0.15, 0.17
-   * - ``m_axis_llr_tvalid`` clock-to-output at 1 fF, release 1.0 (ns)
-     - 2.54
-     - 1.07
+     - 0.48, 0.51
+     - 0.20, 0.21
+   * - ``m_axis_llr_tvalid`` clock-to-output at 1 fF (ns)
+     - 2.59
+     - 1.08
+   * - ``clk`` and ``csr_clk`` rising transition the models are written at (ps)
+     - 122, 360
+     - 54, 131
    * - ``clk`` pin capacitance (fF)
-     - 34
-     - 36
+     - 19
+     - 21
    * - ``csr_clk`` pin capacitance (fF)
-     - 112
      - 97
-   * - largest other input pin capacitance, release 1.0 (fF)
-     - 60 (``test_mode``)
-     - 51
+     - 82
+   * - largest other input pin capacitance (fF)
+     - 47 (``rst_n``)
+     - 38
 
-Every port has its own buffer inside the block, so no data input loads the
-chip with more than 60 fF. The ``csr_clk`` pin is the largest load, at 112 fF.
-The insertion delays leave out the driving cell on the clock ports. The block's
-own skew check, which times the functional SDC with an ``sg13g2_buf_2`` on
-every input, reads ``clk`` arrivals of 1.729 to 2.136 ns at the slow corner in
-release 1.1. Its ``clk`` skew is 0.407 ns at the slow corner and 0.195 ns at the
-fast one. The block's internal paths are not in the models. The
-release 1.1 run meets setup (+0.380 ns) and hold (+0.051 ns) inside the block.
+Every port has its own buffer inside the block, so no input other than the
+clocks loads the chip with more than 47 fF (``rst_n``). The ``csr_clk`` pin is
+the largest load, at 97 fF. The block's own skew check, which times the functional SDC with an
+``sg13g2_buf_2`` on every input, reads ``clk`` arrivals of 1.729 to 2.136 ns at
+the slow corner in release 1.1. Its ``clk`` skew is 0.407 ns at the slow corner
+and 0.195 ns at the fast one. The block's internal paths are not in the
+models. The release 1.1 run meets setup (+0.380 ns) and hold (+0.051 ns)
+inside the block.
 
-The models do not match the block's flat timing within the project's 20 ps.
-Timed port by port with the block's own port constraints, the clock-to-output
-arcs on ``clk`` agree within 19 ps, but the setup and hold arcs carry none of
-the 5% derates. Each model promises more input hold slack than the block has,
-0.20 to 0.32 ns at the slow corner and 0.07 to 0.12 ns at the fast one, and
-bounds ``rst_n`` 1.5 ns and ``csr_rst_n`` 0.23 ns too loosely at the slow
-corner. Give the block's inputs that much more hold margin at the chip level,
-or time the block flat. Own checks, section Timing models against flat timing,
-gives the figures and their causes.
+Timed port by port with the block's own port constraints, the models agree
+with the block's flat timing within 14.3 ps at the slow corner and 12.1 ps at
+the fast one, always on the pessimistic side (own checks, section Timing
+models against flat timing).
 
 Stream ports
 ------------

@@ -37,6 +37,52 @@ the ``D`` and ``SCD`` inputs of ``u_app_in.in_beat[17]``. No clock net is
 among them. The release record of release 1.0 gave no violation for the same
 layout; that figure was wrong, and its cause was not found.
 
+Ratios of the failing gates
+---------------------------
+
+Each failing gate is listed once with its worst cumulative ratio, read from the
+deck's report of the release 1.1 GDS (the limit is 200). Six of the ten gates
+are within 5% of the limit. The sign-off tool's notes on this deck say that
+ratios up to 220 may stand, but the check counts every ratio over 200, as the
+kit's deck does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate (x, y in um)
+     - Worst ratio
+     - Layer that carries it
+   * - SRAM input (1861.7, 89)
+     - 253.9
+     - Metal2
+   * - SRAM input (1315.4, 89)
+     - 246.4
+     - Metal4
+   * - SRAM input (223.4, 708)
+     - 238.9
+     - Metal3
+   * - SRAM input (768.1, 89)
+     - 229.9
+     - Metal4
+   * - SRAM input (682.9, 124)
+     - 209.6
+     - Metal4
+   * - SRAM input (202.0, 89)
+     - 209.0
+     - Metal2
+   * - SRAM input (1239.9, 122)
+     - 206.2
+     - Metal3
+   * - SRAM input (913.7, 124)
+     - 206.2
+     - Metal3
+   * - SRAM input (277.5, 124)
+     - 205.5
+     - Metal2
+   * - flip-flop ``u_app_in.in_beat[17]``, ``D`` and ``SCD`` (1938, 1094)
+     - 201.1
+     - Metal2
+
 Why the flow misses them
 ------------------------
 

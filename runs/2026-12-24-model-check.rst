@@ -87,3 +87,59 @@ the release 1.1 checkout, 1.5 min) the check failed with 540 port checks beyond
 147 at the fast corner. The causes are those above; the worst fast-corner hold
 difference was ``s_axis_sym_tvalid`` at +118 ps.
 
+
+Models corrected
+----------------
+
+The models are now written in three steps (``make views``, commit fae95a5),
+each answering one cause above. The model session reads the functional
+constraints without driving cells and loads and takes, in place of each
+driving cell, the transition that it gives at its port
+(``scripts/views_slews.tcl``). The ``report_checks`` calls now follow
+``write_timing_model``. Each setup and hold value then gets the amount that the
+5% derates add on the worst flat path from the same input edge to the same
+clock, and the two reset arcs get back the capture latency that
+``write_timing_model`` took off a bound that ignores it
+(``scripts/views_model.tcl``, ``scripts/model_derates.py``). Both corners
+have 591 check values, each corrected once. The corrections at the slow corner
+run from +0.04 to +0.17 ns on the other inputs and are +1.81 ns on ``rst_n``.
+
+Models written so from the release 1.1 database (``/var/cache`` build of the
+release 1.1 run, flow commit 5417f71) passed ``make check-model`` in 1.6 min::
+
+   check_model: PASS, every port within 20 ps at slow, fast, worst 14.3 ps (1.6 min)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and check
+     - Models of 833af7a, beyond 20 ps
+     - Corrected models, beyond 20 ps
+     - Corrected models, worst (ps)
+   * - slow, setup
+     - 124 of 232
+     - 0 of 232
+     - -14.3 (``csr_rdata[8]``)
+   * - slow, hold
+     - 181 of 230
+     - 0 of 230
+     - -14.3 (``csr_addr[5]``)
+   * - fast, setup
+     - 88 of 232
+     - 0 of 232
+     - -12.0 (``csr_rdata[8]``)
+   * - fast, hold
+     - 147 of 230
+     - 0 of 230
+     - -12.1 (``csr_addr[4]``)
+
+The remaining differences are all on the ``csr_clk`` ports and all
+pessimistic. ``make check-model-failure`` still failed on the wrong arc and
+nowhere else (-690.6 ps setup, +614.5 ps hold on ``m_axis_llr_tvalid``), and it
+now requires that. A first try without the driving cells' transitions left the
+``csr_clk`` outputs 141 ps optimistic and the ``csr_clk`` inputs up to 90 ps
+pessimistic at the slow corner (570 port checks beyond 20 ps), because the
+tree's first buffer then saw an ideal edge.
+
+Not checked: the scan and BIST modes are still not in the models, and a
+chip-level clock edge faster than the driving cell's was not timed.

@@ -199,3 +199,13 @@ tree and routing exist.
      - 0
      - not run
      - `stricter antenna <2026-12-24-antenna-strict.rst>`_
+   * - second release 1.1 run, models written anew
+     - flow 5417f71, views fae95a5
+     - GDS, whole sign-off
+     - +0.380
+     - 0.0
+     - +0.051
+     - 0
+     - 0
+     - 889,441
+     - `second release 1.1 sign-off <2026-12-24-release11-rerun.rst>`_
