@@ -9,6 +9,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 include flow/config.mk
 
 export BUILD ?= build/flow
+export FINAL_FROM ?= 5_3_eco
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -25,7 +26,7 @@ COMMON := flow/config.mk flow/load.tcl constraints/flow.sdc constraints/interfac
 
 .PHONY: synth floorplan place cts route final check early picture unit-picture clock-picture picture-failures ci clean
 .PHONY: do-synth do-floorplan do-macros do-pins do-scan do-pdn do-place do-timing
-.PHONY: do-stitch do-tree do-repair do-report do-global_route do-detail_route do-eco do-final do-final_timing do-gds
+.PHONY: do-stitch do-tree do-repair do-report do-global_route do-detail_route do-eco do-antenna_eco do-final do-final_timing do-gds
 
 # synthesis
 synth:
@@ -106,6 +107,15 @@ do-eco:
 
 do-global_route do-detail_route do-final:
 	$(OPENROAD) flow/$(@:do-%=%).tcl 2>&1 | tee $(LOGS)/$(@:do-%=%).log
+
+# Diodes on the nets whose gates the stricter antenna check flagged in a previous GDS. Run it on the ECO's
+# database with that GDS and its report, then build the final stage from it with FINAL_FROM=5_4_antenna.
+ANTENNA_GDS ?= $(BUILD)/6_final.gds
+ANTENNA_REPORT ?= $(CHECKS_OUT)/antenna_strict/antenna.lyrdb
+do-antenna_eco:
+	@mkdir -p $(LOGS)
+	ANTENNA_FROM=5_3_eco ANTENNA_TO=5_4_antenna ANTENNA_GDS=$(ANTENNA_GDS) ANTENNA_REPORT=$(ANTENNA_REPORT) \
+	  PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/antenna_eco.tcl 2>&1 | tee $(LOGS)/antenna_eco.log
 
 # final database, netlist, GDS and timing report
 final: route
