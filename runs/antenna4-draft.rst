@@ -93,7 +93,7 @@ from their pins and 15.6 to 38 um from the nearest output buffer. The
 flip-flop's diode is 4.9 um from its pin. A first run started each diode
 2 um outside the pin edge. Legalization then put the SRAM diodes into the
 buffers' row, the data input diodes 1.4 to 4.8 um from a buffer. That run
-also passed the stricter check with the same slack, since no buffer could
+also passed the stricter check (830 s) with the same slack, since no buffer could
 move, but the committed stage keeps the diodes clear of that row.
 
 In both runs the reroute of ``net19119`` reached ``hold_eco_cell21861/A``
@@ -196,7 +196,7 @@ Results
      - This attempt
    * - Stricter antenna check
      - 102 violations in 6 rules
-     - ``PASS, 0 violations in 31 rules`` (830 s)
+     - ``PASS, 0 violations in 31 rules`` (793 s)
    * - Setup, slow (ns)
      - +0.380
      - +0.380
