@@ -9,7 +9,6 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 include flow/config.mk
 
 export BUILD ?= build/flow
-export FINAL_FROM ?= 5_3_eco
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -26,7 +25,7 @@ COMMON := flow/config.mk flow/load.tcl constraints/flow.sdc constraints/interfac
 
 .PHONY: synth floorplan place cts route final check early picture unit-picture clock-picture picture-failures ci clean
 .PHONY: do-synth do-floorplan do-macros do-pins do-scan do-pdn do-place do-timing
-.PHONY: do-stitch do-tree do-repair do-report do-global_route do-detail_route do-eco do-antenna_eco do-final do-final_timing do-gds
+.PHONY: do-stitch do-tree do-repair do-report do-global_route do-detail_route do-eco do-antenna_probe do-antenna_eco do-final do-final_timing do-gds
 
 # synthesis
 synth:
@@ -105,22 +104,37 @@ do-eco:
 	STAGE_NAME=5_3_eco_1 $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_3_eco_1_extract.log
 	ECO_FROM=5_3_eco_1 ECO_TO=5_3_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_2.log
 
-do-global_route do-detail_route do-final:
+do-global_route do-detail_route:
 	$(OPENROAD) flow/$(@:do-%=%).tcl 2>&1 | tee $(LOGS)/$(@:do-%=%).log
 
-# Diodes on the nets whose gates the stricter antenna check flagged in a previous GDS. Run it on the ECO's
-# database with that GDS and its report, then build the final stage from it with FINAL_FROM=5_4_antenna.
-ANTENNA_GDS ?= $(BUILD)/6_final.gds
-ANTENNA_REPORT ?= $(CHECKS_OUT)/antenna_strict/antenna.lyrdb
+do-final:
+	FINAL_FROM=5_4_antenna FINAL_TO=6_final $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+
+# A probe GDS of the ECO's database for the stricter antenna deck, whose flagged gates get diodes in the
+# next stage. The deck fails on any violation, so only a count of them lets the probe pass.
+PROBE := 5_3_probe
+do-antenna_probe:
+	FINAL_FROM=5_3_eco FINAL_TO=$(PROBE) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/antenna_probe.log
+	FINAL_TO=$(PROBE) $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/antenna_probe_gds.log
+	scripts/check_antenna_strict.sh $(BUILD)/$(PROBE).gds $(BUILD)/$(PROBE)_antenna > $(LOGS)/antenna_probe_strict.log 2>&1 || true
+	tail -3 $(LOGS)/antenna_probe_strict.log
+	grep -q -E '^check_antenna_strict: (PASS|FAIL, [0-9]+ violations in)' $(LOGS)/antenna_probe_strict.log
+
 do-antenna_eco:
-	@mkdir -p $(LOGS)
-	ANTENNA_FROM=5_3_eco ANTENNA_TO=5_4_antenna ANTENNA_GDS=$(ANTENNA_GDS) ANTENNA_REPORT=$(ANTENNA_REPORT) \
-	  PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/antenna_eco.tcl 2>&1 | tee $(LOGS)/antenna_eco.log
+	ANTENNA_FROM=5_3_eco ANTENNA_TO=5_4_antenna ANTENNA_GDS=$(BUILD)/$(PROBE).gds \
+	  ANTENNA_REPORT=$(BUILD)/$(PROBE)_antenna/antenna.lyrdb PYTHON_EXE=$(PYTHON_EXE) \
+	  $(OPENROAD) flow/antenna_eco.tcl 2>&1 | tee $(LOGS)/antenna_eco.log
 
 # final database, netlist, GDS and timing report
 final: route
+	@$(STAGE) antenna_probe $(STAMPS)/antenna_probe $(BUILD)/$(PROBE)_antenna/antenna.lyrdb \
+	  $(STAMPS)/eco $(COMMON) flow/clock.tcl flow/final.tcl flow/gds.py scripts/check_antenna_strict.sh \
+	  -- $(MAKE) --no-print-directory do-antenna_probe
+	@$(STAGE) antenna_eco $(STAMPS)/antenna_eco $(BUILD)/5_4_antenna.odb \
+	  $(STAMPS)/antenna_probe $(COMMON) flow/antenna_eco.tcl scripts/antenna_sinks.py scripts/check_port_route.py \
+	  -- $(MAKE) --no-print-directory do-antenna_eco
 	@$(STAGE) final $(STAMPS)/final $(BUILD)/6_final.odb \
-	  $(STAMPS)/eco $(COMMON) flow/clock.tcl flow/final.tcl -- $(MAKE) --no-print-directory do-final
+	  $(STAMPS)/antenna_eco $(COMMON) flow/clock.tcl flow/final.tcl -- $(MAKE) --no-print-directory do-final
 	@$(STAGE) gds $(STAMPS)/gds $(BUILD)/6_final.gds \
 	  $(STAMPS)/final flow/config.mk flow/gds.py -- $(MAKE) --no-print-directory do-gds
 	@$(STAGE) final_timing $(STAMPS)/final_timing $(BUILD)/6_final_timing_func.rpt \

@@ -130,6 +130,7 @@ check-failures:
 	  $(CHECKS_OUT)/antenna_long_wire antenna_case; \
 	grep -q 'FAIL, 14 violations' $(CHECKS_OUT)/antenna_strict.expected_failure.log \
 	  || { echo "antenna_strict: not the 14 violations that the case draws"; failed="$$failed antenna_strict"; }; \
+	expect_failure antenna_sinks $(PYTHON_EXE) scripts/antenna_sinks.py $(FINAL_GDS) tests/cases/antenna_sinks_wrong_pin.txt; \
 	for case in stub_port stub_via taper; do \
 	  $(PYTHON_EXE) tests/cases/port_route_stub.py $$case $(CHECKS_OUT)/port_route_$$case.def > /dev/null; \
 	  expect_failure port_route_$$case $(PYTHON_EXE) scripts/check_port_route.py $(CHECKS_OUT)/port_route_$$case.def clk; \
