@@ -336,7 +336,11 @@ with a ratio of 100, and the IR maps and the clock power split with
 prints "failed as it should" for each. It also runs the stricter antenna deck
 on a small GDS that ``tests/cases/antenna_long_wire.py`` draws, and there it
 must report exactly 14 violations, and it runs ``make check-model-failure``
-(see below).
+(see below). Two checks of the flow's antenna stage must fail as well: the
+port-route check on three drawn DEF cases (``tests/cases/port_route_stub.py``:
+a stub at the port, a stub at the via stack, a tapered wire), and the gate
+trace on the final GDS when it is offered only a pin that does not reach the
+gate (``tests/cases/antenna_sinks_wrong_pin.txt``).
 
 Timing models against flat timing
 ---------------------------------
@@ -480,9 +484,10 @@ Antenna rule with the stricter deck
 GDS after rewriting it in the build folder, so that a diode counts only where
 it joins the net below the gate's top metal. The kit's own deck counts a
 driver that only a higher metal joins, and so passes most nets that cross an
-SRAM's edge. The flow places antenna diodes only where the router's check
-asks for them, so this run is the evidence that the nets into and out of the
-SRAMs need no more. ``make signoff`` runs it with the other own checks. On
+SRAM's edge. The flow runs the same script on a probe GDS of the ECO's
+database and puts a diode on each net that it flags (stricter antenna record),
+so this run on the final GDS shows that those diodes suffice and that the later
+routes broke no other net. ``make signoff`` runs it with the other own checks. On
 the final GDS it takes about 12 minutes on one thread and 2.5 GB of memory.
 You can run it on another layout with ``scripts/check_antenna_strict.sh GDS
 OUTDIR [TOPCELL]``, which writes only into ``OUTDIR``.

@@ -29,13 +29,19 @@ Results
      - 102 in 6 rules
      - nine SRAM inputs, one flip-flop input
 
-On release 1.1 the failing nets are the SRAM inputs ``A_ADDR[6]`` and
-``A_DIN[18]`` of ``u_bank_0_s1``, ``A_DIN[11]``, ``A_DIN[26]`` and
-``A_BIST_ADDR[3]`` of ``u_bank_1_s1``, ``A_BIST_ADDR[5]`` of ``u_bank_2_s0``,
-``u_bank_0_f1`` and ``u_bank_1_f1``, ``A_DIN[12]`` of ``u_bank_0_f1``, and
-the ``D`` and ``SCD`` inputs of ``u_app_in.in_beat[17]``. No clock net is
-among them. The release record of release 1.0 gave no violation for the same
-layout; that figure was wrong, and its cause was not found.
+On release 1.1 the failing gates belong to ten nets, found by tracing each gate
+through the GDS to the pin that reaches it (``scripts/antenna_sinks.py``): the
+SRAM inputs ``A_BIST_ADDR[6]`` and ``A_DIN[18]`` of ``u_bank_0_s1``,
+``A_BIST_ADDR[4]``, ``A_DIN[11]`` and ``A_DIN[26]`` of ``u_bank_1_s1``,
+``A_ADDR[4]`` and ``A_DIN[12]`` of ``u_bank_0_f1``, ``A_ADDR[4]`` of
+``u_bank_1_f1``, ``A_ADDR[5]`` of ``u_bank_2_s0``, and the ``SCD`` input of
+``u_app_in.in_beat[17]``, whose two gates carry the same ratios. No clock net is
+among them. An earlier reading of the report took the nearest pin to each gate
+and named the wrong address pins and the flip-flop's ``D``. The address and
+BIST address pins alternate at 0.51 um, and their gates lie 41 um inside the
+macro, so the nearest pin is no guide there. The release record of release
+1.0 gave no violation for the same layout; that figure was wrong, and its
+cause was not found.
 
 Ratios of the failing gates
 ---------------------------
@@ -123,6 +129,75 @@ Attempts
    setup target was out of reach with the ECO as it stands (see the ECO routes
    record), and ``clk`` needs the router fix first.
 
-The check stays open in ``signoff/pending``. The next attempt keeps the
-diodes but places them clear of the SRAM output buffers, and gives the ECO's
-resizer placement estimates so that setup repair can buffer.
+#. A diode on each flagged net, put in by a stage of its own on the routed
+   database (commit 71433f1, section below). It cleared the deck with setup
+   and hold unchanged, and release 1.1 is built with it.
+
+Diodes by ECO on the routed database
+------------------------------------
+
+``make final`` now writes a probe GDS of the ECO's database (``5_3_probe``,
+from ``flow/final.tcl`` and ``flow/gds.py``) and runs the stricter deck on it.
+The probe stage passes on a count of violations and fails on any other end of
+the deck. The stage ``flow/antenna_eco.tcl`` then reads the deck's report and
+finds, for each flagged gate, the instance that holds it and that instance's
+signal inputs within 60 um. ``scripts/antenna_sinks.py`` traces the gate
+through the probe GDS, from the poly through contacts and every via and metal
+above it but never through diffusion, and the candidate whose pin shape the
+trace touches is the sink. A gate that reaches no candidate stops the stage
+(``tests/cases/antenna_sinks_wrong_pin.txt`` in ``make check-failures``).
+
+One ``sg13g2_antennanp`` is placed for each sink net. The fill is removed,
+every other instance is locked while ``detailed_placement`` legalizes the
+diodes, and only the ten nets lose their wires before the incremental global
+route and the detailed route. An SRAM pin's diode starts beyond the deepest
+output buffer of its macro on the pin's side, with two rows clear, because
+among those buffers it would take sites that the SRAM read paths need. The
+diodes landed 29 to 42 um from their pins and 15.6 to 38 um from the nearest
+SRAM output buffer; the flip-flop's diode is 4.9 um from its pin. A first try,
+with the diodes started 2 um outside the pin edge, put them into the buffers'
+row and passed too, with the same slack, since no buffer could move.
+
+The reroute of ``net19119`` (``A_DIN[12]`` of ``u_bank_0_f1``) reached
+``hold_eco_cell21861/A`` on Metal5 before its new diode, so ``check_antennas``
+flagged that input. The stage repairs antennas as the ECO does, which added
+one more diode and routed once more. The detailed route then left the port
+net ``clk`` as a stub, as the ECO routes record describes.
+``scripts/check_port_route.py`` reads the DEF and requires a wire of the net's
+wide rule that starts in the port on the port's layer and runs at least 1 um::
+
+    check_port_route: FAIL, no Metal3 wire of rule clock_trunk starts in port clk
+
+The stage then destroys that wire and routes once more::
+
+    check_port_route: PASS, clk leaves its port on Metal3 with rule clock_trunk for 24.48 um
+
+``make check-failures`` runs the port check on three drawn cases
+(``tests/cases/port_route_stub.py``: a stub at the port, a stub at the via
+stack, and a tapered wire), and each must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1, first runs
+     - With the antenna stage
+   * - stricter antenna deck
+     - 102 violations in 6 rules
+     - ``PASS, 0 violations in 31 rules`` (843 s, third release 1.1 run)
+   * - setup slack, slow corner (ns)
+     - +0.380
+     - +0.380
+   * - hold slack, fast / slow corner (ns)
+     - +0.051 / +0.140
+     - +0.051 / +0.140
+   * - diodes
+     - 232
+     - 243
+   * - router DRC violations, ``check_antennas``
+     - 0, 0 nets
+     - 0, 0 nets
+
+The probe stage took 15 min (the deck on one core) and the antenna stage 14
+min on eight threads, three detailed routes included. The stage was not run on a database that the deck passes, where it copies the
+database unchanged.

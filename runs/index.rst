@@ -209,3 +209,23 @@ tree and routing exist.
      - 0
      - 889,441
      - `second release 1.1 sign-off <2026-12-24-release11-rerun.rst>`_
+   * - diodes by ECO on the nets that the stricter deck flags
+     - 71433f1
+     - GDS
+     - +0.380
+     - 0.0
+     - +0.051
+     - 0
+     - 0
+     - 889,501
+     - `stricter antenna <2026-12-24-antenna-strict.rst>`_
+   * - third release 1.1 run, with the antenna stage
+     - 67c00f3
+     - GDS, whole sign-off
+     - +0.380
+     - 0.0
+     - +0.051
+     - 0
+     - 0
+     - 889,501
+     - `third release 1.1 sign-off <2026-12-24-release11-antenna.rst>`_
