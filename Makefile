@@ -204,6 +204,7 @@ clean:
 	rm -rf $(BUILD)
 include scripts/checks.mk
 include scripts/views.mk
+include scripts/eco.mk
 
 # run a Tcl script in openroad with the flow's settings, for a look at a stage's database
 tcl:
