@@ -19,3 +19,45 @@ eco-sources:
 # the patched RTL through the frozen synthesis script
 eco-synth: eco-sources
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
+
+# The ECO's layout stages work on a copy of the release 1.1 final database in $(ECO_BUILD). The routed
+# result is named as the frozen flow's ECO output, so that the frozen antenna, final, GDS and timing
+# stages run on it unchanged.
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) STAMPS=$(ECO_STAMPS) LOGS=$(ECO_LOGS)
+START_ODB := $(BUILD)/6_final.odb
+ECO_COMMON := $(COMMON) eco/eco_lib.tcl
+
+.PHONY: eco-layout eco-final do-eco_place do-eco_route
+
+eco-layout: eco-netlist
+	@mkdir -p $(ECO_STAMPS) $(ECO_LOGS)
+	@$(STAGE) eco_place $(ECO_STAMPS)/eco_place $(ECO_BUILD)/7_2_place.odb \
+	  $(ECO_STAMPS)/eco_netlist $(ECO_COMMON) eco/place.tcl -- $(ECO_MAKE) do-eco_place
+	@$(STAGE) eco_route $(ECO_STAMPS)/eco_route $(ECO_BUILD)/5_3_eco.odb \
+	  $(ECO_STAMPS)/eco_place $(STAMPS)/final_timing $(ECO_COMMON) eco/route.tcl scripts/eco_spef.py \
+	  scripts/check_port_route.py -- $(ECO_MAKE) do-eco_route
+
+do-eco_place:
+	ECO_START=$(START_ODB) ECO_FROM=7_1_netlist ECO_TO=7_2_place $(OPENROAD) eco/place.tcl 2>&1 | tee $(ECO_LOGS)/eco_place.log
+
+do-eco_route:
+	ECO_START=$(START_ODB) ECO_SPEF_DIR=$(BUILD) ECO_FROM=7_2_place ECO_TO=5_3_eco PYTHON_EXE=$(PYTHON_EXE) \
+	  $(OPENROAD) eco/route.tcl 2>&1 | tee $(ECO_LOGS)/eco_route.log
+
+# the frozen flow's last stages on the ECO's database
+eco-final: eco-layout
+	@$(STAGE) antenna_probe $(ECO_STAMPS)/antenna_probe $(ECO_BUILD)/$(PROBE)_antenna/antenna.lyrdb \
+	  $(ECO_STAMPS)/eco_route $(COMMON) flow/clock.tcl flow/final.tcl flow/gds.py scripts/check_antenna_strict.sh \
+	  -- $(ECO_MAKE) do-antenna_probe
+	@$(STAGE) antenna_eco $(ECO_STAMPS)/antenna_eco $(ECO_BUILD)/5_4_antenna.odb \
+	  $(ECO_STAMPS)/antenna_probe $(COMMON) flow/antenna_eco.tcl scripts/antenna_sinks.py scripts/check_port_route.py \
+	  -- $(ECO_MAKE) do-antenna_eco
+	@$(STAGE) final $(ECO_STAMPS)/final $(ECO_BUILD)/6_final.odb \
+	  $(ECO_STAMPS)/antenna_eco $(COMMON) flow/clock.tcl flow/final.tcl -- $(ECO_MAKE) do-final
+	@$(STAGE) gds $(ECO_STAMPS)/gds $(ECO_BUILD)/6_final.gds \
+	  $(ECO_STAMPS)/final flow/config.mk flow/gds.py -- $(ECO_MAKE) do-gds
+	@$(STAGE) final_timing $(ECO_STAMPS)/final_timing $(ECO_BUILD)/6_final_timing_func.rpt \
+	  $(ECO_STAMPS)/final $(COMMON) flow/clock.tcl flow/extract.tcl flow/report.tcl constraints/func.sdc \
+	  -- $(ECO_MAKE) do-final_timing

@@ -1,0 +1,200 @@
+# Repair and routing of the ECO
+
+set ::clock_tree_built 1
+source flow/load.tcl
+source eco/eco_lib.tcl
+set to $::env(ECO_TO)
+read_start $::env(ECO_START)
+load_design $::env(ECO_FROM).odb
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+
+proc report_slack {title} {
+  puts "$title"
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 2
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 2
+}
+
+# Route the changed nets globally. Their pins are taken off and put back after the incremental
+# start, since the router marks a net for routing only when it sees a pin change.
+proc route_globally {nets} {
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(BUILD)/${::to}_congestion.rpt
+}
+set changed [changed_nets]
+puts "ECO: [llength $changed] nets changed by the netlist patch, scan and clock"
+route_globally $changed
+
+# The router's estimates become the parasitics source for the repair, and the start database's
+# extracted parasitics then replace them on every net that the patch left alone.
+estimate_parasitics -global_routing
+set names [open $::env(BUILD)/${to}_changed_nets.txt w]
+foreach net $changed {
+  puts $names [$net getName]
+}
+close $names
+foreach corner $::env(CORNERS) {
+  set spef $::env(BUILD)/${to}_start_$corner.spef
+  exec python3 scripts/eco_spef.py $::env(ECO_SPEF_DIR)/6_final_$corner.spef $::env(BUILD)/${to}_changed_nets.txt $spef
+  read_spef -corner $corner $spef
+}
+report_slack "Slack before repair"
+
+# the compare paths of the patch, worst first
+set patch_pins [get_pins -quiet -of_objects [get_cells -quiet eco_*]]
+if {![llength $patch_pins]} {
+  fail "the patch has no cells named eco_*"
+}
+report_checks -path_delay max -through $patch_pins -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -through $patch_pins -group_path_count 5 -format end -digits 3
+
+# Hold the clock tree as built, and repair only on the patch's nets and cells.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+  }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.35 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 0.03 -max_utilization 70
+report_slack "Slack after repair, on estimates for the changed nets"
+
+# place the repair's cells where fill stands
+set ::fill_runs [fill_runs]
+set fill_taken {}
+set added 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach name [place_in_fill $inst $x $y] {
+    dict set fill_taken $name 1
+  }
+  incr added
+}
+puts "ECO: repair added $added cells, [dict size $fill_taken] more fill cells taken out"
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  fail "placement is not legal: $message"
+}
+
+# route every net changed since the start
+set changed [changed_nets]
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(BUILD)/${to}_congestion.rpt
+filler_placement -prefix ECO_FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set drc_report $::env(BUILD)/${to}_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+# The rerouted nets must keep the antenna rule. Diodes would need room that only fill gives, and
+# taking out the start database's fill is not allowed, so a violation stops the stage.
+set violations [check_antennas -report_file $::env(BUILD)/${to}_antennas.rpt]
+puts "ECO: check_antennas finds $violations nets"
+if {$violations} {
+  fail "$violations rerouted nets break the antenna rule"
+}
+
+# Check that clk still leaves its port. The router has written it back as a stub after routing a
+# routed database, and a second route with the stub removed routed it in full.
+proc spoiled_port_nets {} {
+  set def $::env(BUILD)/$::to.def
+  write_def $def
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || ![llength [$net getBTerms]]} {
+      continue
+    }
+    if {[catch {exec $::env(PYTHON_EXE) scripts/check_port_route.py $def [$net getName]} message]} {
+      puts $message
+      lappend names [$net getName]
+    } else {
+      puts [lindex [split $message "\n"] end]
+    }
+  }
+  file delete $def
+  return $names
+}
+set spoiled [spoiled_port_nets]
+if {[llength $spoiled]} {
+  puts "ECO: port nets $spoiled no longer leave their ports, routing them again"
+  foreach name $spoiled {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $drc_report -verbose 1
+  set spoiled [spoiled_port_nets]
+  if {[llength $spoiled]} {
+    fail "port nets $spoiled still do not leave their ports"
+  }
+} else {
+  puts "ECO: every port net of a wide rule still leaves its port"
+}
+
+# check that every net has a wire and no start cell moved
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  fail "[llength $unrouted] nets are unrouted: [lrange $unrouted 0 9]"
+}
+set gone {}
+dict for {name record} $::start_cells {
+  if {[$block findInst $name] eq "NULL"} {
+    dict set gone $name 1
+  }
+}
+check_start_cells $gone
+check_supplies
+
+# the changes, for the run record, the picture and the sign-off ceilings
+set added {}
+foreach inst [$block getInsts] {
+  if {![is_start_cell $inst] && ![string match ECO_FILLER_* [$inst getName]]} {
+    lappend added [$inst getName]
+  }
+}
+set rerouted [lmap net [changed_nets] {$net getName}]
+set file [open $::env(BUILD)/eco_changes.json w]
+puts $file "{\"cells_added\": \[[join [lmap name $added {string cat \"[string map {\\ \\\\} $name]\"}] {, }]\],"
+puts $file " \"nets_rerouted\": \[[join [lmap name $rerouted {string cat \"[string map {\\ \\\\} $name]\"}] {, }]\],"
+puts $file " \"cells_removed\": \[[join [lmap name [dict keys $gone] {string cat \"[string map {\\ \\\\} $name]\"}] {, }]\]}"
+close $file
+puts "ECO: [llength $added] cells added, [dict size $gone] start cells removed, [llength $rerouted] nets rerouted"
+save_design $to.odb
+
+set file [open $drc_report]
+set count [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+puts "Routing DRC violations: $count"
+if {$count} {
+  fail "the router left $count violations"
+}
