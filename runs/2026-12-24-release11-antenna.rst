@@ -71,3 +71,10 @@ DRC, LVS, the ``signoff`` antenna check, the bench, coverage, mutants, rtl and
 equiv passed as in the earlier runs. Scan shift, reset X and the SRAM input
 trace passed. ``make bist-final`` and ``make activity`` were not run on this
 netlist, which differs from the second run's by eleven diodes.
+
+The pictures ``runs/release11_units.png`` and ``runs/release11_clock.png``
+are drawn from this run's ``6_final.odb`` with ``make unit-picture
+clock-picture``. The placement picture is the same as that of the first run,
+because diodes are drawn as fill. In the clock picture only the routes of the
+trunk net ``clock_trunk_0`` and the leaf net ``clknet_leaf_412_clock_root_regs``
+differ, which the antenna stage routed again.

@@ -7,8 +7,9 @@ eight threads, and ``make views`` wrote the hand-off views, which commit
 833af7a holds. ``make signoff SIGNOFF_ARGS="--record -j 12"`` at 833af7a found
 every flow stage up to date by the content of its inputs, ran the whole
 ``signoff`` and then the own checks. It took 79 min 45 s, 37 min of it in
-DRC. ``runs/signoff.csv`` is this run's record, and the pictures are
-``runs/release11_units.png`` and ``runs/release11_clock.png``.
+DRC. ``runs/signoff.csv`` is this run's record. The pictures
+``runs/release11_units.png`` and ``runs/release11_clock.png`` were first drawn
+from this run's database, and are now drawn from the third run's.
 
 Verdict::
 
