@@ -23,7 +23,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 COMMON := flow/config.mk flow/load.tcl constraints/flow.sdc constraints/interfaces.sdc
 
-.PHONY: synth floorplan place cts route final check early picture unit-picture clock-picture picture-failures ci clean
+.PHONY: synth floorplan place cts route final check early picture unit-picture clock-picture eco-picture picture-failures ci clean
 .PHONY: do-synth do-floorplan do-macros do-pins do-scan do-pdn do-place do-timing
 .PHONY: do-stitch do-tree do-repair do-report do-global_route do-detail_route do-eco do-antenna_probe do-antenna_eco do-final do-final_timing do-gds
 
@@ -172,7 +172,16 @@ unit-picture:
 clock-picture:
 	$(PYTHON_EXE) scripts/clock_picture.py $(ODB) build/clock_picture.png
 
-# Show that both pictures refuse a renamed unit, flattened names and a database without clock nets.
+# Added cells, rerouted nets and removed cells of the ECO on its database, from the list of their names
+# (LIST=). The removed cells' sites are drawn when the database before the ECO is given (BEFORE=).
+LIST ?= build/eco/flow/eco_changes.json
+eco-picture: ODB = build/eco/flow/6_final.odb
+eco-picture:
+	$(PYTHON_EXE) scripts/eco_picture.py $(ODB) $(LIST) build/eco_picture.png $(BEFORE)
+
+# Show that the unit and clock pictures refuse a renamed unit, flattened names and a database without
+# clock nets, and that the ECO picture refuses a cell or net that the database does not hold. The ECO
+# cases name the antenna diodes of the release 1.1 database.
 PICTURE_WORK := build/picture_work
 picture-failures:
 	@mkdir -p $(PICTURE_WORK)
@@ -189,8 +198,19 @@ picture-failures:
 	    grep FAIL $(PICTURE_WORK)/$$mode.log; echo "$$mode: failed as it should"; \
 	  fi; \
 	done; \
+	for case in unknown_cell:antenna_strict_11 unknown_net:net99999; do \
+	  mode=$${case%%:*}; name=$${case#*:}; \
+	  if $(PYTHON_EXE) scripts/eco_picture.py $(ODB) tests/eco_picture/$$mode.json $(PICTURE_WORK)/$$mode.png \
+	      > $(PICTURE_WORK)/$$mode.log 2>&1; then \
+	    echo "$$mode: passed where it should have failed"; failed="$$failed $$mode"; \
+	  elif grep -q "FAIL.*$$name" $(PICTURE_WORK)/$$mode.log; then \
+	    grep FAIL $(PICTURE_WORK)/$$mode.log; echo "$$mode: failed as it should"; \
+	  else \
+	    grep FAIL $(PICTURE_WORK)/$$mode.log || true; echo "$$mode: failed without naming $$name"; failed="$$failed $$mode"; \
+	  fi; \
+	done; \
 	if [ -n "$$failed" ]; then echo "picture-failures: FAIL ($$failed )"; exit 1; fi; \
-	echo "picture-failures: both pictures refused every bad dump"
+	echo "picture-failures: every picture refused every bad input"
 
 # checks run on every landing
 ci:

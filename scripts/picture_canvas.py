@@ -11,18 +11,24 @@ import klayout.lay as lay
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 
 
-def load(source, work):
-    """Read a dump, or make one from a database with openroad."""
+def load(source, work, wired_nets=()):
+    """Read a dump, or make one from a database with openroad, with the wires of wired_nets as well."""
     if source.endswith(".json"):
         dump = source
     else:
         if not os.path.isfile(source):
             raise SystemExit(f"{source} is missing")
         os.makedirs(work, exist_ok=True)
-        dump = os.path.join(work, os.path.splitext(os.path.basename(source))[0] + "_picture.json")
+        stem = os.path.join(work, os.path.splitext(os.path.basename(source))[0])
+        dump = stem + ("_picture_wired.json" if wired_nets else "_picture.json")
+        command = ["openroad", "-python", "-no_init", "-no_splash",
+                   os.path.join(SCRIPTS, "picture_dump.py"), source, dump]
+        if wired_nets:
+            with open(stem + "_wired_nets.txt", "w") as handle:
+                handle.write("".join(name + "\n" for name in wired_nets))
+            command.append(stem + "_wired_nets.txt")
         print(f"picture: dumping {source} to {dump}", flush=True)
-        subprocess.run(["openroad", "-python", "-no_init", "-no_splash",
-                        os.path.join(SCRIPTS, "picture_dump.py"), source, dump], check=True)
+        subprocess.run(command, check=True)
         if not os.path.isfile(dump):
             raise SystemExit(f"openroad wrote no {dump}")
     with open(dump) as handle:
