@@ -238,10 +238,11 @@ proc subtree_root {path} {
   return $root
 }
 
-# the leaf buffers of the clock tree: buffers on clock nets that drive flop clock pins
+# The leaf buffers of the clock tree: buffers on clock nets that drive flop clock pins. The clock
+# delay buffers give chosen flops a later clock, so a new flop takes an ordinary leaf.
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clock_delay_* [$inst getName]]} {
     continue
   }
   set out [[$inst findITerm X] getNet]
@@ -255,6 +256,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set leaf_roots {}
+foreach leaf $leaves {
+  dict set leaf_roots $leaf [subtree_root [clock_path [$leaf findITerm X]]]
+}
 puts "ECO: [llength $leaves] leaf buffers"
 foreach flop $new_flops {
   set neighbour [flop_neighbour $flop]
@@ -266,7 +271,7 @@ foreach flop $new_flops {
   lassign [$flop getLocation] fx fy
   set candidates {}
   foreach leaf $leaves {
-    if {[leaf_sinks $leaf] >= 8 || [lsearch -exact [clock_path [$leaf findITerm X]] $root] < 0} {
+    if {[leaf_sinks $leaf] >= 8 || [dict get $leaf_roots $leaf] ne $root} {
       continue
     }
     lassign [$leaf getLocation] x y

@@ -25,8 +25,8 @@ eco-synth: eco-sources
 # stages run on it unchanged.
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_LOGS := $(ECO_BUILD)/logs
-ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) STAMPS=$(ECO_STAMPS) LOGS=$(ECO_LOGS)
-START_ODB := $(BUILD)/6_final.odb
+START_BUILD ?= $(BUILD)
+ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) STAMPS=$(ECO_STAMPS) LOGS=$(ECO_LOGS) START_BUILD=$(START_BUILD)
 ECO_COMMON := $(COMMON) eco/eco_lib.tcl
 
 .PHONY: eco-layout eco-final do-eco_place do-eco_route
@@ -40,10 +40,10 @@ eco-layout: eco-netlist
 	  scripts/check_port_route.py -- $(ECO_MAKE) do-eco_route
 
 do-eco_place:
-	ECO_START=$(START_ODB) ECO_FROM=7_1_netlist ECO_TO=7_2_place $(OPENROAD) eco/place.tcl 2>&1 | tee $(ECO_LOGS)/eco_place.log
+	ECO_START=$(START_BUILD)/6_final.odb ECO_FROM=7_1_netlist ECO_TO=7_2_place $(OPENROAD) eco/place.tcl 2>&1 | tee $(ECO_LOGS)/eco_place.log
 
 do-eco_route:
-	ECO_START=$(START_ODB) ECO_SPEF_DIR=$(BUILD) ECO_FROM=7_2_place ECO_TO=5_3_eco PYTHON_EXE=$(PYTHON_EXE) \
+	ECO_START=$(START_BUILD)/6_final.odb ECO_SPEF_DIR=$(START_BUILD) ECO_FROM=7_2_place ECO_TO=5_3_eco PYTHON_EXE=$(PYTHON_EXE) \
 	  $(OPENROAD) eco/route.tcl 2>&1 | tee $(ECO_LOGS)/eco_route.log
 
 # the frozen flow's last stages on the ECO's database
