@@ -366,6 +366,137 @@ passed (``BIST_RESULT`` read 00000000), and ``BIST_DONE`` was read 2,602
 ``clk`` cycles after the ``BIST_START`` write. A start while input is enabled
 or a burst is in flight sets ``BIST_REFUSED`` instead.
 
+SRAM captures in test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``test_mode`` high and ``scan_en`` low the block runs as in operation,
+except that the reset synchronizers are bypassed and every SRAM's capture
+register loads a fold of the macro's pins in place of its read data. The
+capture register loads on every ``clk`` edge, whether the macro reads or not.
+In operation a read on the pins in cycle ``c`` is in the capture register in
+cycle ``c + 2``. In test mode the capture register then holds the fold of the
+pins in cycle ``c + 1``, so every read returns the fold of the pins one cycle
+after the read, whatever the memory holds.
+
+The fold is formed from the vector ``O`` of the macro's pins, bit 0 first. ``W``
+is the word width, 32 for the symbol and soft banks (SRAM 0 to 11) and 16 for
+the phase memory (SRAM 12), and ``O`` has ``2W + 23`` bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``O``
+     - Pin
+   * - 0
+     - ``A_MEN``
+   * - 1
+     - ``A_WEN``
+   * - 2
+     - ``A_REN``
+   * - 10:3
+     - ``A_ADDR[7:0]``
+   * - ``W + 10``:11
+     - ``A_DIN[W-1:0]``
+   * - ``W + 11``
+     - ``A_BIST_EN``
+   * - ``W + 12``
+     - ``A_BIST_MEN``
+   * - ``W + 13``
+     - ``A_BIST_WEN``
+   * - ``W + 14``
+     - ``A_BIST_REN``
+   * - ``W + 22``:``W + 15``
+     - ``A_BIST_ADDR[7:0]``
+   * - ``2W + 22``:``W + 23``
+     - ``A_BIST_DIN[W-1:0]``
+
+Bit ``j`` of the capture is the XOR of every bit ``i`` of ``O`` with
+``i mod W = j``. Outside BIST every BIST pin is 0, after reset and after every
+March, so in operation the captures are
+
+.. code-block:: text
+
+   F32 = ((A_DIN << 11) + (A_ADDR << 3) + (A_REN << 2) + (A_WEN << 1) + A_MEN) mod 2^32  XOR  (A_DIN >> 21)
+   F16 = ((A_DIN << 11) + (A_ADDR << 3) + (A_REN << 2) + (A_WEN << 1) + A_MEN) mod 2^16  XOR  (A_DIN >> 5)
+
+Bits 31:16 of ``F32`` are ``A_DIN[20:5]`` alone. Bit 5 of ``F16`` is
+``A_ADDR[2] XOR A_DIN[10]``.
+
+Results that follow the phase memory in test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Outside BIST the phase memory is read only by the sweeps of passes 1 to ``N``,
+so in test mode it sets the LLR beats of those passes and the residual
+(``REPORT_POP`` bits 15:0, for ``N`` of 2 or more). Trajectories are built from symbol bank reads and
+APP beats and never from the phase memory, so the final phase depends on the
+phase memory only through the APP that the decoder returns.
+
+Each phase ``p_m`` of the interface specification (Interpolation and
+derotation) is then the ``F16`` of the pins in the cycle after ``p_m`` was read.
+A pass reads sub-blocks 0, 1 and 2 (each clamped to ``M - 1``) in three
+consecutive cycles when it starts, and sub-block ``m + 3``, if there is one, in
+the cycle after the last symbol bank read of sub-block ``m``. The phase memory's
+pins are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``A_MEN``, ``A_WEN``, ``A_REN``
+     - ``A_ADDR``
+     - ``A_DIN``
+   * - lane read of sub-block ``m`` of slot ``s``
+     - 1, 0, 1
+     - ``64s + m``
+     - value of the head entry
+   * - phase write
+     - 1, 1, 0
+     - address of the write
+     - the phase written
+   * - neither
+     - 0, 0, 0
+     - address of the head entry
+     - value of the head entry
+
+Phase writes pass in order through an eight-entry queue, and a read goes ahead
+of a waiting write. The head entry is the oldest waiting write or, with the
+queue empty, the write made eight writes earlier. Before the eighth write after
+``rst_n`` it is undefined.
+
+The symbol banks are read twice for each burst beat ``b``, at ``A_ADDR = b``, for
+LLR beats ``2b`` and ``2b + 1`` in that order. While ``m_axis_llr_tready`` stays
+high the reads of a pass take consecutive cycles, so the first read returns the
+fold of the second. With two lanes, the symbol in position ``j`` (0 or 1) of an
+LLR beat comes from bank S0 for ``j = 0`` and S1 for ``j = 1``. It is bits 15:0
+of that bank's ``F32`` for LLR beat ``2b`` and bits 31:16 for ``2b + 1``, with
+``I`` in the low byte and ``Q`` in the high byte:
+
+.. code-block:: text
+
+   LLR beat 2b:      symbol = ((D_j << 11) + (b << 3) + 5) mod 2^16  XOR  (D_j >> 21)
+   LLR beat 2b + 1:  symbol = D_j[20:5]
+
+``D_0`` and ``D_1`` are bits 31:0 and 63:32 of the last ``s_axis_sym_tdata``
+that the block sampled with ``s_axis_sym_tready`` high, up to the edge before
+the cycle of the pins. Hold the burst's last beat on ``s_axis_sym_tdata`` after
+it is accepted to keep them constant.
+
+The simplest case to check is a burst of 4 beats (``M = 1``) with ``N = 1``,
+processed alone in slot 0. Pass 1 then reads sub-block 0 three times with the
+queue empty, and every symbol of the pass is derotated by
+
+.. code-block:: text
+
+   p = (((E mod 32) << 11) + 5)  XOR  (E >> 5)
+
+where ``E`` is the phase written eight writes earlier. Each such burst writes
+two phases, of which the second is its final phase, so when five of them run
+one after another, ``E`` for the fifth is the final phase of the first, as its
+``REPORT_POP`` read gave it. For example, ``E = 0x0B61`` gives ``p = 0x085E``.
+Bit 5 of ``p`` moves the sine table index by one step, which changes an LLR
+only where ``YI`` or ``YQ`` crosses a multiple of ``2^LLR_SHIFT``, so choose
+``LLR_SHIFT`` and the held beat to make the check sensitive.
+
 How the views were checked
 --------------------------
 
