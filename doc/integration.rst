@@ -330,8 +330,10 @@ stream:
   pass at a time and holds ``s_axis_app_tready`` low on a beat of another pass,
   so a decoder that interleaves passes stalls until the watchdog abandons one.
 * Never make the LLR stream wait for its own APP stream to be accepted.
-* Send a matching APP beat at least every 4,096 cycles while a pass is open, or
-  the burst is abandoned.
+* Send a matching APP beat at least every 128 x (``T`` + 1) cycles while a pass
+  is open, or the burst is abandoned. ``T`` is set in ``APP_TIMEOUT`` (release
+  1.2, 4,096 cycles after reset), and the interface specification (Watchdog)
+  gives the smallest safe value for a decoder's latency.
 
 The decoder keeps pace when it returns APP beat ``j`` no more than ``L`` cycles
 after it accepted LLR beat ``j``. A decoder that needs the whole codeword has

@@ -423,7 +423,8 @@ trajectories).
    * - more than ``P`` beats, before TLAST
      - the extra beats are dropped, ``ERRORS.LENGTH`` counts the pass once and
        the report carries ``LENGTH``
-   * - no matching beat for 4,096 cycles while a pass is open
+   * - no matching beat for 128 x (``T`` + 1) cycles while a pass is open
+       (4,096 after reset, Watchdog below)
      - the burst is abandoned and builds nothing further: its slot is freed,
        ``ERRORS.ABANDONED`` counts it, and a report with ``ABANDONED``, phase 0
        and residual 0xFFFF is pushed
@@ -447,6 +448,46 @@ While a beat waits in the input register, the watchdog of its own pass is held
 at zero, so only the pass that has stopped sending is abandoned. The APP of
 pass ``N`` is matched and counted like the others, and the slot is freed once
 that pass has closed and the burst's report is pushed.
+
+Watchdog
+~~~~~~~~
+
+Each open APP pass has a watchdog that counts ``clk`` cycles and abandons the
+pass when the count reaches the limit of 128 x (``T`` + 1) cycles, where ``T``
+is the value of ``APP_TIMEOUT`` (128 to 4,096 cycles). The count restarts on the
+edge that starts the pass and on the second edge after each matching beat is
+accepted, and it stays at zero while a matched beat waits in the APP input
+register. A pass that starts on edge ``s`` is therefore abandoned on edge
+``s + 128 (T + 1)`` unless a matching beat is accepted on edge
+``s + 128 (T + 1) - 2`` or earlier. After a matching beat accepted on edge
+``X``, the next one is due by edge ``X + 128 (T + 1)``, so beats that come at
+most 128 x (``T`` + 1) cycles apart keep the pass open.
+
+The count is compared in every cycle with the limit that ``APP_TIMEOUT`` holds
+in that cycle, and a pass fires when its count reaches or passes the limit. A
+write that lowers the limit to or below a running count therefore abandons that
+pass on the first edge after the write, and a count never wraps. When more than
+one pass fires in the same cycle, the lowest-numbered slot is abandoned first
+and the others follow one slot a cycle. After reset (``T`` = 31) the watchdog
+behaves exactly as in release 1.1, cycle for cycle.
+
+The first read of a code-aided pass loads its address 5 cycles after the pass
+starts, unless it waits for phases (below), and its first LLR beat is on
+``m_axis_llr_tdata`` 8 cycles later. A decoder that keeps pace with latency
+``L`` (Passes and schedule) and holds ``m_axis_llr_tready`` low for at most
+``H`` cycles while that beat waits returns APP beat 0 on edge
+``s + L + H + 14`` at the latest. The smallest safe value is therefore
+
+.. code-block:: text
+
+   T = ceil((L + H + 16) / 128) - 1
+
+For example, ``L = 594`` (``P + 82`` for ``P = 512``) with ``H = 40`` needs
+650 cycles, so ``T`` = 5 (768 cycles) is safe and ``T`` = 4 (640 cycles)
+abandons the pass. The first read also waits until five phases of the pass's
+trajectory are written (all of them if ``M`` is 5 or less), and that wait adds
+to ``H``. It occurs in short bursts, and was at most 11 cycles in the
+testbench's bursts of 24 to 56 beats and none in its longer ones.
 
 Registers
 ---------
@@ -541,6 +582,13 @@ registers change on a read.
      - 0
      - bits 7:0 saturating count of runs of symbol beats dropped for lack of
        ``FIRST``
+   * - 0x0E
+     - ``APP_TIMEOUT``
+     - RW
+     - 31
+     - bits 4:0 watchdog setting ``T``, a limit of 128 x (``T`` + 1) cycles
+       (Watchdog). From release 1.2. Release 1.1 reads 0 at 0x0E and ignores
+       writes.
 
 SRAM ``4s`` and ``4s + 1`` are the symbol banks S0 and S1 of slot ``s``, SRAM
 ``4s + 2`` and ``4s + 3`` its soft banks F0 and F1, and SRAM 12 the window-phase
@@ -572,6 +620,10 @@ Where requests meet
      - the burst latches the old value
    * - a ``BIST_START`` write while BIST is running
      - ignored
+   * - an ``APP_TIMEOUT`` write and a watchdog firing
+     - the firing of that cycle is judged on the old value, so the pass is
+       abandoned even when the new limit is higher. The new value applies from
+       the next cycle
    * - a lane read and an angle-unit write of the phase memory
      - the read goes first and the write waits
    * - a lane read of a phase that is not yet written
