@@ -461,7 +461,10 @@ register. A pass that starts on edge ``s`` is therefore abandoned on edge
 ``s + 128 (T + 1)`` unless a matching beat is accepted on edge
 ``s + 128 (T + 1) - 2`` or earlier. After a matching beat accepted on edge
 ``X``, the next one is due by edge ``X + 128 (T + 1)``, so beats that come at
-most 128 x (``T`` + 1) cycles apart keep the pass open.
+most 128 x (``T`` + 1) cycles apart keep the pass open. Note that a beat
+accepted on the last of those edges must be taken at once: if it has to wait in
+the APP input register, the count is not held in time and the pass is
+abandoned.
 
 The count is compared in every cycle with the limit that ``APP_TIMEOUT`` holds
 in that cycle, and a pass fires when its count reaches or passes the limit. A

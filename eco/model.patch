@@ -34,8 +34,8 @@ diff -ru a/model/bpe_model.py b/model/bpe_model.py
 +def watchdog_abandon(start, matches=(), writes=(), timeout=APP_TIMEOUT_RESET, close=None):
 +    """Edge on which the watchdog abandons a pass that starts on edge start, or None.
 +
-+    matches are the edges on which matching APP beats are accepted, and each
-+    restarts the count two edges later. writes are (edge, wdata) pairs of
++    matches are the edges on which matching APP beats are accepted and taken at
++    once, and each restarts the count two edges later. writes are (edge, wdata) pairs of
 +    APP_TIMEOUT writes, the register holding the new value from that edge, and
 +    timeout is its value before them. close is the edge of the pass's TLAST beat,
 +    after which the pass is closed and None is returned.
