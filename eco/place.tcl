@@ -52,6 +52,84 @@ if {[catch {check_placement -verbose} message]} {
 }
 check_start_cells [dict merge $removed_cone $fill_taken]
 
+# Keep every start net within the fanout limit of 8. A new cell's input on a full net moves to the
+# nearest net of the same buffer tree with room, since every net of a tree carries one signal.
+proc sinks {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+}
+proc buffer_tree {net} {
+  # up through buffers to the tree's root net, then down to every net below it
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set tree {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend tree $current
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend queue $out
+        }
+      }
+    }
+  }
+  return $tree
+}
+set moved_loads 0
+foreach inst $new {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [sinks $net] <= 8} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach other [buffer_tree $net] {
+      if {$other eq $net || [$other isSpecial] || [sinks $other] >= 8} {
+        continue
+      }
+      set driver [$other getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      fail "[$inst getName]/[[$iterm getMTerm] getName] would put [$net getName] past the fanout limit, and its tree has no room"
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_loads
+    puts [format "ECO: %s/%s moved from %s to %s of the same tree, %.1f um from its driver" [$inst getName] \
+      [[$iterm getMTerm] getName] [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK} && [sinks $net] > 8} {
+    foreach iterm [$net getITerms] {
+      if {![is_start_cell [$iterm getInst]]} {
+        fail "[$net getName] has [sinks $net] sinks with new cells among them"
+      }
+    }
+  }
+}
+puts "ECO: $moved_loads new inputs moved to keep the fanout limit"
+
 # Trace each scan chain back from its scan-out buffer to its scan-in buffer.
 proc chain_flops {index} {
   set block [ord::get_db_block]

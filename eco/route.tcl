@@ -18,28 +18,32 @@ proc report_slack {title} {
   report_tns -min -digits 2
 }
 
-# Route the changed nets globally. Their pins are taken off and put back after the incremental
-# start, since the router marks a net for routing only when it sees a pin change.
-proc route_globally {nets} {
-  global_route -start_incremental
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  global_route -end_incremental -congestion_report_file $::env(BUILD)/${::to}_congestion.rpt
-}
+# Start the router's incremental mode. The changed nets' pins are taken off and put back, since the
+# router marks a net for routing only when it sees a pin change.
+global_route -start_incremental
 set changed [changed_nets]
 puts "ECO: [llength $changed] nets changed by the netlist patch, scan and clock"
-route_globally $changed
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set net_held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $held
+  }
+  $net setDoNotTouch $net_held
+}
 
-# The router's estimates become the parasitics source for the repair, and the start database's
-# extracted parasitics then replace them on every net that the patch left alone.
-estimate_parasitics -global_routing
+# Placement estimates become the parasitics source for the repair, and the start database's
+# extracted parasitics then replace them on every net that the patch left alone. The router's
+# estimates are not used, since they need a full global route of the routed design.
+estimate_parasitics -placement
 set names [open $::env(BUILD)/${to}_changed_nets.txt w]
 foreach net $changed {
   puts $names [$net getName]
@@ -60,22 +64,35 @@ if {![llength $patch_pins]} {
 report_checks -path_delay max -through $patch_pins -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -through $patch_pins -group_path_count 5 -format end -digits 3
 
-# Hold the clock tree as built, and repair only on the patch's nets and cells.
+# Repair only the changed nets and the new cells: every other net is dont_touch for the repair
+# and free again after it, so that later stages can reach it. The clock tree stays as built.
+set changed_names {}
+foreach net $changed {
+  dict set changed_names [$net getName] 1
+}
+set held_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK" || ![dict exists $changed_names [$net getName]]} {
     $net setDoNotTouch 1
+    lappend held_nets $net
   }
 }
+puts "ECO: [llength $held_nets] nets held out of the repair"
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 set_dont_use [get_lib_cells */sg13g2_buf_1]
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.35 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.03 -max_utilization 70
 report_slack "Slack after repair, on estimates for the changed nets"
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 # place the repair's cells where fill stands
 set ::fill_runs [fill_runs]
