@@ -595,7 +595,7 @@ def registers(netlist, aliases=None):
     return found
 
 
-def pair_registers(old, new):
+def pair_registers(old, new, library=None):
     """Pair the registers that synthesis merged under another name of the group."""
     old_registers = registers(old)
     new_registers = registers(new)
@@ -611,6 +611,31 @@ def pair_registers(old, new):
         match = by_output.pop((function_of(master), pins.get("Q")), None)
         if match is not None and pins.get("Q"):
             aliases[register] = match
+    if library is None or len(aliases) == len(only_new):
+        return aliases
+
+    # Net names differ after layout, so pair the rest by their next state in simulation.
+    simulator = Simulator(library)
+    old_words = simulator.words(old)
+    while len(aliases) < len(only_new):
+        new_words = simulator.words(new, aliases)
+        by_state = defaultdict(list)
+        for register, name in only_old.items():
+            if register in aliases.values():
+                continue
+            pins = old.instances[name][1]
+            by_state[(old_words.get(pins.get("D")), old_words.get(pins.get("RESET_B")))].append(register)
+        found = 0
+        for register, name in sorted(only_new.items()):
+            if register in aliases:
+                continue
+            pins = new.instances[name][1]
+            candidates = by_state.get((new_words.get(pins.get("D")), new_words.get(pins.get("RESET_B"))), [])
+            if len(candidates) == 1:
+                aliases[register] = candidates.pop()
+                found += 1
+        if not found:
+            break
     return aliases
 
 
@@ -995,6 +1020,14 @@ def main():
     parser.add_argument("--liberty", nargs="*", help="Liberty files for pin directions")
     arguments = parser.parse_args()
 
+    try:
+        return plan_eco(arguments)
+    except EcoError as error:
+        print(f"eco_netlist: FAIL {error}", file=sys.stderr)
+        return 1
+
+
+def plan_eco(arguments):
     start = time.time()
     old = read_verilog(arguments.old)
     new = read_verilog(arguments.new)
@@ -1008,11 +1041,7 @@ def main():
     new.index(library)
 
     planner = Planner(old, new, database, library)
-    try:
-        planner.plan()
-    except EcoError as error:
-        print(f"eco_netlist: FAIL {error}", file=sys.stderr)
-        return 1
+    planner.plan()
     removed = planner.sweep_estimate()
     result = {
         "old_netlist": arguments.old,
