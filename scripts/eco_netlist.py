@@ -457,13 +457,22 @@ class Hasher:
 class Simulator:
     """Random patterns on the shared leaves, so equal words flag candidate equal nets."""
 
-    def __init__(self, library, width=4096, seed=12):
+    def __init__(self, library, width=4096, seed=12, patterns=()):
         self.library = library
         self.width = width
-        self.mask = (1 << width) - 1
+        self.patterns = list(patterns)
+        self.mask = (1 << (width + len(self.patterns))) - 1
         self.seed = seed
 
     def leaf_word(self, leaf):
+        word = self.random_word(leaf)
+        name = leaf_name(leaf)
+        for index, pattern in enumerate(self.patterns):
+            if pattern.get(name):
+                word |= 1 << (self.width + index)
+        return word
+
+    def random_word(self, leaf):
         generator = random.Random(f"{self.seed}:{leaf}")
         quarter = self.width // 4
         parts = [
@@ -539,6 +548,14 @@ class Simulator:
                 stack.pop()
                 words[net] = function(*arguments) & self.mask
         return words
+
+
+def leaf_name(leaf):
+    if leaf[0] == "port":
+        return f"port/{leaf[1]}"
+    if leaf[0] == "state":
+        return f"{leaf[1]}/{leaf[2]}"
+    return None
 
 
 def library_direction(library, master, pin):
@@ -691,7 +708,8 @@ class Database:
 # Plan
 
 class Planner:
-    def __init__(self, old, new, database, library):
+    def __init__(self, old, new, database, library, patterns=()):
+        self.patterns = patterns
         self.old = old
         self.new = new
         self.database = database
@@ -722,7 +740,7 @@ class Planner:
             print(f"eco_netlist: {register} of the new netlist is {match} of the old one", flush=True)
         self.old_keys = self.hasher.keys(self.old)
         self.new_keys = self.hasher.keys(self.new, self.aliases)
-        self.simulator = Simulator(self.library)
+        self.simulator = Simulator(self.library, patterns=self.patterns)
         self.old_words = self.simulator.words(self.old)
         self.new_words = self.simulator.words(self.new, self.aliases)
         old_sinks = sinks(self.old, self.library)
@@ -1018,6 +1036,8 @@ def main():
     parser.add_argument("--dump", required=True, help="JSON dump of the signed-off database")
     parser.add_argument("--plan", required=True, help="plan to write")
     parser.add_argument("--liberty", nargs="*", help="Liberty files for pin directions")
+    parser.add_argument("--patterns", nargs="*", default=[],
+                        help="counterexamples of earlier proofs, added to the random patterns")
     arguments = parser.parse_args()
 
     try:
@@ -1040,7 +1060,11 @@ def plan_eco(arguments):
     old.index(library)
     new.index(library)
 
-    planner = Planner(old, new, database, library)
+    patterns = []
+    for path in arguments.patterns:
+        with open(path) as stream:
+            patterns.extend(json.load(stream))
+    planner = Planner(old, new, database, library, patterns)
     planner.plan()
     removed = planner.sweep_estimate()
     result = {

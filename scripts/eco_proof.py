@@ -2,14 +2,17 @@
 # Equivalence proof of the ECO netlist against the patched synthesis
 
 import argparse
+import json
 import os
+import re
 import subprocess
 import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_netlist import (CONST0, CONST1, CONSTX, EcoError, base_name, cell_kind, default_liberty_paths,
-                         library_direction, load_library, pair_registers, read_verilog, registers)
+from eco_netlist import (CONST0, CONST1, CONSTX, EcoError, Simulator, base_name, cell_kind,
+                         default_liberty_paths, library_direction, load_library, pair_registers, read_verilog,
+                         registers, sinks)
 
 SCAN_PORTS = ("scan_en",)
 UNCHECKED_OUTPUTS = ("scan_out",)
@@ -169,34 +172,74 @@ def main():
     print(f"eco_proof: {len(outputs)} outputs and {len(inputs)} inputs compared, "
           f"netlists cut in {time.time() - start:.1f} s", flush=True)
 
-    script = os.path.join(arguments.work, "proof.ys")
+    # build the miter and its AIG
+    script = os.path.join(arguments.work, "miter.ys")
+    aig = os.path.join(arguments.work, "miter.aig")
+    aig_map = os.path.join(arguments.work, "miter.map")
     with open(script, "w") as stream:
         stream.write(f"read_liberty -ignore_miss_func {liberty[0]}\n")
         stream.write(f"read_verilog {os.path.join(arguments.work, 'gold.v')}\n")
         stream.write(f"read_verilog {os.path.join(arguments.work, 'gate.v')}\n")
         stream.write("hierarchy -check\n")
         stream.write("flatten -noscopeinfo gold gate\n")
-        stream.write("opt_clean gold gate\n")
-        stream.write("equiv_make gold gate equiv\n")
-        stream.write("hierarchy -top equiv\n")
-        stream.write("equiv_simple\n")
-        stream.write("equiv_status -assert\n")
-    log = os.path.join(arguments.work, "proof.log")
-    proof_start = time.time()
-    result = subprocess.run(["yosys", "-q", "-l", log, "-s", script], capture_output=True, text=True)
-    print(f"eco_proof: Yosys finished in {time.time() - proof_start:.0f} s", flush=True)
-    status = [line for line in open(log) if "equiv" in line.lower() and ("proven" in line or "unproven" in line
-                                                                          or "Found" in line)]
-    for line in status[-6:]:
-        print("  " + line.rstrip())
-    if result.returncode != 0:
-        unproven = [line.strip() for line in open(log) if line.strip().startswith("Unproven $equiv")]
-        for line in unproven[:20]:
-            print("  " + line)
-        print(f"eco_proof: FAIL, see {log}")
+        stream.write("miter -equiv -flatten gold gate miter\n")
+        stream.write("hierarchy -top miter\n")
+        stream.write("techmap\n")
+        stream.write("opt_clean\n")
+        stream.write("aigmap\n")
+        stream.write(f"write_aiger -map {aig_map} {aig}\n")
+    step = time.time()
+    result = subprocess.run(["yosys", "-q", "-l", os.path.join(arguments.work, "miter.log"), "-s", script],
+                            capture_output=True, text=True)
+    if result.returncode != 0 or not os.path.exists(aig):
+        print(f"eco_proof: FAIL Yosys could not build the miter, see {arguments.work}/miter.log")
         return 1
-    print("eco_proof: PASS every compared output is equal")
-    return 0
+    print(f"eco_proof: miter built in {time.time() - step:.0f} s", flush=True)
+
+    # prove the miter output constant with ABC
+    step = time.time()
+    result = subprocess.run(["yosys-abc", "-c", f"&r {aig}; &ps; &cec -m"], capture_output=True, text=True)
+    with open(os.path.join(arguments.work, "abc.log"), "w") as stream:
+        stream.write(result.stdout + result.stderr)
+    print(f"eco_proof: ABC finished in {time.time() - step:.0f} s", flush=True)
+    if "Networks are equivalent" in result.stdout:
+        print(f"eco_proof: PASS all {len(outputs)} outputs are equal, in {time.time() - start:.0f} s")
+        return 0
+    if "NOT EQUIVALENT" not in result.stdout:
+        print(f"eco_proof: FAIL ABC gave no answer, see {arguments.work}/abc.log")
+        return 1
+
+    # replay the counterexample to name the outputs that differ
+    # ABC gives none when the miter is plainly nonzero, so random patterns name them instead.
+    match = re.search(r"INPUT: a = (\d+)'h([0-9A-Fa-f]+)", result.stdout)
+    pattern = {}
+    if match:
+        value = int(match.group(2), 16)
+        ports = dict(line.rstrip("\n").split(" ", 1) for line in open(os.path.join(arguments.work, "ports.txt")))
+        for line in open(aig_map):
+            fields = line.split()
+            if fields[0] == "input" and value >> int(fields[1]) & 1:
+                pattern[ports[fields[3].removeprefix("in_")]] = 1
+        simulator = Simulator(library, width=0, patterns=[pattern])
+    else:
+        simulator = Simulator(library)
+    gold_words = simulator.words(gold, aliases)
+    gate_words = simulator.words(gate)
+    gold_sinks = sinks(gold, library, aliases)
+    gate_sinks = sinks(gate, library)
+    differ = sorted(f"{owner}/{pin}" for (owner, pin), net in gold_sinks.items()
+                    if (owner, pin) in gate_sinks and not (owner == "port" and pin.startswith(UNCHECKED_OUTPUTS))
+                    and gold_words.get(net) != gate_words.get(gate_sinks[(owner, pin)]))
+    for name in differ[:20]:
+        print(f"  differs: {name}")
+    if not match:
+        print(f"eco_proof: FAIL the miter output is not zero, {len(differ)} outputs differ in simulation")
+        return 1
+    path = os.path.join(arguments.work, "counterexample.json")
+    with open(path, "w") as stream:
+        json.dump([pattern], stream)
+    print(f"eco_proof: FAIL {len(differ)} outputs differ under the counterexample in {path}")
+    return 1
 
 
 if __name__ == "__main__":
