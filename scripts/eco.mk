@@ -20,11 +20,49 @@ eco-sources:
 eco-synth: eco-sources
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
 
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_LOGS := $(ECO_BUILD)/logs
+
+# Netlist patch on the release 1.1 database, proved against the patched synthesis with scan_en held
+# low before any layout step. The stage writes the patched database where the layout stages read it.
+ECO_OLD_NETLIST ?= $(BUILD)/1_2_yosys.v
+ECO_NEW_NETLIST ?= $(ECO_BUILD)/1_2_yosys.v
+ECO_BASE_ODB ?= $(BUILD)/6_final.odb
+ECO_NETLIST := $(ECO)/netlist
+ECO_PATTERNS := eco/counterexamples.json
+
+.PHONY: eco-netlist eco-proof do-eco_netlist
+
+eco-netlist: eco-synth final
+	@mkdir -p $(ECO_STAMPS) $(ECO_LOGS)
+	@$(STAGE) eco_netlist $(ECO_STAMPS)/eco_netlist $(ECO_BUILD)/7_1_netlist.odb \
+	  $(ECO_BUILD)/stamps/synth $(STAMPS)/final scripts/eco_dump.py scripts/eco_netlist.py scripts/eco_apply.py \
+	  scripts/eco_verilog.tcl scripts/eco_proof.py $(ECO_PATTERNS) -- $(MAKE) --no-print-directory do-eco_netlist
+
+do-eco_netlist:
+	@mkdir -p $(ECO_NETLIST)
+	ECO_FROM=$(ECO_BASE_ODB) ECO_DUMP=$(ECO_NETLIST)/base_dump.json \
+	  openroad -python -no_init -exit scripts/eco_dump.py 2>&1 | tee $(ECO_LOGS)/eco_dump.log
+	python3 scripts/eco_netlist.py --old $(ECO_OLD_NETLIST) --new $(ECO_NEW_NETLIST) \
+	  --dump $(ECO_NETLIST)/base_dump.json --plan $(ECO_NETLIST)/plan.json --patterns $(ECO_PATTERNS) \
+	  2>&1 | tee $(ECO_LOGS)/eco_plan.log
+	ECO_PLAN=$(ECO_NETLIST)/plan.json ECO_FROM=$(ECO_BASE_ODB) ECO_TO=$(ECO_NETLIST)/eco_netlist.odb \
+	  ECO_REPORT=$(ECO_NETLIST)/eco_apply.json openroad -python -no_init -exit scripts/eco_apply.py \
+	  2>&1 | tee $(ECO_LOGS)/eco_apply.log
+	ECO_DB=$(ECO_NETLIST)/eco_netlist.odb ECO_VERILOG=$(ECO_NETLIST)/eco_netlist.v \
+	  openroad -no_init -exit scripts/eco_verilog.tcl 2>&1 | tee $(ECO_LOGS)/eco_verilog.log
+	python3 scripts/eco_proof.py --gold $(ECO_NEW_NETLIST) --gate $(ECO_NETLIST)/eco_netlist.v \
+	  --work $(ECO_NETLIST)/proof 2>&1 | tee $(ECO_LOGS)/eco_proof.log
+	cp $(ECO_NETLIST)/eco_netlist.odb $(ECO_BUILD)/7_1_netlist.odb
+
+# the proof alone, on the last patched database
+eco-proof:
+	python3 scripts/eco_proof.py --gold $(ECO_NEW_NETLIST) --gate $(ECO_NETLIST)/eco_netlist.v \
+	  --work $(ECO_NETLIST)/proof
+
 # The ECO's layout stages work on a copy of the release 1.1 final database in $(ECO_BUILD). The routed
 # result is named as the frozen flow's ECO output, so that the frozen antenna, final, GDS and timing
 # stages run on it unchanged.
-ECO_STAMPS := $(ECO_BUILD)/stamps
-ECO_LOGS := $(ECO_BUILD)/logs
 START_BUILD ?= $(BUILD)
 ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) STAMPS=$(ECO_STAMPS) LOGS=$(ECO_LOGS) START_BUILD=$(START_BUILD)
 ECO_COMMON := $(COMMON) eco/eco_lib.tcl
