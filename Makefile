@@ -214,9 +214,10 @@ picture-failures:
 
 # checks run on every landing
 ci:
-	$(MAKE) --no-print-directory eco-sources && python3 -m pytest -q tests/model tests/cases_test.py tests/netlist_checks_test.py tests/antenna_check_test.py tests/model_check_test.py tests/model_derates_test.py tests/eco_model_test.py
+	$(MAKE) --no-print-directory eco-sources && python3 -m pytest -q tests/model tests/cases_test.py tests/netlist_checks_test.py tests/antenna_check_test.py tests/model_check_test.py tests/model_derates_test.py tests/eco_model_test.py tests/eco_netlist_test.py
 	tests/unit/latency_run.sh
 	signoff run signoff/bpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	signoff run signoff/bpe_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory early
 

@@ -55,6 +55,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 report_slack "Slack before repair"
+set setup_slack [sta::worst_slack -max]
 
 # the compare paths of the patch, worst first
 set patch_pins [get_pins -quiet -of_objects [get_cells -quiet eco_*]]
@@ -63,6 +64,19 @@ if {![llength $patch_pins]} {
 }
 report_checks -path_delay max -through $patch_pins -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -through $patch_pins -group_path_count 5 -format end -digits 3
+
+# List the hold misses before any repair, with their setup slack. The paths are read out first,
+# since a later timing query invalidates them.
+set misses {}
+foreach path [find_timing_paths -path_delay min -slack_max 0.045 -group_path_count 1000 -endpoint_path_count 1] {
+  lappend misses [get_property $path endpoint] [get_property $path slack]
+}
+set hold_misses {}
+foreach {pin slack} $misses {
+  lappend hold_misses $pin $slack [get_property $pin slack_max]
+}
+set misses $hold_misses
+puts "ECO: [expr {[llength $misses] / 3}] hold endpoints under 0.045 ns"
 
 # Repair only the changed nets and the new cells: every other net is dont_touch for the repair
 # and free again after it, so that later stages can reach it. The clock tree stays as built.
@@ -87,12 +101,47 @@ foreach inst [$block getInsts] {
 }
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.35 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 0.03 -max_utilization 70
-report_slack "Slack after repair, on estimates for the changed nets"
+
+# The resizer puts its own estimates on every net, so the extracted parasitics are read again before
+# setup is judged. Setup is repaired only below 0.35 ns, 50 ps over the release's 0.30 ns.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(BUILD)/${to}_start_$corner.spef
+}
+if {$setup_slack < 0.35} {
+  repair_timing -setup -setup_margin 0.35 -repair_tns 100 -max_utilization 70
+} else {
+  puts "ECO: setup slack $setup_slack ns needs no repair"
+}
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
+
+# Mend each hold miss with a delay cell before its endpoint, wherever setup there has 1 ns to
+# spare. The endpoint's cell is a start cell, so its pin moves to the delay cell's net while the
+# cell stays where it is.
+set mended 0
+foreach {pin slack setup} $misses {
+  if {$setup < 1.0} {
+    puts "ECO: [get_full_name $pin] has too little setup slack for a delay cell"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    puts "ECO: [get_full_name $pin] is a port, left as it is"
+    continue
+  }
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set cell [expr {$slack < 0.0 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd1_1"}]
+  set box [$iterm getBBox]
+  insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {[$box xMin] / 1e3}] [expr {[$box yMin] / 1e3}]] \
+    -buffer_name eco_hold_cell -net_name eco_hold_net
+  $inst setDoNotTouch $held
+  puts [format "ECO: %s before %s, hold slack %.3f ns, setup slack %.3f ns" $cell [get_full_name $pin] $slack $setup]
+  incr mended
+}
+puts "ECO: delay cells before $mended of [expr {[llength $misses] / 3}] hold endpoints"
 
 # place the repair's cells where fill stands
 set ::fill_runs [fill_runs]

@@ -10,6 +10,32 @@ synth = "build/eco/flow/1_2_yosys.v"
 odb = "build/eco/flow/6_final.odb"
 gds = "build/eco/flow/6_final.gds"
 
+# The ECO starts from the release 1.1 final database. Its removed cells are the replaced cones and
+# the fill cells under the new cells, and its new flops are new sinks of the clock tree.
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopMetal1"]
+except = []
+reason = "no exception yet"
+
+# Ceilings at twice the estimate made from the netlist patch before the first layout run: 323 cells
+# of the patch, about one fill cell for each to close its gap and up to 20 fanout and repair buffers
+# (670 cells); 555 nets that the patch changes and about 20 for scan, clock and fanout, doubled for
+# the neighbours that the router takes up again, as the release 1.1 antenna stage took 20 nets for
+# its 10 (1,150 nets).
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1340
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2300
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
