@@ -84,6 +84,60 @@ proc buffer_tree {net} {
   }
   return $tree
 }
+# A net with no tree below it gets a buffer of its own for the new loads, placed where fill stood
+# beside the net's driver. The start loads nearest the buffer follow it while the net is still full.
+set fanout_buffers 0
+proc fanout_buffer {net} {
+  global fanout_buffers fill_taken
+  set block [ord::get_db_block]
+  set driver [[$net getFirstOutput] getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_fanout_buffer_$fanout_buffers]
+  set out [odb::dbNet_create $block eco_fanout_net_$fanout_buffers]
+  incr fanout_buffers
+  lassign [$driver getLocation] x y
+  foreach name [place_in_fill $buffer $x $y] {
+    dict set fill_taken $name 1
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_start_cell [$iterm getInst]] && [$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $out
+    }
+  }
+  lassign [$buffer getLocation] bx by
+  while {[sinks $net] > 8 && [sinks $out] < 8} {
+    set nearest ""
+    set nearest_distance 1e18
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {![$iterm isInputSignal] || $cell eq $buffer} {
+        continue
+      }
+      lassign [$cell getLocation] cx cy
+      set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+      if {$distance < $nearest_distance} {
+        set nearest $iterm
+        set nearest_distance $distance
+      }
+    }
+    set cell [$nearest getInst]
+    set cell_held [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    $nearest disconnect
+    $nearest connect $out
+    $cell setDoNotTouch $cell_held
+  }
+  $net setDoNotTouch $held
+  if {[sinks $net] > 8} {
+    fail "[$net getName] stays past the fanout limit after its buffer [$buffer getName]"
+  }
+  puts "ECO: [$buffer getName] takes [sinks $out] loads off [$net getName]"
+  return $out
+}
 set moved_loads 0
 foreach inst $new {
   foreach iterm [$inst getITerms] {
@@ -110,7 +164,8 @@ foreach inst $new {
       }
     }
     if {$best eq ""} {
-      fail "[$inst getName]/[[$iterm getMTerm] getName] would put [$net getName] past the fanout limit, and its tree has no room"
+      set best [fanout_buffer $net]
+      set best_distance 0
     }
     $iterm disconnect
     $iterm connect $best
@@ -128,7 +183,10 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "ECO: $moved_loads new inputs moved to keep the fanout limit"
+puts "ECO: $moved_loads new inputs moved to keep the fanout limit, $fanout_buffers buffers added"
+if {[catch {check_placement -verbose} message]} {
+  fail "placement is not legal: $message"
+}
 
 # Trace each scan chain back from its scan-out buffer to its scan-in buffer.
 proc chain_flops {index} {

@@ -147,10 +147,8 @@ puts "ECO: delay cells before $mended of [expr {[llength $misses] / 3}] hold end
 set ::fill_runs [fill_runs]
 set fill_taken {}
 set added 0
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    continue
-  }
+set repair_cells [lmap inst [$block getInsts] {expr {[dict exists $before [$inst getName]] ? [continue] : $inst}}]
+foreach inst $repair_cells {
   lassign [$inst getLocation] x y
   foreach name [place_in_fill $inst $x $y] {
     dict set fill_taken $name 1
