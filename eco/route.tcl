@@ -23,6 +23,34 @@ proc report_slack {title} {
 global_route -start_incremental
 set changed [changed_nets]
 puts "ECO: [llength $changed] nets changed by the netlist patch, scan and clock"
+
+# The router knows only the nets that it read at its start, so each net that the patch created is
+# made again under a scratch name, given its pins, and named back.
+set remade 0
+foreach net $changed {
+  set name [$net getName]
+  if {[dict exists $::start_pins $name]} {
+    continue
+  }
+  set copy [odb::dbNet_create $block eco_remade_net]
+  $copy setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $copy
+    $inst setDoNotTouch $held
+  }
+  if {[llength [$net getBTerms]]} {
+    fail "new net $name reaches a port"
+  }
+  odb::dbNet_destroy $net
+  $copy rename $name
+  incr remade
+}
+set changed [changed_nets]
+puts "ECO: $remade new nets made again for the router"
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
