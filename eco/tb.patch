@@ -34,7 +34,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
      end
      expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after unlisted writes");
      expect_reset_values("after unlisted writes");
-@@ -2077,6 +2080,543 @@
+@@ -2077,6 +2080,529 @@
      final_checks();
    endtask
  
@@ -191,16 +191,10 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +  endtask
 +
 +  // register port and s_axis_sym_tready edges as clk cycle numbers
-+  longint csr_edges [$];
 +  longint request_cycle = 0;
 +  longint acknowledge_cycle = 0;
 +  longint ready_rise_cycle = 0;
 +  logic ready_before = 1'b1;
-+
-+  always @(posedge csr_clk) begin
-+    csr_edges.push_back(cycle);
-+    if (csr_edges.size() > 3) void'(csr_edges.pop_front());
-+  end
 +
 +  always @(posedge csr_req) request_cycle = cycle;
 +  always @(posedge csr_ack) acknowledge_cycle = cycle;
@@ -210,15 +204,6 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +    if (s_axis_sym_tready === 1'b1 && ready_before !== 1'b1 && ready_rise_cycle == 0) ready_rise_cycle = cycle;
 +    ready_before = s_axis_sym_tready;
 +  end
-+
-+  // The clocks line up every 16 clk and 3 csr_clk cycles at 7.5 ns, so the coming csr_clk edges
-+  // repeat the last three, 16 cycles on.
-+  function automatic longint csr_edge_after(input longint earliest);
-+    for (int k = 1; k < 1000; k++)
-+      for (int i = 0; i < 3; i++)
-+        if (csr_edges[i] + 16 * k >= earliest) return csr_edges[i] + 16 * k;
-+    return -1;
-+  endfunction
 +
 +  function automatic int limit_of(input int setting);
 +    return 128 * (setting + 1);
@@ -341,12 +326,11 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +
 +  // A write that lowers the limit below the counts of slots 0 and 1 abandons both within the
 +  // access, slot 0 first, while slot 2 keeps its count and meets the new limit later.
-+  task automatic timeout_lowered(output int request_to_rise);
++  task automatic timeout_lowered(output longint request, output int request_to_rise);
 +    logic [31:0] value;
 +    logic [7:0] tags [3];
 +    logic [7:0] waiting;
 +    longint start;
-+    longint request;
 +    longint acknowledge;
 +    int index;
 +    int first;
@@ -422,9 +406,10 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +
 +  // A write that raises T from 0 to 1 reaches a pass whose count is about to reach 128. Planned on
 +  // the edges measured above, it lands one cycle before the firing, in the cycle of the firing or one
-+  // cycle after it.
++  // cycle after it. The clocks line up every 16 clk and 3 csr_clk cycles, so a request 16 cycles
++  // after the lowering write's takes as long to reach the clk domain.
 +  task automatic timeout_meet(input int offset, input int push_to_first, input int first_to_rise,
-+                              input int request_to_rise);
++                              input longint lowered, input int request_to_rise);
 +    logic [7:0] tags [3];
 +    logic [7:0] waiting;
 +    longint request;
@@ -438,10 +423,10 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +
 +    // the firing of slot 0 would free it on cycle first + first_to_rise, and a write requested on
 +    // request frees it on request + request_to_rise, one cycle after the write
-+    request = csr_edge_after(cycle + push_to_first + first_to_rise + 100);
++    request = lowered + 16 * ((cycle + push_to_first + first_to_rise + 100 - lowered) / 16);
 +    first = request + request_to_rise - 1 - first_to_rise - offset;
 +    queue_full(first - push_to_first, tags, waiting);
-+    while (csr_edge_after(cycle + 1) != request) @(posedge csr_clk);
++    while (request - cycle > 6) @(posedge csr_clk);
 +    write_reg(REG_APP_TIMEOUT, 1);
 +    if (request_cycle != request || llr_check.first_cycle[tags[0]][1] != first)
 +      fail($sformatf("write requested at cycle %0d and LLR beat 0 at %0d, planned %0d and %0d", request_cycle,
@@ -508,7 +493,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +    decoder.latency = FULL_PASS;
 +    decoder.ready_percent = 60;
 +    decoder.gap_percent = 30;
-+    decoder.hold_limit = 8;
++    decoder.hold_limit = 6;
 +    decoder.late_limit = 4;
 +    latency = decoder.latency + decoder.late_limit;
 +    hold = decoder.hold_limit + 11;
@@ -555,6 +540,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +  endtask
 +
 +  task automatic test_timeout();
++    longint lowered;
 +    int push_to_first;
 +    int first_to_rise;
 +    int request_to_rise;
@@ -564,10 +550,10 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +    poll_mode = POLL_NORMAL;
 +    timeout_register();
 +    timeout_limits(push_to_first, first_to_rise);
-+    timeout_lowered(request_to_rise);
++    timeout_lowered(lowered, request_to_rise);
 +    note("APP_TIMEOUT written around a firing");
 +    for (int offset = -1; offset <= 1; offset++)
-+      timeout_meet(offset, push_to_first, first_to_rise, request_to_rise);
++      timeout_meet(offset, push_to_first, first_to_rise, lowered, request_to_rise);
 +    timeout_held();
 +    timeout_backpressure();
 +    set_timeout(31);
@@ -578,7 +564,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
    // run
  
    initial begin
-@@ -2096,6 +2636,7 @@
+@@ -2096,6 +2622,7 @@
        "registers": test_registers();
        "backpressure": test_backpressure();
        "test_mode": test_test_mode();
