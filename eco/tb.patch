@@ -34,7 +34,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
      end
      expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after unlisted writes");
      expect_reset_values("after unlisted writes");
-@@ -2077,6 +2080,529 @@
+@@ -2077,6 +2080,606 @@
      final_checks();
    endtask
  
@@ -324,13 +324,93 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +    first_to_rise = offset[0] + limit_of(0);
 +  endtask
 +
-+  // A write that lowers the limit below the counts of slots 0 and 1 abandons both within the
-+  // access, slot 0 first, while slot 2 keeps its count and meets the new limit later.
-+  task automatic timeout_lowered(output longint request, output int request_to_rise);
++  // Register writes on the clk side
++
++  // The clocks line up every 16 clk and 3 csr_clk cycles, so requests 16 cycles apart reach the clk
++  // domain after the same number of cycles. Every planned write is requested on such an edge.
++  longint phase_edge = 0;
++
++  function automatic longint request_edge_after(input longint earliest);
++    return phase_edge + 16 * ((earliest - phase_edge + 15) / 16);
++  endfunction
++
++  task automatic write_at(input longint request, input logic [7:0] index, input logic [31:0] value);
++    while (request - cycle > 6) @(posedge csr_clk);
++    write_reg(index, value);
++    if (request_cycle != request)
++      fail($sformatf("write of index %h requested at cycle %0d, planned for %0d", index, request_cycle, request));
++  endtask
++
++  // A 4-beat burst whose TLAST is accepted delta cycles after the request of a PASSES write of 2, with
++  // PASSES at 1 before it. The burst is checked for pass 1 and runs one pass or two.
++  task automatic passes_trial(input int delta, input int push_to_last, output bit latched);
++    logic [7:0] tag;
++    longint request;
++    int index;
++
++    index = find_case(ROLE_LENGTH, 0);
++    tag = new_tag();
++    llr_check.expect_burst(tag, field(index, F_LLR), field(index, F_BEATS), 2, 1, -1);
++    rep_state[tag] = REP_EXPECTED;
++    rep_flags[tag] = 3'b000;
++    rep_carrier[tag] = carrier_of(tag);
++    rep_check_values[tag] = 1'b0;
++    expect_bursts++;
++    request = request_edge_after(cycle + 40);
++    pause_poller();
++    fork
++      begin
++        while (cycle < request + delta - push_to_last) @(negedge clk);
++        source.push(field(index, F_SYMBOLS), field(index, F_BEATS), tag, carrier_of(tag));
++      end
++      write_at(request, REG_PASSES, 2);
++    join
++    poll_pause = 0;
++    while (rep_state[tag] == REP_EXPECTED) @(posedge clk);
++    if (source.accept_cycle[tag] != request + delta)
++      fail($sformatf("TLAST accepted at cycle %0d, planned for %0d", source.accept_cycle[tag], request + delta));
++    latched = llr_check.first_cycle[tag][2] != 0;
++    if (!latched) llr_check.stop_after(tag, 1);
++    write_reg(REG_PASSES, 1);
++  endtask
++
++  // A write and a TLAST on the same edge leave the burst with the old PASSES. The first TLAST that
++  // takes the new value therefore comes one cycle after the edge that performs the write.
++  task automatic timeout_write_edge(output int request_to_write);
++    logic [7:0] tag;
++    longint pushed;
++    int push_to_last;
++    bit latched;
++
++    note("clk edge of a register write, from PASSES written around a TLAST");
++    program_for(find_case(ROLE_LENGTH, 0));
++    phase_edge = request_cycle;
++    @(negedge clk);
++    pushed = cycle;
++    send_case(find_case(ROLE_LENGTH, 0), tag);
++    wait_idle(2000, "burst before the PASSES writes");
++    push_to_last = int'(source.accept_cycle[tag] - pushed);
++    request_to_write = -1;
++    for (int delta = 0; delta < 24 && request_to_write < 0; delta++) begin
++      passes_trial(delta, push_to_last, latched);
++      note($sformatf("TLAST %0d cycles after the request: %0d passes", delta, latched ? 2 : 1));
++      if (latched && delta == 0) fail("a TLAST on the request edge took the new PASSES");
++      if (latched) request_to_write = delta - 1;
++    end
++    wait_idle(2000, "PASSES written around a TLAST");
++    if (request_to_write < 0) fail("no TLAST took the new PASSES");
++    note($sformatf("a write requested on cycle q is performed on edge q + %0d", request_to_write));
++    check_counters("PASSES written around a TLAST");
++  endtask
++
++  // A write that lowers the limit below the counts of slots 0 and 1 abandons slot 0 on the first edge
++  // after the write and slot 1 on the next, while slot 2 keeps its count and meets the new limit later.
++  task automatic timeout_lowered(input int request_to_write, input int freed_after);
 +    logic [31:0] value;
 +    logic [7:0] tags [3];
 +    logic [7:0] waiting;
 +    longint start;
++    longint request;
 +    longint acknowledge;
 +    int index;
 +    int first;
@@ -360,16 +440,17 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +    // 3 gives 512 cycles, below the count of slots 0 and 1 and above that of slot 2
 +    setting = 3;
 +    start = llr_check.first_cycle[tags[2]][1] - 14;
-+    if (cycle - (llr_check.first_cycle[tags[1]][1] - 14) <= limit_of(setting) || cycle - start + 40 >= limit_of(setting))
++    request = request_edge_after(cycle + 20);
++    if (request - (llr_check.first_cycle[tags[1]][1] - 14) <= limit_of(setting)
++        || request - start + 40 >= limit_of(setting))
 +      fail("the counts do not straddle the new limit");
-+    write_reg(REG_APP_TIMEOUT, setting);
-+    request = request_cycle;
++    write_at(request, REG_APP_TIMEOUT, setting);
 +    acknowledge = acknowledge_cycle;
-+    request_to_rise = int'(ready_rise_cycle - request);
-+    note($sformatf("write requested at cycle %0d, acknowledged at %0d, slot 0 free and s_axis_sym_tready high at %0d",
-+                   request, acknowledge, ready_rise_cycle));
-+    if (ready_rise_cycle <= request || ready_rise_cycle > acknowledge)
-+      fail("the lowering write did not abandon slot 0 within its access");
++    note($sformatf("write requested at cycle %0d and performed on %0d, slot 0 free and s_axis_sym_tready high at %0d",
++                   request, request + request_to_write, ready_rise_cycle));
++    if (ready_rise_cycle != request + request_to_write + 1 + freed_after)
++      fail($sformatf("slot 0 freed at cycle %0d after a write on edge %0d, expected %0d", ready_rise_cycle,
++                     request + request_to_write, request + request_to_write + 1 + freed_after));
 +    expect_abandoned -= 1;
 +    host.read(REG_ERRORS, value);
 +    if (value[31:24] !== 8'(expect_abandoned))
@@ -404,12 +485,10 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +    check_counters("after the lowering write");
 +  endtask
 +
-+  // A write that raises T from 0 to 1 reaches a pass whose count is about to reach 128. Planned on
-+  // the edges measured above, it lands one cycle before the firing, in the cycle of the firing or one
-+  // cycle after it. The clocks line up every 16 clk and 3 csr_clk cycles, so a request 16 cycles
-+  // after the lowering write's takes as long to reach the clk domain.
-+  task automatic timeout_meet(input int offset, input int push_to_first, input int first_to_rise,
-+                              input longint lowered, input int request_to_rise);
++  // A write that raises T from 0 to 1 on the edge before the firing of slot 0, on that edge or on
++  // the edge after it. Slot 0 starts its pass on edge first - 14 and fires on edge first + 114.
++  task automatic timeout_meet(input int offset, input int push_to_first, input int request_to_write,
++                              input int freed_after);
 +    logic [7:0] tags [3];
 +    logic [7:0] waiting;
 +    longint request;
@@ -420,22 +499,17 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +    program_for(find_case(ROLE_LENGTH, 0));
 +    decoder.latency = 64;
 +    pause_poller();
-+
-+    // the firing of slot 0 would free it on cycle first + first_to_rise, and a write requested on
-+    // request frees it on request + request_to_rise, one cycle after the write
-+    request = lowered + 16 * ((cycle + push_to_first + first_to_rise + 100 - lowered) / 16);
-+    first = request + request_to_rise - 1 - first_to_rise - offset;
++    request = request_edge_after(cycle + push_to_first + limit_of(0) + 100);
++    first = request + request_to_write + 14 - limit_of(0) - offset;
 +    queue_full(first - push_to_first, tags, waiting);
-+    while (request - cycle > 6) @(posedge csr_clk);
-+    write_reg(REG_APP_TIMEOUT, 1);
-+    if (request_cycle != request || llr_check.first_cycle[tags[0]][1] != first)
-+      fail($sformatf("write requested at cycle %0d and LLR beat 0 at %0d, planned %0d and %0d", request_cycle,
-+                     llr_check.first_cycle[tags[0]][1], request, first));
++    write_at(request, REG_APP_TIMEOUT, 1);
++    if (llr_check.first_cycle[tags[0]][1] != first)
++      fail($sformatf("LLR beat 0 of slot 0 at cycle %0d, planned for %0d", llr_check.first_cycle[tags[0]][1], first));
 +    poll_pause = 0;
 +    wait_idle(3000, "write that meets a firing");
 +
-+    // a write before the firing raises the limit to 256, and one in its cycle or later comes too late
-+    rise = first + first_to_rise + (offset < 0 ? 128 : 0);
++    // before the firing edge the new limit of 256 applies, and on it or after it the old one
++    rise = first - 14 + (offset < 0 ? limit_of(1) : limit_of(0)) + freed_after;
 +    note($sformatf("write %0d cycles after the firing edge of slot 0: freed at cycle %0d, %0d expected", offset,
 +                   ready_rise_cycle, rise));
 +    if (ready_rise_cycle != rise)
@@ -540,20 +614,23 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +  endtask
 +
 +  task automatic test_timeout();
-+    longint lowered;
 +    int push_to_first;
 +    int first_to_rise;
-+    int request_to_rise;
++    int freed_after;
++    int request_to_write;
 +
 +    watchdog_limit = 200000;
 +    decoder.latency = 64;
 +    poll_mode = POLL_NORMAL;
 +    timeout_register();
 +    timeout_limits(push_to_first, first_to_rise);
-+    timeout_lowered(lowered, request_to_rise);
++
++    // the slot frees this many cycles after the edge that abandons its pass
++    freed_after = first_to_rise + 14 - limit_of(0);
++    timeout_write_edge(request_to_write);
++    timeout_lowered(request_to_write, freed_after);
 +    note("APP_TIMEOUT written around a firing");
-+    for (int offset = -1; offset <= 1; offset++)
-+      timeout_meet(offset, push_to_first, first_to_rise, lowered, request_to_rise);
++    for (int offset = -1; offset <= 1; offset++) timeout_meet(offset, push_to_first, request_to_write, freed_after);
 +    timeout_held();
 +    timeout_backpressure();
 +    set_timeout(31);
@@ -564,7 +641,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
    // run
  
    initial begin
-@@ -2096,6 +2622,7 @@
+@@ -2096,6 +2699,7 @@
        "registers": test_registers();
        "backpressure": test_backpressure();
        "test_mode": test_test_mode();
