@@ -34,7 +34,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
      end
      expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after unlisted writes");
      expect_reset_values("after unlisted writes");
-@@ -2077,6 +2080,606 @@
+@@ -2077,6 +2080,612 @@
      final_checks();
    endtask
  
@@ -70,7 +70,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +    return value[5:0];
 +  endfunction
 +
-+  // LLR pair of a symbol {Q, I} derotated by a phase, as the interface specification gives it
++  // LLR pair of a symbol {Q, I} derotated by a phase
 +  function automatic logic [11:0] derotated(input logic [15:0] symbol, input logic [15:0] phase, input int shift);
 +    int index, r, c, n, i, q;
 +    index = ((int'(phase) + 32) % 65536) >> 6;
@@ -300,8 +300,9 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +    check_counters($sformatf("three bursts without APP, T = %0d", setting));
 +  endtask
 +
-+  // abandonment edge for T = 0, 13 and 31
-+  task automatic timeout_limits(output int push_to_first, output int first_to_rise);
++  // Abandonment edge for T = 0, 13 and 31. Slot 0 is freed the same number of cycles after the
++  // edge for each, and that number is returned with the time from queueing to LLR beat 0.
++  task automatic timeout_limits(output int push_to_first, output int freed_after);
 +    int settings [3] = '{0, 13, 31};
 +    int offset [3];
 +    int pushed [3];
@@ -314,14 +315,15 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +      offset[n] -= limit_of(settings[n]);
 +    end
 +
-+    // the slot frees the same number of cycles after each abandonment edge
++    // same delays for every setting
 +    foreach (settings[n]) begin
 +      if (offset[n] != offset[0] || pushed[n] != pushed[0])
 +        fail($sformatf("T = %0d: slot 0 freed at limit + %0d after LLR beat 0, %0d cycles from the queue, T = 0 gave %0d and %0d",
 +                       settings[n], offset[n], pushed[n], offset[0], pushed[0]));
 +    end
 +    push_to_first = pushed[0];
-+    first_to_rise = offset[0] + limit_of(0);
++    freed_after = offset[0] + 14;
++    note($sformatf("slot 0 freed %0d cycles after the edge that abandons its pass", freed_after));
 +  endtask
 +
 +  // Register writes on the clk side
@@ -333,6 +335,16 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +  function automatic longint request_edge_after(input longint earliest);
 +    return phase_edge + 16 * ((earliest - phase_edge + 15) / 16);
 +  endfunction
++
++  // the source starts its queue on the falling edge of this cycle
++  longint source_release = -1;
++
++  always @(negedge clk) begin
++    if (source_release >= 0 && cycle >= source_release) begin
++      source.enable = 1'b1;
++      source_release = -1;
++    end
++  end
 +
 +  task automatic write_at(input longint request, input logic [7:0] index, input logic [31:0] value);
 +    while (request - cycle > 6) @(posedge csr_clk);
@@ -356,15 +368,13 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +    rep_carrier[tag] = carrier_of(tag);
 +    rep_check_values[tag] = 1'b0;
 +    expect_bursts++;
-+    request = request_edge_after(cycle + 40);
 +    pause_poller();
-+    fork
-+      begin
-+        while (cycle < request + delta - push_to_last) @(negedge clk);
-+        source.push(field(index, F_SYMBOLS), field(index, F_BEATS), tag, carrier_of(tag));
-+      end
-+      write_at(request, REG_PASSES, 2);
-+    join
++    request = request_edge_after(cycle + 80);
++    source.enable = 1'b0;
++    source.push(field(index, F_SYMBOLS), field(index, F_BEATS), tag, carrier_of(tag));
++    source_release = request + delta - push_to_last;
++    write_at(request, REG_PASSES, 2);
++    while (source_release >= 0) @(negedge clk);
 +    poll_pause = 0;
 +    while (rep_state[tag] == REP_EXPECTED) @(posedge clk);
 +    if (source.accept_cycle[tag] != request + delta)
@@ -615,7 +625,6 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +
 +  task automatic test_timeout();
 +    int push_to_first;
-+    int first_to_rise;
 +    int freed_after;
 +    int request_to_write;
 +
@@ -623,10 +632,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +    decoder.latency = 64;
 +    poll_mode = POLL_NORMAL;
 +    timeout_register();
-+    timeout_limits(push_to_first, first_to_rise);
-+
-+    // the slot frees this many cycles after the edge that abandons its pass
-+    freed_after = first_to_rise + 14 - limit_of(0);
++    timeout_limits(push_to_first, freed_after);
 +    timeout_write_edge(request_to_write);
 +    timeout_lowered(request_to_write, freed_after);
 +    note("APP_TIMEOUT written around a firing");
@@ -641,7 +647,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
    // run
  
    initial begin
-@@ -2096,6 +2699,7 @@
+@@ -2096,6 +2705,7 @@
        "registers": test_registers();
        "backpressure": test_backpressure();
        "test_mode": test_test_mode();
