@@ -34,7 +34,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
      end
      expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after unlisted writes");
      expect_reset_values("after unlisted writes");
-@@ -2077,6 +2080,612 @@
+@@ -2077,6 +2080,616 @@
      final_checks();
    endtask
  
@@ -346,6 +346,8 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +    end
 +  end
 +
++  // Call this from the main thread only. On the RTL as Yosys reads it, a write from a forked thread
++  // reached the clk domain one cycle apart from the others.
 +  task automatic write_at(input longint request, input logic [7:0] index, input logic [31:0] value);
 +    while (request - cycle > 6) @(posedge csr_clk);
 +    write_reg(index, value);
@@ -394,6 +396,8 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +
 +    note("clk edge of a register write, from PASSES written around a TLAST");
 +    program_for(find_case(ROLE_LENGTH, 0));
++
++    // any request edge will do as the reference
 +    phase_edge = request_cycle;
 +    @(negedge clk);
 +    pushed = cycle;
@@ -597,9 +601,9 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 +    tags.push_back(tag);
 +    wait_idle(30000, "back-pressure at the smallest safe T");
 +    note($sformatf("APP beat 0 offered at most %0d cycles after LLR beat 0", longest_return(tags)));
-+    if (longest_return(tags) > latency)
-+      fail($sformatf("APP beat 0 offered %0d cycles after LLR beat 0, later than L = %0d", longest_return(tags),
-+                     latency));
++    if (smallest_safe(longest_return(tags), hold) > setting)
++      fail($sformatf("APP beat 0 offered %0d cycles after LLR beat 0, too late for T = %0d to be the smallest safe value",
++                     longest_return(tags), setting));
 +    note($sformatf("longest TREADY hold %0d cycles", decoder.longest_ready_low));
 +    if (decoder.longest_ready_low != decoder.hold_limit)
 +      fail($sformatf("the longest TREADY hold was %0d cycles, so the cap of %0d went untested", decoder.longest_ready_low,
@@ -647,7 +651,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
    // run
  
    initial begin
-@@ -2096,6 +2705,7 @@
+@@ -2096,6 +2709,7 @@
        "registers": test_registers();
        "backpressure": test_backpressure();
        "test_mode": test_test_mode();
