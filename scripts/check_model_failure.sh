@@ -5,10 +5,11 @@ set -uo pipefail
 out=${1:-build/checks}
 pin=${WRONG_ARC_PIN:-m_axis_llr_tvalid}
 python=${PYTHON_EXE:-python3}
+model=${SLOW_MODEL:-views/bpe_slow_1p08V_125C.lib}
 mkdir -p "$out"
 
 # make the arc a quarter too slow
-"$python" tests/cases/model_wrong_arc.py --pin "$pin" views/bpe_slow_1p08V_125C.lib "$out/model_wrong_arc.lib" \
+"$python" tests/cases/model_wrong_arc.py --pin "$pin" "$model" "$out/model_wrong_arc.lib" \
   || { echo "check_model_failure: FAIL, no wrong model written"; exit 1; }
 
 # Expect the check to fail on that port alone, by 100 ps or more.

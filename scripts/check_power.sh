@@ -6,6 +6,7 @@ netlist=${1:-build/flow/6_final.v}
 odb=${ODB:-build/flow/6_final.odb}
 signoff_out=${SIGNOFF_OUT:-build/signoff}
 work=${WORK_DIR:-build/power}
+design=${DESIGN_JSON:-design.json}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/ihp-sg13g2}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 sram_models=$kit/sg13g2_sram/verilog
@@ -17,7 +18,7 @@ fail() {
   exit 1
 }
 
-for file in "$netlist" "$odb" "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib" \
+for file in "$netlist" "$odb" "$design" "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib" \
   "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
   [ -f "$file" ] || fail "$file is missing"
 done
@@ -26,25 +27,34 @@ for tool in yosys verilator openroad; do
 done
 mkdir -p "$work"
 
-# read the bench, its runs and the clock period from design.json
-eval "$(python3 - <<'PY'
+# Read the bench, its runs and the clock period from the design description. The activity top and its
+# Verilator settings sit beside the bench's top file.
+eval "$(python3 - "$design" <<'PY'
 import json
-design = json.load(open("design.json"))
+import os
+import sys
+design = json.load(open(sys.argv[1]))
 bench = design["bench"]
+tops = [name for name in bench["files"] if os.path.basename(name) == f'{bench["top"]}.sv']
 runs = {}
 for entry in bench["plusargs"]:
     for test in ("workload", "power_virus"):
         if f"+test={test}" in entry.split():
             runs[test] = entry
 print(f'bench_files="{" ".join(bench["files"])}"')
+print(f'bench_dir="{os.path.dirname(tops[0]) if len(tops) == 1 else ""}"')
 print(f'package="{" ".join(name for name in design["files"] if name.endswith("_pkg.sv"))}"')
 print(f'period={design["clocks"][0]["period_ns"]}')
 print(f'workload_args="{runs.get("workload", "")}"')
 print(f'virus_args="{runs.get("power_virus", "")}"')
 PY
 )"
-[ -n "$workload_args" ] && [ -n "$virus_args" ] || fail "design.json lists no workload or power_virus run"
-echo "check_power: netlist $netlist, database $odb, clk period $period ns"
+[ -n "$workload_args" ] && [ -n "$virus_args" ] || fail "$design lists no workload or power_virus run"
+[ -n "$bench_dir" ] || fail "$design lists no single bench top file"
+for file in "$bench_dir/bpe_activity_tb.sv" "$bench_dir/bpe_activity.vlt"; do
+  [ -f "$file" ] || fail "$file is missing"
+done
+echo "check_power: netlist $netlist, database $odb, bench $bench_dir of $design, clk period $period ns"
 
 # Write two-state cell models from the corner's Liberty. The clock gate has no function there, so it
 # takes the project's own model.
@@ -56,12 +66,19 @@ yosys -q -l "$work/models.log" -p "read_liberty -ignore_miss_func -ignore_miss_d
 sources=("$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram_models/RM_IHPSG13_1P_256x16_c2_bm_bist.v"
   "$work/cells.v" tests/unit/datapath_clock_gate_cell.sv $package "$netlist" $bench_files
-  tb/bpe_activity_tb.sv tb/bpe_activity.vlt)
+  "$bench_dir/bpe_activity_tb.sv" "$bench_dir/bpe_activity.vlt")
 flags=(--binary --timing -j 2 --timescale 1ns/1ps --top-module bpe_activity_tb --trace-saif --trace-underscore
   -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style)
 key=$( (cat "${sources[@]}"; echo "${flags[*]}") | sha256sum | cut -d' ' -f1)
+# A bench that another work folder (BENCH_FROM) built from the same key is copied.
 if [ -x "$work/obj/sim" ] && [ "$(cat "$work/sim.key" 2>/dev/null)" = "$key" ]; then
   echo "check_power: bench on the netlist is up to date"
+elif [ -n "${BENCH_FROM:-}" ] && [ -x "$BENCH_FROM/obj/sim" ] && [ "$(cat "$BENCH_FROM/sim.key" 2>/dev/null)" = "$key" ]; then
+  echo "check_power: taking the bench on the same netlist and sources from $BENCH_FROM"
+  rm -f "$work/sim.key"
+  mkdir -p "$work/obj"
+  cp "$BENCH_FROM/obj/sim" "$work/obj/sim"
+  echo "$key" > "$work/sim.key"
 else
   echo "check_power: building the bench on the netlist (several minutes)"
   rm -f "$work/sim.key"

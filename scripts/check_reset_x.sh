@@ -5,7 +5,10 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 sim_timeout=${SIM_TIMEOUT:-1800}
+design_json=$root/design.json
+[ -z "${DESIGN_JSON:-}" ] || design_json=$(realpath -m "$DESIGN_JSON")
 synthesized=$root/build/flow/1_2_yosys.v
+[ -z "${SYNTH_NETLIST:-}" ] || synthesized=$(realpath -m "$SYNTH_NETLIST")
 
 usage() {
   echo "usage: $0 [--selftest] [NETLIST]" >&2
@@ -88,8 +91,9 @@ check_rtl() {
   rm -rf "$work"
   mkdir -p "$work"
   local files
-  files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-  echo "check_reset_x: reading the RTL in Icarus"
+  files=$(cd "$root" && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_json") \
+    || { echo "check_reset_x: cannot read the RTL files from $design_json"; return 1; }
+  echo "check_reset_x: reading the RTL of $design_json in Icarus"
   if (cd "$root" && iverilog -g2012 -gno-assertions -DSYNTHESIS -DFUNCTIONAL -s reset_x_tb -o "$work/sim.vvp" \
       "${models[@]}" $files "$root/scripts/reset_x_tb.v") > "$work/build.log" 2>&1; then
     simulate "$work" $(cd "$root" && realpath $files)
@@ -103,6 +107,7 @@ check_rtl() {
 }
 
 build=$root/build/checks/reset_x
+[ -z "${WORK_DIR:-}" ] || build=$(realpath -m "$WORK_DIR")
 check_setup || { echo "FAIL: reset X check cannot run"; exit 1; }
 
 if [ $selftest -eq 0 ]; then

@@ -77,6 +77,7 @@ check() {
 }
 
 build=$root/build/checks/scan_shift
+[ -z "${WORK_DIR:-}" ] || build=$(realpath -m "$WORK_DIR")
 if [ $selftest -eq 0 ]; then
   if check "$netlist" "$build"; then
     echo "PASS: scan shift, every chain of $netlist"

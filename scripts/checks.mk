@@ -1,18 +1,49 @@
 # Own sign-off checks on the layout
 
-FINAL_ODB := $(BUILD)/6_final.odb
-FINAL_NETLIST := $(BUILD)/6_final.v
-FINAL_GDS := $(BUILD)/6_final.gds
-SIGNOFF_OUT := build/signoff
-CHECKS_OUT := build/checks
+# Each target below works on one configuration: bpe (release 1.1), or bpe_eco, the ECO's database with
+# its patched design description and bench. make signoff runs both.
+CONFIG ?= bpe
+SIGNOFF_CONFIGS ?= bpe bpe_eco
+ifeq ($(filter $(CONFIG),bpe bpe_eco),)
+$(error CONFIG=$(CONFIG) is none of bpe and bpe_eco)
+endif
+
+# where each configuration's files are
+FINAL_DIR_bpe := $(BUILD)
+FINAL_DIR_bpe_eco := build/eco/flow
+DESIGN_JSON_bpe := design.json
+DESIGN_JSON_bpe_eco := build/eco/src/design.json
+SIGNOFF_OUT_bpe := build/signoff
+SIGNOFF_OUT_bpe_eco := build/eco/signoff
+CHECKS_OUT_bpe := build/checks
+CHECKS_OUT_bpe_eco := build/eco/checks
+POWER_WORK_bpe := build/power
+POWER_WORK_bpe_eco := build/eco/power
+FINAL_TARGET_bpe := final
+FINAL_TARGET_bpe_eco := eco-final
+VIEWS_TARGET_bpe := views
+VIEWS_TARGET_bpe_eco := eco-views
+
+FINAL_DIR := $(FINAL_DIR_$(CONFIG))
+DESIGN_JSON := $(DESIGN_JSON_$(CONFIG))
+SIGNOFF_OUT := $(SIGNOFF_OUT_$(CONFIG))
+CHECKS_OUT := $(CHECKS_OUT_$(CONFIG))
+POWER_WORK := $(POWER_WORK_$(CONFIG))
+FINAL_ODB := $(FINAL_DIR)/6_final.odb
+FINAL_NETLIST := $(FINAL_DIR)/6_final.v
+FINAL_GDS := $(FINAL_DIR)/6_final.gds
 IR_MAPS := $(CHECKS_OUT)/ir_maps
-POWER_WORK := build/power
-CHECK_ENV := ODB=$(FINAL_ODB) SIGNOFF_OUT=$(SIGNOFF_OUT)
+CHECK_ENV := BUILD=$(FINAL_DIR) ODB=$(FINAL_ODB) SIGNOFF_OUT=$(SIGNOFF_OUT) DESIGN_JSON=$(DESIGN_JSON)
 SIGNOFF_ARGS ?=
+SIGNOFF_CORES ?= 6
 OWN_CHECKS := skew utilization power ir-maps scan-shift reset-x sram-observe antenna-strict model
 MODEL_OUT := $(CHECKS_OUT)/model
+MODELS = --model slow=views/$(CONFIG)_$(SLOW).lib --model fast=views/$(CONFIG)_$(FAST).lib
+SIGNOFF_TARGETS := $(OWN_CHECKS:%=check-%) bist-final activity
+SIGNOFF_RESULTS := $(foreach config,$(SIGNOFF_CONFIGS),$(config):$(CHECKS_OUT_$(config))/signoff_results.txt)
 
-.PHONY: signoff $(OWN_CHECKS:%=check-%) check-failures check-model-failure clock-power
+.PHONY: signoff signoff-config $(OWN_CHECKS:%=check-%) check-failures check-failures-config
+.PHONY: check-model-failure clock-power
 
 # Run both corners, each in a session of its own, even when the first fails.
 check-skew:
@@ -49,11 +80,12 @@ check-ir-maps:
 
 check-scan-shift:
 	@mkdir -p $(CHECKS_OUT)
-	scripts/check_scan_shift.sh $(FINAL_NETLIST) 2>&1 | tee $(CHECKS_OUT)/scan_shift.log
+	WORK_DIR=$(CHECKS_OUT)/scan_shift scripts/check_scan_shift.sh $(FINAL_NETLIST) 2>&1 | tee $(CHECKS_OUT)/scan_shift.log
 
 check-reset-x:
 	@mkdir -p $(CHECKS_OUT)
-	scripts/check_reset_x.sh $(FINAL_NETLIST) 2>&1 | tee $(CHECKS_OUT)/reset_x.log
+	WORK_DIR=$(CHECKS_OUT)/reset_x DESIGN_JSON=$(DESIGN_JSON) SYNTH_NETLIST=$(FINAL_DIR)/1_2_yosys.v \
+	  scripts/check_reset_x.sh $(FINAL_NETLIST) 2>&1 | tee $(CHECKS_OUT)/reset_x.log
 
 # The stricter antenna deck takes about 12 minutes on one core and 2.5 GB on the final GDS.
 check-antenna-strict:
@@ -64,81 +96,149 @@ check-sram-observe:
 	@mkdir -p $(CHECKS_OUT)
 	python3 scripts/check_sram_observe.py $(FINAL_NETLIST) 2>&1 | tee $(CHECKS_OUT)/sram_observe.log
 
-# Time every port through the committed models and flat at each corner, and fail beyond 20 ps.
+# Time every port through the configuration's committed models and flat at each corner, and fail
+# beyond 20 ps.
 check-model:
 	@mkdir -p $(CHECKS_OUT)
-	$(CHECK_ENV) $(PYTHON_EXE) scripts/check_model.py --out $(MODEL_OUT) 2>&1 | tee $(CHECKS_OUT)/model.log
+	$(CHECK_ENV) $(PYTHON_EXE) scripts/check_model.py --out $(MODEL_OUT) $(MODELS) 2>&1 | tee $(CHECKS_OUT)/model.log
 
 # A slow model whose LLR valid delay is a quarter too long must fail on that port.
 check-model-failure:
-	$(CHECK_ENV) scripts/check_model_failure.sh $(CHECKS_OUT)
+	$(CHECK_ENV) SLOW_MODEL=views/$(CONFIG)_$(SLOW).lib scripts/check_model_failure.sh $(CHECKS_OUT)
 
-# Run signoff and then every own check, each even when an earlier one failed, and fail at the end if
-# any did. The checks read the flow's final views and signoff's parasitics, so the flow runs once, here.
-# The hand-off views are built first, since signoff compares the committed ones with them.
-signoff: final views
+# Build both databases and both sets of views, then run signoff and every check on each
+# configuration, side by side, and fail at the end if any failed. The checks read the flow's final
+# files and signoff's parasitics, so the flows run once, here. The views come before signoff, which
+# compares the committed ones with them. A configuration's checks start once its own signoff run ends,
+# each even when an earlier one failed.
+signoff: $(foreach config,$(SIGNOFF_CONFIGS),$(FINAL_TARGET_$(config)))
+	@$(MAKE) --no-print-directory $(foreach config,$(SIGNOFF_CONFIGS),$(VIEWS_TARGET_$(config)))
+	@start=$$(date +%s); \
+	pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(MAKE) --no-print-directory signoff-config CONFIG=$$config 2>&1 | sed -u "s/^/[$$config] /" & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || true; done; \
+	echo; \
+	echo "signoff summary ($$(( ($$(date +%s) - start) / 60 )) min after the views)"; \
+	for entry in $(SIGNOFF_RESULTS); do \
+	  verdict=$$(sed -n 's/^verdict //p' $${entry#*:} 2>/dev/null); \
+	  echo "  $${entry%%:*} signoff run: $${verdict:-no verdict}"; \
+	done; \
+	failed=""; \
+	printf '  %-14s' check; printf ' %-8s' $(SIGNOFF_CONFIGS); echo; \
+	for check in inputs signoff $(SIGNOFF_TARGETS:check-%=%); do \
+	  printf '  %-14s' $$check; \
+	  for entry in $(SIGNOFF_RESULTS); do \
+	    result=$$(awk -v check=$$check '$$1 == check {print $$2}' $${entry#*:} 2>/dev/null); \
+	    [ "$$result" = PASS ] || failed="$$failed $${entry%%:*}:$$check"; \
+	    printf ' %-8s' $${result:-none}; \
+	  done; \
+	  echo; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL ($$failed )"; exit 1; fi; \
+	echo "signoff: every check passed on $(SIGNOFF_CONFIGS)"
+
+# signoff and every check on one configuration (CONFIG), with a result line for each in the
+# configuration's checks folder
+signoff-config:
 	@mkdir -p $(CHECKS_OUT)
-	@failed=""; \
+	@results=$(CHECKS_OUT)/signoff_results.txt; \
+	rm -f $$results; \
+	failed=""; \
 	for file in $(FINAL_ODB) $(FINAL_NETLIST) $(FINAL_GDS); do \
 	  [ -f $$file ] || { echo "signoff: $$file is missing"; failed="$$failed inputs"; }; \
 	done; \
-	echo "signoff: running signoff run signoff/bpe.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)"; \
-	signoff run signoff/bpe.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(CHECKS_OUT)/signoff.log || failed="$$failed signoff"; \
+	echo "signoff: running signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)"; \
+	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 \
+	  | tee $(CHECKS_OUT)/signoff.log || failed="$$failed signoff"; \
 	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(CHECKS_OUT)/signoff.log | tail -1 || true); \
-	for check in $(OWN_CHECKS); do \
-	  echo "signoff: running check-$$check"; \
-	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
+	for target in $(SIGNOFF_TARGETS); do \
+	  check=$${target#check-}; \
+	  echo "signoff: running $$target"; \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$check"; \
+	  echo "signoff: $$target took $$(( $$(date +%s) - start )) s"; \
 	done; \
+	{ \
+	  echo "verdict $${verdict:-no verdict}"; \
+	  for check in inputs signoff $(SIGNOFF_TARGETS:check-%=%); do \
+	    case " $$failed " in *" $$check "*) echo "$$check FAIL" ;; *) echo "$$check PASS" ;; esac; \
+	  done; \
+	} > $$results; \
 	echo; \
-	echo "signoff summary"; \
+	echo "signoff summary of $(CONFIG)"; \
 	echo "  signoff run: $${verdict:-no verdict}"; \
-	for check in signoff $(OWN_CHECKS); do \
-	  case " $$failed " in *" $$check "*) result=FAIL ;; *) result=PASS ;; esac; \
-	  printf '  %-14s %s\n' $$check $$result; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL ($$failed )"; exit 1; fi; \
-	echo "signoff: every check passed"
+	awk '$$1 != "verdict" {printf "  %-14s %s\n", $$1, $$2}' $$results; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL on $(CONFIG) ($$failed )"; exit 1; fi; \
+	echo "signoff: every check passed on $(CONFIG)"
 
-# Show that each own check fails on a bad input or a limit that no layout meets.
+# Show that each own check fails on a bad input or a limit that no layout meets, in each configuration.
 check-failures:
+	@failed=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "check-failures: $$config"; \
+	  $(MAKE) --no-print-directory check-failures-config CONFIG=$$config || failed="$$failed $$config"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-failures: FAIL in$$failed"; exit 1; fi; \
+	echo "check-failures: every own check failed on its bad input in $(SIGNOFF_CONFIGS)"
+
+# A case passes only when the check fails for the reason that the case gives, so that a missing
+# input does not pass for a bad one. The cases that draw their own GDS or DEF read nothing of the
+# configuration, and the wrong pin of antenna_sinks lies on the release 1.1 GDS alone, so these run
+# in bpe only.
+check-failures-config:
 	@mkdir -p $(CHECKS_OUT)
 	@failed=""; \
 	expect_failure() { \
-	  name=$$1; shift; \
-	  if "$$@" > $(CHECKS_OUT)/$$name.expected_failure.log 2>&1; then \
+	  name=$$1; reason=$$2; shift 2; \
+	  log=$(CHECKS_OUT)/$$name.expected_failure.log; \
+	  if "$$@" > $$log 2>&1; then \
 	    echo "$$name: passed where it should have failed"; failed="$$failed $$name"; \
+	  elif grep -Eq -- "$$reason" $$log; then \
+	    grep -E -- "$$reason" $$log | tail -1; echo "$$name: failed as it should"; \
 	  else \
-	    tail -1 $(CHECKS_OUT)/$$name.expected_failure.log; echo "$$name: failed as it should"; \
+	    tail -3 $$log; echo "$$name: failed, but not with $$reason"; failed="$$failed $$name"; \
 	  fi; \
 	}; \
-	expect_failure skew env $(CHECK_ENV) CORNER=slow SKEW_LIMIT=0.01 openroad -no_init -exit -threads 2 scripts/check_skew.tcl; \
-	expect_failure utilization env $(CHECK_ENV) UTILIZATION_LIMIT=20 openroad -no_init -exit scripts/check_utilization.tcl; \
-	expect_failure power env $(CHECK_ENV) WORK_DIR=$(POWER_WORK) MIN_RATIO=100 scripts/check_power.sh $(FINAL_NETLIST); \
-	expect_failure ir_maps env $(CHECK_ENV) ACTIVITY=tests/cases/foreign_activity.saif \
+	expect_failure skew 'check_skew: [a-z_]+ FAIL skew [0-9.]+ ns, limit 0.010 ns' \
+	  env $(CHECK_ENV) CORNER=slow SKEW_LIMIT=0.01 openroad -no_init -exit -threads 2 scripts/check_skew.tcl; \
+	expect_failure utilization 'check_utilization: FAIL, [0-9.]+% of the core, limit 20.0%' \
+	  env $(CHECK_ENV) UTILIZATION_LIMIT=20 openroad -no_init -exit scripts/check_utilization.tcl; \
+	expect_failure power 'check_power: FAIL, the power virus takes [0-9.]+ times .* not more than 100$$' \
+	  env $(CHECK_ENV) WORK_DIR=$(POWER_WORK) MIN_RATIO=100 scripts/check_power.sh $(FINAL_NETLIST); \
+	expect_failure ir_maps 'ir_maps: FAIL, tests/cases/foreign_activity.saif annotates only' \
+	  env $(CHECK_ENV) ACTIVITY=tests/cases/foreign_activity.saif \
 	  $(PYTHON_EXE) scripts/ir_maps.py $(CHECKS_OUT)/ir_maps_foreign; \
-	expect_failure clock_power env $(CHECK_ENV) SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	expect_failure clock_power 'took (its|their) activity from tests/cases/foreign_activity.saif' \
+	  env $(CHECK_ENV) SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
 	  SAIF=tests/cases/foreign_activity.saif WORKLOAD_SAIF=$(POWER_WORK)/workload.saif OUT=$(CHECKS_OUT)/clock_power_foreign \
 	  openroad -no_init -exit -threads 2 scripts/clock_power.tcl; \
 	printf '%s\n' 'read_db $(FINAL_ODB)' 'set pin [odb::dbBPin_create [[ord::get_db_block] findBTerm VDD]]' \
 	  'odb::dbBox_create $$pin [[ord::get_db_tech] findLayer TopMetal1] 0 0 2000 2000' \
 	  '$$pin setPlacementStatus FIRM' 'write_db $(CHECKS_OUT)/stray_pin.odb' > $(CHECKS_OUT)/stray_pin.tcl; \
 	openroad -no_init -exit $(CHECKS_OUT)/stray_pin.tcl > $(CHECKS_OUT)/stray_pin.log 2>&1; \
-	expect_failure ir_maps_tap env $(CHECK_ENV) ODB=$(CHECKS_OUT)/stray_pin.odb ACTIVITY=$(POWER_WORK)/power_virus.saif \
+	expect_failure ir_maps_tap 'ir_maps: FAIL, pins that feed no grid' \
+	  env $(CHECK_ENV) ODB=$(CHECKS_OUT)/stray_pin.odb ACTIVITY=$(POWER_WORK)/power_virus.saif \
 	  $(PYTHON_EXE) scripts/ir_maps.py $(CHECKS_OUT)/ir_maps_stray_pin; \
-	$(PYTHON_EXE) tests/cases/antenna_long_wire.py $(CHECKS_OUT)/antenna_long_wire.gds > $(CHECKS_OUT)/antenna_long_wire.log; \
-	expect_failure antenna_strict scripts/check_antenna_strict.sh $(CHECKS_OUT)/antenna_long_wire.gds \
-	  $(CHECKS_OUT)/antenna_long_wire antenna_case; \
-	grep -q 'FAIL, 14 violations' $(CHECKS_OUT)/antenna_strict.expected_failure.log \
-	  || { echo "antenna_strict: not the 14 violations that the case draws"; failed="$$failed antenna_strict"; }; \
-	expect_failure antenna_sinks $(PYTHON_EXE) scripts/antenna_sinks.py $(FINAL_GDS) tests/cases/antenna_sinks_wrong_pin.txt; \
-	for case in stub_port stub_via taper; do \
-	  $(PYTHON_EXE) tests/cases/port_route_stub.py $$case $(CHECKS_OUT)/port_route_$$case.def > /dev/null; \
-	  expect_failure port_route_$$case $(PYTHON_EXE) scripts/check_port_route.py $(CHECKS_OUT)/port_route_$$case.def clk; \
-	done; \
-	if $(CHECK_ENV) scripts/check_model_failure.sh $(CHECKS_OUT) > $(CHECKS_OUT)/model_failure.log 2>&1; then \
+	if [ $(CONFIG) = bpe ]; then \
+	  $(PYTHON_EXE) tests/cases/antenna_long_wire.py $(CHECKS_OUT)/antenna_long_wire.gds > $(CHECKS_OUT)/antenna_long_wire.log; \
+	  expect_failure antenna_strict 'check_antenna_strict: FAIL, 14 violations' \
+	    scripts/check_antenna_strict.sh $(CHECKS_OUT)/antenna_long_wire.gds $(CHECKS_OUT)/antenna_long_wire antenna_case; \
+	  expect_failure antenna_sinks 'antenna_sinks: FAIL, gates .* reach none of their candidate pins' \
+	    $(PYTHON_EXE) scripts/antenna_sinks.py $(FINAL_GDS) tests/cases/antenna_sinks_wrong_pin.txt; \
+	  for case in stub_port stub_via taper; do \
+	    $(PYTHON_EXE) tests/cases/port_route_stub.py $$case $(CHECKS_OUT)/port_route_$$case.def > /dev/null; \
+	    expect_failure port_route_$$case 'check_port_route: FAIL, .*port clk' \
+	      $(PYTHON_EXE) scripts/check_port_route.py $(CHECKS_OUT)/port_route_$$case.def clk; \
+	  done; \
+	fi; \
+	if $(CHECK_ENV) SLOW_MODEL=views/$(CONFIG)_$(SLOW).lib scripts/check_model_failure.sh $(CHECKS_OUT) \
+	    > $(CHECKS_OUT)/model_failure.log 2>&1; then \
 	  tail -2 $(CHECKS_OUT)/model_failure.log; \
 	else \
 	  tail -1 $(CHECKS_OUT)/model_failure.log; failed="$$failed model"; \
 	fi; \
-	if [ -n "$$failed" ]; then echo "check-failures: FAIL ($$failed )"; exit 1; fi; \
-	echo "check-failures: every own check failed on its bad input"
+	if [ -n "$$failed" ]; then echo "check-failures: FAIL on $(CONFIG) ($$failed )"; exit 1; fi; \
+	echo "check-failures: every own check failed on its bad input on $(CONFIG)"
