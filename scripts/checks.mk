@@ -185,7 +185,7 @@ check-failures:
 	echo "check-failures: every own check failed on its bad input in $(SIGNOFF_CONFIGS)"
 
 # A case passes only when the check fails for the reason that the case gives, so that a missing
-# input does not pass for a bad one. The cases that draw their own GDS or DEF read nothing of the
+# input does not pass for a bad one. A case whose bad input could not be written fails that way too. The cases that draw their own GDS or DEF read nothing of the
 # configuration, and the wrong pin of antenna_sinks lies on the release 1.1 GDS alone, so these run
 # in bpe only.
 check-failures-config:
@@ -199,7 +199,8 @@ check-failures-config:
 	  elif grep -Eq -- "$$reason" $$log; then \
 	    grep -E -- "$$reason" $$log | tail -1; echo "$$name: failed as it should"; \
 	  else \
-	    tail -3 $$log; echo "$$name: failed, but not with $$reason"; failed="$$failed $$name"; \
+	    grep FAIL $$log | tail -1 || tail -1 $$log; \
+	    echo "$$name: failed, but not with $$reason"; failed="$$failed $$name"; \
 	  fi; \
 	}; \
 	expect_failure skew 'check_skew: [a-z_]+ FAIL skew [0-9.]+ ns, limit 0.010 ns' \
@@ -218,18 +219,18 @@ check-failures-config:
 	printf '%s\n' 'read_db $(FINAL_ODB)' 'set pin [odb::dbBPin_create [[ord::get_db_block] findBTerm VDD]]' \
 	  'odb::dbBox_create $$pin [[ord::get_db_tech] findLayer TopMetal1] 0 0 2000 2000' \
 	  '$$pin setPlacementStatus FIRM' 'write_db $(CHECKS_OUT)/stray_pin.odb' > $(CHECKS_OUT)/stray_pin.tcl; \
-	openroad -no_init -exit $(CHECKS_OUT)/stray_pin.tcl > $(CHECKS_OUT)/stray_pin.log 2>&1; \
+	openroad -no_init -exit $(CHECKS_OUT)/stray_pin.tcl > $(CHECKS_OUT)/stray_pin.log 2>&1 || true; \
 	expect_failure ir_maps_tap 'ir_maps: FAIL, pins that feed no grid' \
 	  env $(CHECK_ENV) ODB=$(CHECKS_OUT)/stray_pin.odb ACTIVITY=$(POWER_WORK)/power_virus.saif \
 	  $(PYTHON_EXE) scripts/ir_maps.py $(CHECKS_OUT)/ir_maps_stray_pin; \
 	if [ $(CONFIG) = bpe ]; then \
-	  $(PYTHON_EXE) tests/cases/antenna_long_wire.py $(CHECKS_OUT)/antenna_long_wire.gds > $(CHECKS_OUT)/antenna_long_wire.log; \
+	  $(PYTHON_EXE) tests/cases/antenna_long_wire.py $(CHECKS_OUT)/antenna_long_wire.gds > $(CHECKS_OUT)/antenna_long_wire.log || true; \
 	  expect_failure antenna_strict 'check_antenna_strict: FAIL, 14 violations' \
 	    scripts/check_antenna_strict.sh $(CHECKS_OUT)/antenna_long_wire.gds $(CHECKS_OUT)/antenna_long_wire antenna_case; \
 	  expect_failure antenna_sinks 'antenna_sinks: FAIL, gates .* reach none of their candidate pins' \
 	    $(PYTHON_EXE) scripts/antenna_sinks.py $(FINAL_GDS) tests/cases/antenna_sinks_wrong_pin.txt; \
 	  for case in stub_port stub_via taper; do \
-	    $(PYTHON_EXE) tests/cases/port_route_stub.py $$case $(CHECKS_OUT)/port_route_$$case.def > /dev/null; \
+	    $(PYTHON_EXE) tests/cases/port_route_stub.py $$case $(CHECKS_OUT)/port_route_$$case.def > /dev/null || true; \
 	    expect_failure port_route_$$case 'check_port_route: FAIL, .*port clk' \
 	      $(PYTHON_EXE) scripts/check_port_route.py $(CHECKS_OUT)/port_route_$$case.def clk; \
 	  done; \
