@@ -154,13 +154,19 @@ Own layout checks
 of the power virus against the workload, or where on the die the supply drops.
 Four scripts cover these on the flow's final views and on the parasitics that
 ``signoff`` extracts. Each prints its figures as it runs and exits non-zero on a
-failure or on anything it cannot read. ``make signoff`` builds the flow's
-``final`` target, runs ``signoff run signoff/bpe.toml --out build/signoff`` and
-then every own check, including the scan shift, four-state reset and SRAM
-observation scripts and the stricter antenna deck, even when one fails. It ends with a summary and fails if
-any check failed. Each check also has a target of its own (``make check-skew``,
+failure or on anything it cannot read. ``make signoff`` builds the final
+databases and views of both configurations, ``bpe`` and the ECO's ``bpe_eco``,
+and runs ``signoff run`` on each side by side (``--out build/signoff`` and
+``build/eco/signoff``). Once a configuration's run ends, every own check runs on
+it, including the scan shift, four-state reset and SRAM observation scripts,
+the stricter antenna deck, ``bist-final`` and ``activity``, even when one fails.
+It ends with a summary of every check in each configuration and fails if any
+check failed. Each check also has a target of its own (``make check-skew``,
 ``check-utilization``, ``check-power``, ``check-ir-maps``), with its log in
-``build/checks``.
+``build/checks``. With ``CONFIG=bpe_eco`` a target reads the ECO's database in
+``build/eco/flow``, its design description and bench in ``build/eco/src``, its
+models ``views/bpe_eco_*.lib`` and its sign-off parasitics, and logs to
+``build/eco/checks``.
 
 .. list-table::
    :header-rows: 1
@@ -456,8 +462,8 @@ optimistic. The run record timing models against flat timing has the tables.
 Hand-off checks
 ---------------
 
-Two further checks belong to the hand-off views and are run by their own
-targets, not by ``make signoff``.
+Two further checks belong to the hand-off views. The abstract check runs with
+``make views``, and ``make signoff`` runs memory BIST on each final netlist.
 
 ``scripts/check_abstract.py`` runs at the end of ``make views`` on
 ``build/views/bpe.lef``. Every signal pin must touch a die edge on Metal2 or
