@@ -7,6 +7,9 @@ SIGNOFF_CONFIGS ?= bpe bpe_eco
 ifeq ($(filter $(CONFIG),bpe bpe_eco),)
 $(error CONFIG=$(CONFIG) is none of bpe and bpe_eco)
 endif
+ifneq ($(filter-out bpe bpe_eco,$(SIGNOFF_CONFIGS))$(if $(strip $(SIGNOFF_CONFIGS)),,none),)
+$(error SIGNOFF_CONFIGS=$(SIGNOFF_CONFIGS) must list bpe, bpe_eco or both)
+endif
 
 # where each configuration's files are
 FINAL_DIR_bpe := $(BUILD)
@@ -114,6 +117,7 @@ check-model-failure:
 signoff: $(foreach config,$(SIGNOFF_CONFIGS),$(FINAL_TARGET_$(config)))
 	@$(MAKE) --no-print-directory $(foreach config,$(SIGNOFF_CONFIGS),$(VIEWS_TARGET_$(config)))
 	@start=$$(date +%s); \
+	rm -f $(foreach entry,$(SIGNOFF_RESULTS),$(lastword $(subst :, ,$(entry)))); \
 	pids=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(MAKE) --no-print-directory signoff-config CONFIG=$$config 2>&1 | sed -u "s/^/[$$config] /" & \
@@ -185,9 +189,9 @@ check-failures:
 	echo "check-failures: every own check failed on its bad input in $(SIGNOFF_CONFIGS)"
 
 # A case passes only when the check fails for the reason that the case gives, so that a missing
-# input does not pass for a bad one. A case whose bad input could not be written fails that way too. The cases that draw their own GDS or DEF read nothing of the
-# configuration, and the wrong pin of antenna_sinks lies on the release 1.1 GDS alone, so these run
-# in bpe only.
+# input does not pass for a bad one, nor a bad input that could not be written. The cases that draw
+# their own GDS or DEF read nothing of the configuration, and the wrong pin of antenna_sinks lies on
+# the release 1.1 GDS alone, so these run in bpe only.
 check-failures-config:
 	@mkdir -p $(CHECKS_OUT)
 	@failed=""; \
