@@ -306,3 +306,89 @@ release 1.1 run (flow of commit 5417f71).
      - the layer table of ``make clock-power`` (run record clock power and
        clock layers)
      - passes
+
+Release 1.2 plan review
+-----------------------
+
+The plan for release 1.2, which adds the ``APP_TIMEOUT`` register as a
+functional ECO on the release 1.1 database, was read against the release 1.1
+RTL, constraints, flow scripts, sign-off configuration, views and records, and
+against how ``signoff`` judges an ECO. The status column gives the state in the
+release 1.2 run (run record release 1.2 ECO).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 20 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - EC-1
+     - serious
+     - A 12-bit field in bits 11:0 needs ``csr_wdata[11:5]``, which release
+       1.1 never reads. The held and core-side write data keep only bits 4:0,
+       so the patch would need seven ``csr_clk`` flops on a ``clk`` chain and
+       leaf, new port loads and new views.
+     - The field lies in bits 4:0, which the database already carries: ``T``
+       in 128-cycle steps, 128 x (T + 1) cycles, reset 31 (4,096).
+     - the ``[frozen]`` ports and pins of ``bpe_eco``, its equiv and rtl
+       checks, and the scan shift check on the ECO's netlist
+     - STATUS_EC1
+   * - EC-2
+     - serious
+     - New flops placed as plain flops with the start cells locked, then the
+       start cells freed before the scan swap (``sdfrbpq`` is 4.3 um wider)
+       and the repair: both legalizations move start cells, which the frozen
+       placement and the no-move goal forbid. The flow's ``scan_replace``
+       crashes on IHP once the grid is built.
+     - New flops are created directly as scan twins, and every start cell is
+       LOCKED and dont_touch through every legalization of the ECO. New cells
+       go only where fill stood.
+     - ``[frozen]`` placement and the ``cells_moved`` goal of ``bpe_eco``, and
+       the start-cell check of ``eco/place.tcl`` and ``eco/route.tcl``
+     - STATUS_EC2
+   * - EC-3
+     - serious
+     - The count clears at pass start, and the first match comes about L + 13
+       cycles later. A limit set from L alone (L = 594, limit 640) abandons a
+       decoder that keeps pace but holds ``m_axis_llr_tready`` low for 40
+       cycles before the pass's first beat.
+     - The interface specification gives the smallest safe value as
+       T = ceil((L + H + 16) / 128) - 1, where H is the longest LLR hold
+       before a pass's first beat (the exact figure is 16, not 14).
+     - ``test=timeout``, whose back-pressure part runs the traffic of
+       ``test=backpressure`` with the register at that value, on the RTL and,
+       in gate simulation, on the ECO's netlist
+     - STATUS_EC3
+   * - EC-4
+     - serious
+     - One committed set of views cannot pass both configurations: the ECO
+       database's models differ from the release 1.1 ones, so either
+       ``bpe``'s rebuilt-views check or ``bpe_eco``'s model check fails.
+     - The ECO's views are committed as ``views/bpe_eco.lef`` and
+       ``views/bpe_eco_*.lib``, and ``bpe_eco``'s rebuilt and model checks
+       point at them. The integration notes say what changed.
+     - the rebuilt and model checks of both configurations
+     - STATUS_EC4
+   * - EC-5
+     - minor
+     - With a limit that can reach 0 and a greater-or-equal compare, a pass
+       whose matched beat waits in the APP input register (count held at 0)
+       fires at once.
+     - Removed by EC-1's encoding: the smallest limit is 128 cycles.
+     - ``test=timeout`` with T = 0 and a beat held 214 cycles in the APP
+       input register
+     - STATUS_EC5
+   * - EC-6
+     - minor
+     - Stitching the new flops into the nearest chain makes it longer than
+       the frozen spread of the ``clk`` chains.
+     - The new flops go to the shortest ``clk`` chains, nearest first, just
+       ahead of their scan-out buffers, so that no chain leaves the frozen
+       range.
+     - the scan shift check on the ECO's netlist, and the chain lengths in the
+       run record
+     - STATUS_EC6

@@ -492,6 +492,15 @@ trajectory are written (all of them if ``M`` is 5 or less), and that wait adds
 to ``H``. It occurs in short bursts, and was at most 11 cycles in the
 testbench's bursts of 24 to 56 beats and none in its longer ones.
 
+The rule assumes that ``L`` is the latency at which APP beat 0 actually comes
+back, counted from LLR beat 0. A decoder that answers in fewer than ``P`` cycles
+can be held up by the block itself, because APP beats of one burst queue behind
+the other burst's sweep. In the testbench, a decoder of ``L = 32`` under heavy
+back-pressure returned APP beat 0 about 450 cycles after LLR beat 0, and
+``T`` = 0 abandoned the burst. For such a decoder, take ``L`` as at least ``P``.
+When a pass is abandoned, a beat accepted on its last allowed edge is lost with
+the burst, so ``ERRORS.UNMATCHED`` counts the other ``P - 1`` beats of that pass.
+
 Registers
 ---------
 
