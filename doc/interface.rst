@@ -497,7 +497,8 @@ back, counted from LLR beat 0. A decoder that answers in fewer than ``P`` cycles
 can be held up by the block itself, because APP beats of one burst queue behind
 the other burst's sweep. In the testbench, a decoder of ``L = 32`` under heavy
 back-pressure returned APP beat 0 about 450 cycles after LLR beat 0, and
-``T`` = 0 abandoned the burst. For such a decoder, take ``L`` as at least ``P``.
+``T`` = 0 abandoned the burst. For such a decoder, set ``T`` from the return
+time measured under the traffic expected, not from the decoder's own latency.
 When a pass is abandoned, a beat accepted on its last allowed edge is lost with
 the burst, so ``ERRORS.UNMATCHED`` counts the other ``P - 1`` beats of that pass.
 
