@@ -16,8 +16,43 @@ gds = "build/eco/flow/6_final.gds"
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1"]
-except = []
-reason = "no exception yet"
+except = [
+  # the five APP_TIMEOUT flops, new sinks of the clock tree
+  "u_regs.app_timeout[0]$_DFFE_PN1P_", "u_regs.app_timeout[1]$_DFFE_PN1P_", "u_regs.app_timeout[2]$_DFFE_PN1P_", "u_regs.app_timeout[3]$_DFFE_PN1P_", "u_regs.app_timeout[4]$_DFFE_PN1P_",
+  # the 248 cells of the replaced cones, as the netlist patch's plan removes them
+  "_130007_", "_130014_", "_130016_", "_130018_", "_130022_", "_130024_", "_130026_", "_130028_",
+  "_130030_", "_130032_", "_130034_", "_130036_", "_130038_", "_130040_", "_130042_", "_130044_",
+  "_130046_", "_130048_", "_130050_", "_130051_", "_130053_", "_130055_", "_130057_", "_130059_",
+  "_130061_", "_130063_", "_130067_", "_130069_", "_130071_", "_130074_", "_130076_", "_130078_",
+  "_130081_", "_130083_", "_130085_", "_130087_", "_130089_", "_130091_", "_130093_", "_130095_",
+  "_130097_", "_130099_", "_130102_", "_130104_", "_130106_", "_130109_", "_130111_", "_130131_",
+  "_130135_", "_130141_", "_130147_", "_130149_", "_130156_", "_130158_", "_130159_", "_130162_",
+  "_130164_", "_130166_", "_130168_", "_130170_", "_130172_", "_130174_", "_130176_", "_130178_",
+  "_130180_", "_130182_", "_130184_", "_130186_", "_130188_", "_130197_", "_130199_", "_130201_",
+  "_130205_", "_130207_", "_130209_", "_130211_", "_130213_", "_130215_", "_130217_", "_130219_",
+  "_130221_", "_130223_", "_130226_", "_130229_", "_130231_", "_130233_", "_130235_", "_130237_",
+  "_130239_", "_130241_", "_130243_", "_130245_", "_130247_", "_130249_", "_130251_", "_130253_",
+  "_130271_", "_130276_", "_130281_", "_130286_", "_130290_", "_130292_", "_130295_", "_130297_",
+  "_130299_", "_130301_", "_130303_", "_130305_", "_130307_", "_130309_", "_130311_", "_130313_",
+  "_130315_", "_130317_", "_130319_", "_130321_", "_130323_", "_130325_", "_130327_", "_130331_",
+  "_130333_", "_130336_", "_130338_", "_130340_", "_130341_", "_130343_", "_130344_", "_130346_",
+  "_130348_", "_130350_", "_130353_", "_130355_", "_130357_", "_130359_", "_130361_", "_130363_",
+  "_130365_", "_130367_", "_130369_", "_130371_", "_130373_", "_130375_", "_149281_", "_149283_",
+  "_149285_", "_149287_", "_149289_", "_149291_", "_149301_", "_149303_", "_149307_", "_149308_",
+  "_149310_", "_149312_", "_149315_", "_149357_", "_149359_", "_149361_", "_149362_", "_149364_",
+  "_149366_", "_149368_", "_149370_", "_149371_", "_149374_", "_149376_", "_149378_", "_149380_",
+  "_149420_", "_149423_", "_149424_", "_149428_", "_149430_", "_149432_", "_151454_", "_151463_",
+  "_151479_", "_151481_", "_151484_", "_151487_", "_151489_", "_151491_", "_151493_", "_151496_",
+  "_151498_", "_151500_", "_151502_", "_151504_", "_151506_", "_151507_", "_151522_", "_151523_",
+  "_151525_", "_151528_", "_151532_", "_151536_", "_151538_", "_151540_", "_151541_", "_151542_",
+  "_151553_", "_151555_", "_151557_", "_151558_", "_151570_", "_151602_", "_151603_", "_151605_",
+  "_151607_", "_151609_", "_151610_", "_151612_", "_151613_", "_151617_", "_151619_", "_151638_",
+  "_151641_", "_151643_", "_151645_", "_151647_", "_151649_", "_151651_", "_151653_", "_151656_",
+  "_151659_", "_151662_", "_151664_", "_151666_", "_151668_", "_151669_", "_151671_", "_151704_",
+  "_151706_", "_151707_", "_151711_", "_151713_", "_151715_", "_151717_", "_151720_", "_151722_",
+  "_151724_", "_151726_", "_168196_", "_168198_", "_169375_", "place15848", "place15849", "place15853",
+]
+reason = "the netlist patch removes the cells of the replaced cones, and the five flops of APP_TIMEOUT are new sinks of the clock tree"
 
 # Ceilings at twice the estimate made from the netlist patch before the first layout run: 323 cells
 # of the patch, about one fill cell for each to close its gap and up to 20 fanout and repair buffers
