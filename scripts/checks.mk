@@ -239,6 +239,16 @@ check-failures-config:
 	      $(PYTHON_EXE) scripts/check_port_route.py $(CHECKS_OUT)/port_route_$$case.def clk; \
 	  done; \
 	fi; \
+	if [ $(CONFIG) = bpe_eco ]; then \
+	  $(PYTHON_EXE) tests/eco_cases/wrong_cell.py $(ECO_NETLIST)/eco_netlist.v $(CHECKS_OUT)/eco_wrong_cell.v || true; \
+	  expect_failure eco_proof 'eco_proof: FAIL the miter output is not zero' \
+	    python3 scripts/eco_proof.py --gold $(ECO_NEW_NETLIST) --gate $(CHECKS_OUT)/eco_wrong_cell.v \
+	    --work $(CHECKS_OUT)/eco_wrong_cell_proof; \
+	  rm -rf $(CHECKS_OUT)/eco_offset && mkdir -p $(CHECKS_OUT)/eco_offset && cp eco/*.patch $(CHECKS_OUT)/eco_offset/; \
+	  sed -i '0,/^@@ -\([0-9]*\),/s//@@ -1\1,/' $(CHECKS_OUT)/eco_offset/rtl.patch; \
+	  expect_failure eco_sources 'eco_sources: FAIL, .*rtl.patch does not apply cleanly' \
+	    env ECO_PATCH_DIR=$(CHECKS_OUT)/eco_offset PROJECT_ROOT=$(PROJECT_ROOT) scripts/eco_sources.sh $(CHECKS_OUT)/eco_offset_src; \
+	fi; \
 	if $(CHECK_ENV) SLOW_MODEL=views/$(CONFIG)_$(SLOW).lib scripts/check_model_failure.sh $(CHECKS_OUT) \
 	    > $(CHECKS_OUT)/model_failure.log 2>&1; then \
 	  tail -2 $(CHECKS_OUT)/model_failure.log; \

@@ -5,6 +5,7 @@ set -eu
 
 out=$1
 work=$out.work
+patches=${ECO_PATCH_DIR:-eco}
 
 # copy what the patches change
 rm -rf "$work"
@@ -13,9 +14,10 @@ cp -r rtl tb model design.json "$work/"
 cp -r tests/cases "$work/tests/"
 
 # apply each patch in name order, failing on any offset or fuzz
-for patch in eco/*.patch; do
+for patch in "$patches"/*.patch; do
   echo "eco_sources: applying $patch"
-  output=$(cd "$work" && patch -p1 --no-backup-if-mismatch -F 0 < "$PROJECT_ROOT/$patch")
+  file=$(realpath "$patch")
+  output=$(cd "$work" && patch -p1 --no-backup-if-mismatch -F 0 < "$file")
   echo "$output"
   if echo "$output" | grep -q -E 'offset|fuzz|FAILED|reject'; then
     echo "eco_sources: FAIL, $patch does not apply cleanly"
