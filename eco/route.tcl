@@ -263,6 +263,14 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   global_route -end_incremental -congestion_report_file $::env(BUILD)/${to}_congestion.rpt
+
+  # Fill the gaps again from scratch. filler_placement does not see the fill that it placed in an
+  # earlier call, and placed a second cell over each one.
+  foreach inst [$block getInsts] {
+    if {[string match ECO_FILLER_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
   filler_placement -prefix ECO_FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $drc_report -verbose 1
@@ -326,6 +334,9 @@ dict for {name record} $::start_cells {
   }
 }
 check_start_cells $gone
+if {[catch {check_placement -verbose} message]} {
+  fail "placement is not legal: $message"
+}
 check_supplies
 
 # the changes, for the run record, the picture and the sign-off ceilings
