@@ -272,6 +272,7 @@ puts "ECO: [dict size $clk_chains] chains on clk, $shortest to $longest flops"
 
 # Stitch each new flop just ahead of the scan-out buffer of the shortest clk chain, the nearest of
 # equal length, so that no chain leaves the frozen range.
+set scan_buffers {}
 set new_flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
   [lmap inst $new {expr {[$inst findITerm SCD] ne "NULL" ? $inst : [continue]}}]]
 foreach flop $new_flops {
@@ -294,16 +295,37 @@ foreach flop $new_flops {
   set buffer [$block findInst "scan_out_buffer_$best"]
   set tail [[$buffer findITerm A] getNet]
   set previous [[$tail getFirstOutput] getInst]
+  if {[dict exists $scan_buffers $best]} {
+    # the chain already ends on a new flop through its scan buffer: go between them
+    set scan_buffer [dict get $scan_buffers $best]
+    set tail [[$scan_buffer findITerm A] getNet]
+    set previous [[$tail getFirstOutput] getInst]
+  } else {
+    # A buffer beside the new flop drives the long wire to the scan-out buffer, so that the
+    # flop's functional output does not carry it (0.2 pF and 0.3 ns of setup on the watchdog).
+    set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_scan_buffer_$best]
+    lassign [$flop getLocation] x y
+    foreach name [place_in_fill $scan_buffer $x $y] {
+      dict set fill_taken $name 1
+    }
+    set scan_net [odb::dbNet_create $block eco_scan_net_$best]
+    [$scan_buffer findITerm X] connect $scan_net
+    # the start cell's pin moves to the new net; the cell itself stays where it is
+    $buffer setDoNotTouch 0
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $scan_net
+    $buffer setDoNotTouch 1
+    dict set scan_buffers $best $scan_buffer
+  }
   [$flop findITerm SCD] connect $tail
   set q [[$flop findITerm Q] getNet]
   if {$q eq "NULL"} {
     fail "new flop [$flop getName] has no Q net"
   }
-  # the start cell's pin moves to the new net; the cell itself stays where it is
-  $buffer setDoNotTouch 0
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $q
-  $buffer setDoNotTouch 1
+  if {[[$scan_buffer findITerm A] getNet] ne "NULL"} {
+    [$scan_buffer findITerm A] disconnect
+  }
+  [$scan_buffer findITerm A] connect $q
   dict set clk_chains $best [expr {[lindex $best_key 0] + 1}]
   puts [format "ECO: %s stitched into chain %d after %s, %d flops now, %.0f um from its scan-out buffer" \
     [$flop getName] $best [$previous getName] [dict get $clk_chains $best] [expr {[lindex $best_key 1] / double($dbu)}]]
