@@ -80,8 +80,28 @@ close $names
 foreach corner $::env(CORNERS) {
   set spef $::env(BUILD)/${to}_start_$corner.spef
   exec python3 scripts/eco_spef.py $::env(ECO_SPEF_DIR)/6_final_$corner.spef $::env(BUILD)/${to}_changed_nets.txt $spef
-  read_spef -corner $corner $spef
 }
+
+# Reading a SPEF drops the estimates of every net that it does not hold, so the changed nets are
+# estimated again, one by one, after it, and the delays computed anew.
+proc annotate {changed} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(BUILD)/${::to}_start_$corner.spef
+  }
+  foreach net $changed {
+    set name [$net getName]
+    set sta_net [get_nets -quiet $name]
+    if {$sta_net eq ""} {
+      set sta_net [get_nets -quiet [string map {\\ {}} $name]]
+    }
+    if {$sta_net eq ""} {
+      fail "the timer has no net $name"
+    }
+    est::estimate_parasitic_net $sta_net
+  }
+  sta::delays_invalid
+}
+annotate $changed
 report_slack "Slack before repair"
 set setup_slack [sta::worst_slack -max]
 
@@ -132,9 +152,9 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # The resizer puts its own estimates on every net, so the extracted parasitics are read again before
 # setup is judged. Setup is repaired only below 0.35 ns, 50 ps over the release's 0.30 ns.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(BUILD)/${to}_start_$corner.spef
-}
+annotate [changed_nets]
+report_slack "Slack after repair_design"
+set setup_slack [sta::worst_slack -max]
 if {$setup_slack < 0.35} {
   repair_timing -setup -setup_margin 0.35 -repair_tns 100 -max_utilization 70
 } else {
