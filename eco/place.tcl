@@ -317,7 +317,26 @@ foreach flop $new_flops {
     $buffer setDoNotTouch 1
     dict set scan_buffers $best $scan_buffer
   }
-  [$flop findITerm SCD] connect $tail
+  # A buffer beside the previous end of the chain drives a long wire to the new flop's scan input,
+  # since that end's output also feeds its own logic and an antenna diode that no repair can move.
+  set feed $tail
+  if {[is_start_cell $previous]} {
+    lassign [$previous getLocation] px py
+    lassign [$flop getLocation] fx fy
+    if {abs($px - $fx) + abs($py - $fy) > 100 * $dbu} {
+      set feed_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_scan_feed_buffer_$best]
+      foreach name [place_in_fill $feed_buffer $px $py] {
+        dict set fill_taken $name 1
+      }
+      set feed [odb::dbNet_create $block eco_scan_feed_net_$best]
+      set held [$tail isDoNotTouch]
+      $tail setDoNotTouch 0
+      [$feed_buffer findITerm A] connect $tail
+      $tail setDoNotTouch $held
+      [$feed_buffer findITerm X] connect $feed
+    }
+  }
+  [$flop findITerm SCD] connect $feed
   set q [[$flop findITerm Q] getNet]
   if {$q eq "NULL"} {
     fail "new flop [$flop getName] has no Q net"

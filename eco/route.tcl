@@ -148,7 +148,19 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 set_dont_use [get_lib_cells */sg13g2_buf_1]
-repair_design -slew_margin 10 -cap_margin 10
+
+# repair_design stops with RSZ-3006 on a net whose loads it cannot move to a buffer (a dont_touch
+# start cell or diode). Such a net is kept as it is and repair starts again, until it completes.
+set passed_over {}
+while {[catch {tee -variable ::repair_log "repair_design -slew_margin 10 -cap_margin 10"} message]} {
+  if {![info exists ::repair_log] || ![regexp {RSZ-3006[^\n]*for net (\S+)} $::repair_log -> name] || [llength $passed_over] >= 20} {
+    fail "repair_design stopped: $message"
+  }
+  puts "ECO: repair_design passes over net $name, whose loads it cannot move"
+  set_dont_touch [get_nets $name]
+  lappend passed_over $name
+}
+puts "ECO: repair_design completed, [llength $passed_over] nets passed over: $passed_over"
 
 # The resizer puts its own estimates on every net, so the extracted parasitics are read again before
 # setup is judged. Setup is repaired only below 0.35 ns, 50 ps over the release's 0.30 ns.
