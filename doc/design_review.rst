@@ -336,7 +336,7 @@ release 1.2 run (run record release 1.2 ECO).
        in 128-cycle steps, 128 x (T + 1) cycles, reset 31 (4,096).
      - the ``[frozen]`` ports and pins of ``bpe_eco``, its equiv and rtl
        checks, and the scan shift check on the ECO's netlist
-     - STATUS_EC1
+     - closed: ports, pins and pin order unchanged in the frozen check, equiv and rtl pass, and the scan shift check passes on the ECO netlist (release 1.2 run)
    * - EC-2
      - serious
      - New flops placed as plain flops with the start cells locked, then the
@@ -349,7 +349,7 @@ release 1.2 run (run record release 1.2 ECO).
        go only where fill stood.
      - ``[frozen]`` placement and the ``cells_moved`` goal of ``bpe_eco``, and
        the start-cell check of ``eco/place.tcl`` and ``eco/route.tcl``
-     - STATUS_EC2
+     - closed: no start cell moved (``cells_moved`` 0); new cells went only where fill stood (release 1.2 run)
    * - EC-3
      - serious
      - The count clears at pass start, and the first match comes about L + 13
@@ -362,7 +362,7 @@ release 1.2 run (run record release 1.2 ECO).
      - ``test=timeout``, whose back-pressure part runs the traffic of
        ``test=backpressure`` with the register at that value, on the RTL and,
        in gate simulation, on the ECO's netlist
-     - STATUS_EC3
+     - closed: ``test=timeout`` passes on the RTL and in gate simulation of both netlists (release 1.2 run)
    * - EC-4
      - serious
      - One committed set of views cannot pass both configurations: the ECO
@@ -372,7 +372,7 @@ release 1.2 run (run record release 1.2 ECO).
        ``views/bpe_eco_*.lib``, and ``bpe_eco``'s rebuilt and model checks
        point at them. The integration notes say what changed.
      - the rebuilt and model checks of both configurations
-     - STATUS_EC4
+     - closed: both configurations pass their rebuilt and model checks (release 1.2 run)
    * - EC-5
      - minor
      - With a limit that can reach 0 and a greater-or-equal compare, a pass
@@ -381,7 +381,7 @@ release 1.2 run (run record release 1.2 ECO).
      - Removed by EC-1's encoding: the smallest limit is 128 cycles.
      - ``test=timeout`` with T = 0 and a beat held 214 cycles in the APP
        input register
-     - STATUS_EC5
+     - closed: not abandoned, and the bench fails when the count is not held (planted fault)
    * - EC-6
      - minor
      - Stitching the new flops into the nearest chain makes it longer than
@@ -391,4 +391,4 @@ release 1.2 run (run record release 1.2 ECO).
        range.
      - the scan shift check on the ECO's netlist, and the chain lengths in the
        run record
-     - STATUS_EC6
+     - closed: ``clk`` chains 838 to 844 flops before, 842 to 844 after

@@ -51,6 +51,15 @@ layout.
      - ``bpe_func.sdc``, ``bpe_shift.sdc``, ``bpe_bist.sdc``
      - no
 
+Release 1.2 is the same block with the ``APP_TIMEOUT`` register, made as an
+ECO on the release 1.1 database. ``make eco-views`` writes its views into
+``build/eco/views/`` from the ECO's database (``make eco-final``,
+``build/eco/flow/6_final.*``), and its abstract and models are committed as
+``views/bpe_eco.lef``, ``views/bpe_eco_slow_1p08V_125C.lib`` and
+``views/bpe_eco_fast_1p32V_m40C.lib``. Use these for a chip that takes release
+1.2, and the ``views/bpe*`` files without ``_eco`` for release 1.1. What
+changed in them is given in the section Release 1.2 below.
+
 The parasitics are the flow's own corner files where it wrote them
 (``6_final_slow.spef`` and ``6_final_fast.spef``). Otherwise ``make views``
 extracts them with the platform's IHP rules (``rcx_patterns.rules``), cut
@@ -530,7 +539,8 @@ How the views were checked
        own power check)
    * - models against flat timing, port by port, both corners
      - ``make check-model``
-     - fail, 540 port checks beyond 20 ps (release 1.1)
+     - pass, every port within 20 ps, worst 14.4 ps (third release 1.1 run);
+       MODEL_ECO
    * - the same check with one arc of the slow model made wrong
      - ``make check-model-failure``
      - fails on that port, as it should
@@ -538,3 +548,40 @@ How the views were checked
 The GDS and the netlist are the flow's own and are checked by
 the whole sign-off of the release run, which found no DRC violation and passed
 LVS with the SRAMs as black boxes.
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``APP_TIMEOUT`` (index 0x0E, bits 4:0, reset 31), which sets
+the APP watchdog to 128 x (``T`` + 1) cycles (interface specification,
+Watchdog). After reset the block behaves as release 1.1, cycle for cycle, so a
+chip that never writes the register sees no change. To use it, set ``T`` from
+your decoder's latency ``L`` and its longest hold ``H`` of
+``m_axis_llr_tready`` before a pass's first beat:
+
+.. code-block:: text
+
+   T = ceil((L + H + 16) / 128) - 1
+
+For a decoder that answers in fewer cycles than a pass has LLR beats, measure
+the return time under the expected traffic and use it as ``L``, since the
+block's own queueing can hold APP beats back (interface specification,
+Watchdog).
+
+The ports, pins, outline and abstract are unchanged (``views/bpe_eco.lef``
+equals ``views/bpe.lef``), as are the clock tree and every release 1.1 cell's
+place. In the timing models, 644 of 1,244 tables at the slow corner moved by
+more than 1 ps, because the router took up about a thousand wires again:
+
+* ``scan_out[2]`` clock-to-output grew by 0.55 ns at the slow corner (0.21 ns
+  fast), since its chain now ends on a new flop about 800 um from the port,
+  behind a buffer. It is timed only in ``shift`` mode at 40 ns.
+* Of the functional ports, ``csr_rdata[6]`` clock-to-output moved most, by
+  60 ps at the slow corner, and the hold values of ``s_axis_sym_tdata`` by up
+  to 40 ps slow and 27 ps fast.
+* The input capacitance of ``test_mode`` rose by 21 fF at the slow corner
+  (16 fF fast), since its wire was routed again; every other port's moved by
+  2 fF or less.
+
+Regenerate the chip's timing with the ``_eco`` models and re-check hold on the
+symbol input and the register port.

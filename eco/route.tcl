@@ -311,29 +311,45 @@ if {$violations} {
   fail "$violations rerouted nets still break the antenna rule after three rounds"
 }
 
-# Check that clk still leaves its port. The router has written it back as a stub after routing a
-# routed database, and a second route with the stub removed routed it in full.
-proc spoiled_port_nets {} {
+# Check every net of a wide rule: a port net must leave its port, and every such net must join all of
+# its pins. The router has written clk back as a stub and left the trunk net clock_trunk_0 in two
+# pieces after routing a routed database, and routing those nets again mended both. Up to three rounds.
+proc spoiled_wide_nets {} {
   set def $::env(BUILD)/$::to.def
   write_def $def
+  set lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
   set names {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] eq "NULL" || ![llength [$net getBTerms]]} {
+    if {[$net getNonDefaultRule] eq "NULL"} {
       continue
     }
-    if {[catch {exec $::env(PYTHON_EXE) scripts/check_port_route.py $def [$net getName]} message]} {
-      puts $message
-      lappend names [$net getName]
-    } else {
+    set name [$net getName]
+    set checks [list [list scripts/check_net_route.py $def $name $lef]]
+    if {[llength [$net getBTerms]]} {
+      lappend checks [list scripts/check_port_route.py $def $name]
+    }
+    foreach check $checks {
+      if {[catch {exec $::env(PYTHON_EXE) {*}$check} message]} {
+        puts $message
+        lappend names $name
+        break
+      }
       puts [lindex [split $message "\n"] end]
     }
   }
   file delete $def
-  return $names
+  return [lsort -unique $names]
 }
-set spoiled [spoiled_port_nets]
-if {[llength $spoiled]} {
-  puts "ECO: port nets $spoiled no longer leave their ports, routing them again"
+for {set round 1} {1} {incr round} {
+  set spoiled [spoiled_wide_nets]
+  if {![llength $spoiled]} {
+    puts "ECO: every net of a wide rule joins its pins and leaves its port"
+    break
+  }
+  if {$round > 3} {
+    fail "nets $spoiled are still spoiled after three rounds"
+  }
+  puts "ECO: round $round routes $spoiled again"
   foreach name $spoiled {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
@@ -341,12 +357,6 @@ if {[llength $spoiled]} {
     }
   }
   detailed_route -output_drc $drc_report -verbose 1
-  set spoiled [spoiled_port_nets]
-  if {[llength $spoiled]} {
-    fail "port nets $spoiled still do not leave their ports"
-  }
-} else {
-  puts "ECO: every port net of a wide rule still leaves its port"
 }
 
 # check that every net has a wire and no start cell moved

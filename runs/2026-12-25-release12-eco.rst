@@ -13,7 +13,11 @@ an empty build folder, started at 03:06. ``make final`` rebuilt the release
 1.1 database in 85 minutes on eight threads, and its DEF is byte-equal to that
 of the signed-off release 1.1 database. The checkout then took each commit of
 the ECO's scripts as it landed, and ``make eco-final`` ran the ECO's stages on
-that database. RELEASE_RUN_PARAGRAPH
+that database. The ECO's own scripts changed five times during the run, each
+time after a stage failed or its timing missed (attempts below); each change
+reran the ECO from the stage that it touched, and the stages before stayed up
+to date by content. ``make signoff SIGNOFF_ARGS="--record"`` then ran at
+commit 61f9e5b, where every stage of both databases was up to date.
 
 Netlist patch
 -------------
@@ -49,7 +53,8 @@ missed rare differences, first in ``watchdog[11]``, then in
      -
    * - cells added
      - 323 of the patch, with up to 20 fanout and repair buffers
-     - CELLS_ADDED
+     - CELLS_ADDED (323 of the patch, 4 fanout buffers, 2 scan buffers, 2
+       scan feed buffers, 2 repair buffers, 3 diodes)
    * - cells removed
      - 248
      - CELLS_REMOVED
@@ -71,8 +76,9 @@ and ``nand4_1``, and the 5 flops. The patch is larger than the plan's 40 to
 100 cells because the new synthesis maps the watchdog's increment and compare
 logic differently: about 3,400 registers' inputs differ in structure but not
 in function, and the watchdog's 36 bits take new cones. The layout added four
-fanout buffers, five delay cells and one diode, 333 cells in all. The 488 fill
-cells taken out under new cells are not counted by ``signoff``.
+fanout buffers, four scan buffers, two repair buffers and three diodes, 336
+cells in all. The 493 fill cells taken out under new cells are not counted by
+``signoff``, nor is the fill put back around them.
 
 Placement, scan and clock
 -------------------------
@@ -108,25 +114,79 @@ loads each).
      - unchanged
      -
 
-The frozen range of the ``clk`` chains was 838 to 844 flops, and is 842 to
-844 after the ECO. Chain 0 (52 flops) is on ``csr_clk``. Each new flop goes
-just ahead of its chain's scan-out buffer, 787 to 821 um from it.
+The frozen range of the ``clk`` chains, as the ECO traces them from scan-in to
+scan-out buffer, was 838 to 844 flops, and is 842 to 844 after the ECO. Chain
+0 (52 flops) is on ``csr_clk``. Each new flop goes just ahead of its chain's
+scan-out buffer, 787 to 821 um from it. That wire is driven by a buffer beside
+the last new flop of the chain (``eco_scan_buffer_2`` and ``_8``), and the
+wire from the chain's previous end to its first new flop by a buffer beside
+that end (``eco_scan_feed_buffer_2`` and ``_8``).
 
-NEW_FLOP_TABLE
+Each new flop joins the clock subtree of the nearest ``u_regs`` flop, which is
+``clkbuf_regs_0_`` for all five, on the nearest leaf with fewer than eight
+sinks whose slew at the slow corner stays within 0.12 ns on placement
+estimates. On the final database with its extracted parasitics
+(``scripts/eco_report.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - Leaf buffer
+     - Sinks on the leaf
+     - Leaf's distance (um)
+     - Clock arrival, slow late / fast early (ns)
+   * - ``app_timeout[0]``
+     - ``clkbuf_leaf_733_clock_root_regs``
+     - 8
+     - 99.7
+     - 1.950 / 0.792
+   * - ``app_timeout[1]``
+     - ``clkbuf_leaf_729_clock_root_regs``
+     - 8
+     - 91.6
+     - 2.030 / 0.816
+   * - ``app_timeout[2]``
+     - ``clkbuf_leaf_733_clock_root_regs``
+     - 8
+     - 115.8
+     - 1.951 / 0.792
+   * - ``app_timeout[3]``
+     - ``clkbuf_leaf_563_clock_root_regs``
+     - 5
+     - 175.7
+     - 1.965 / 0.798
+   * - ``app_timeout[4]``
+     - ``clkbuf_leaf_563_clock_root_regs``
+     - 5
+     - 207.2
+     - 1.966 / 0.799
+
+The arrivals lie inside the flops' range of release 1.1 (1.727 to 2.134 ns at
+the slow corner).
 
 Repair and routing
 ------------------
 
 ``eco/route.tcl`` reads the start database's extracted parasitics per corner,
-with the changed nets left out of them, under placement estimates that are the
-resizer's parasitics source. Setup before repair was +0.380 ns, so no setup
-repair ran. Hold was +0.004 ns at the new flops' SCE pins, whose leaves arrive
-later than the scan enable tree's other sinks, and a delay cell went before
-each of the five. Only the changed nets could be repaired: every other net and
-every start cell was dont_touch. The router then routed 564 changed nets
-incrementally. One rerouted net broke the antenna rule (``eco_net_12`` into
-``app_timeout[0]/D``, Metal3 cumulative ratio 213.96 against 200), and a diode
-beside that pin cleared it in one round.
+with the changed nets left out of them, and estimates each changed net from
+its placement; placement estimates are the resizer's parasitics source. Only
+the changed nets could be repaired: every other net and every start cell was
+dont_touch. Before repair the worst setup slack in the flow's constraints was
++0.120 ns, at ``scan_en`` into SCE pins, which the sign-off modes hold
+constant in ``func`` and time at 40 ns in ``shift``. ``repair_timing`` raised
+it to +0.273 ns with two buffers and stopped there (RSZ-0062). No hold path was
+under 0.045 ns. The router then routed 568 changed nets incrementally. Three
+rerouted nets broke the antenna rule (the two long scan wires and ``eco_net_12``
+into ``app_timeout[0]/D``), and a diode beside each pin cleared them in one
+round.
+
+On the final database the paths through the patch's cells have, at the slow
+corner, +0.419 ns of setup (``watchdog[11]``, then ``watchdog[10]`` at
++0.422 ns and ``watchdog[23]`` at +0.559 ns) and +0.692 ns of hold; at the fast
+corner +0.213 ns of hold (``abandon_due[2]``). The worst setup path of the
+design is still the release 1.1 path (+0.380 ns, a fourth-power window
+register).
 
 The router spoiled ``clk`` here too. After routing, the port check read::
 
@@ -136,17 +196,34 @@ and after routing ``clk`` again::
 
     check_port_route: PASS, clk leaves its port on Metal3 with rule clock_trunk for 24.48 um
 
-ANTENNA_PROBE_PARAGRAPH
+The stricter antenna deck found no violation on the ECO's probe GDS (645 s),
+so the antenna stage of the frozen flow added no diode: it read 0 violations
+on 0 gates and passed the database on unchanged. This is the first run of that
+stage on a database that the deck already passes.
 
 Attempts that failed
 --------------------
 
-- The resizer replaced the extracted parasitics with its own estimates once
-  ``repair_design`` ran, and ``repair_timing -setup`` then read -0.047 ns at a
-  watchdog register, which the extracted parasitics put at +2.06 ns. The setup
-  repair stalled on those estimates and was stopped. The script now reads the
-  extracted parasitics again after ``repair_design``, repairs setup only below
-  0.35 ns, and mends hold with delay cells.
+- The first full ECO judged its changed nets with no parasitics at all: reading
+  the SPEF drops every estimate that it does not replace, so the patch's paths
+  read +2.06 ns or more and no setup repair ran. The routed database then missed
+  setup by 0.297 ns at ``watchdog[23]``: ``app_timeout[3]``, the last flop of
+  chain 8, drove 0.199 pF with the 800 um scan-out wire on its functional
+  output (1.02 ns of slew). The scan wires now have buffers of their own, and
+  the changed nets are estimated one by one after each SPEF is read
+  (``est::estimate_parasitic_net``), which put the same path at -0.46 ns on
+  the old placement.
+- With those estimates, ``repair_design`` stopped with RSZ-3006 on
+  ``u_llr_out.spare_valid``, the previous end of chain 8, whose long new wire
+  to ``app_timeout[0]/SCD`` it could not buffer past an antenna diode that is a
+  start cell. The scan feed buffers took that wire off it, and
+  ``repair_design`` now passes over such a net instead of stopping.
+- The resizer also replaces the extracted parasitics of every net once it
+  runs. The script reads them again, with the changed nets estimated, after
+  ``repair_design``, and repairs setup only below 0.35 ns.
+- An antenna round placed fill a second time over the ECO's own fill
+  (``filler_placement`` does not see it), which ``signoff`` placement found as
+  769 overlaps. The round now removes the ECO's fill and places it again.
 - ``estimate_parasitics -global_routing`` stops with EST-0005 after an
   incremental route that ended, so placement estimates are the source.
 - The first route left 327 nets unrouted: the router routes only the nets that

@@ -75,7 +75,7 @@ eco-layout: eco-netlist
 	  $(ECO_STAMPS)/eco_netlist $(ECO_COMMON) eco/place.tcl -- $(ECO_MAKE) do-eco_place
 	@$(STAGE) eco_route $(ECO_STAMPS)/eco_route $(ECO_BUILD)/5_3_eco.odb \
 	  $(ECO_STAMPS)/eco_place $(STAMPS)/final_timing $(ECO_COMMON) eco/route.tcl scripts/eco_spef.py \
-	  scripts/check_port_route.py -- $(ECO_MAKE) do-eco_route
+	  scripts/check_port_route.py scripts/check_net_route.py -- $(ECO_MAKE) do-eco_route
 
 do-eco_place:
 	ECO_START=$(START_BUILD)/6_final.odb ECO_FROM=7_1_netlist ECO_TO=7_2_place $(OPENROAD) eco/place.tcl 2>&1 | tee $(ECO_LOGS)/eco_place.log
