@@ -34,6 +34,7 @@ CHECKS_OUT := $(CHECKS_OUT_$(CONFIG))
 POWER_WORK := $(POWER_WORK_$(CONFIG))
 FINAL_ODB := $(FINAL_DIR)/6_final.odb
 FINAL_NETLIST := $(FINAL_DIR)/6_final.v
+FINAL_DEF := $(FINAL_DIR)/6_final.def
 FINAL_GDS := $(FINAL_DIR)/6_final.gds
 IR_MAPS := $(CHECKS_OUT)/ir_maps
 CHECK_ENV := BUILD=$(FINAL_DIR) ODB=$(FINAL_ODB) SIGNOFF_OUT=$(SIGNOFF_OUT) DESIGN_JSON=$(DESIGN_JSON)
@@ -233,6 +234,9 @@ check-failures-config:
 	    scripts/check_antenna_strict.sh $(CHECKS_OUT)/antenna_long_wire.gds $(CHECKS_OUT)/antenna_long_wire antenna_case; \
 	  expect_failure antenna_sinks 'antenna_sinks: FAIL, gates .* reach none of their candidate pins' \
 	    $(PYTHON_EXE) scripts/antenna_sinks.py $(FINAL_GDS) tests/cases/antenna_sinks_wrong_pin.txt; \
+	  $(PYTHON_EXE) tests/eco_cases/trunk_gap.py $(FINAL_DEF) $(CHECKS_OUT)/trunk_gap.def > /dev/null || true; \
+	  expect_failure net_route 'check_net_route: FAIL, net clock_trunk_0 joins its pins in [0-9]+ pieces' \
+	    $(PYTHON_EXE) scripts/check_net_route.py $(CHECKS_OUT)/trunk_gap.def clock_trunk_0 $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef; \
 	  for case in stub_port stub_via taper; do \
 	    $(PYTHON_EXE) tests/cases/port_route_stub.py $$case $(CHECKS_OUT)/port_route_$$case.def > /dev/null || true; \
 	    expect_failure port_route_$$case 'check_port_route: FAIL, .*port clk' \
