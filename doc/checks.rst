@@ -528,3 +528,38 @@ cause was not found.
 Five of them are inputs of the SRAMs ``u_bank_0_s1``, ``u_bank_1_s1`` and
 ``u_bank_1_f1``, and one is an input of a flip-flop in ``u_app_in``. Their
 ratios are 200.3, 205.5, 207.0, 209.0, 230.8 and 253.9.
+
+ECO checks
+----------
+
+Three scripts guard the release 1.2 ECO before ``signoff`` sees its database.
+Each fails on its case in ``make check-failures`` (``CONFIG=bpe_eco``, and the
+net route case with ``bpe``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Passes when
+     - Failing case
+   * - ``scripts/eco_sources.sh``
+     - every patch in ``eco/`` applies to the copies with no offset or fuzz
+     - a copy of the patches whose first RTL hunk names line 162 for 62
+   * - ``scripts/eco_proof.py``
+     - Yosys and ABC prove every register input, clock-gate and SRAM input
+       and output port of the patched database equal to the patched
+       synthesis, with ``scan_en`` low, matching state elements by name
+     - the patched netlist with one NOR3 of the patch turned into an OR3
+       (``tests/eco_cases/wrong_cell.py``)
+   * - ``scripts/check_net_route.py``
+     - the routed wires and vias of a net join all of its pins, on the DEF and
+       the cells' LEF; ``eco/route.tcl`` runs it on every wide-rule net
+     - the trunk net ``clock_trunk_0`` cut after its first wire
+       (``tests/eco_cases/trunk_gap.py``)
+
+The net route check joins wires whose ends lie on each other and the two
+layers of each via at its point, and reaches a pin through a wire end or via
+inside its shape. It handles the orientations N, S, FN and FS and only
+rectangular pin shapes. It found the trunk net in two pieces on the first
+routed ECO database of the release 1.2 run, and passes on the release 1.1
+database.

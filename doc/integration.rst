@@ -570,18 +570,18 @@ Watchdog).
 
 The ports, pins, outline and abstract are unchanged (``views/bpe_eco.lef``
 equals ``views/bpe.lef``), as are the clock tree and every release 1.1 cell's
-place. In the timing models, 644 of 1,244 tables at the slow corner moved by
-more than 1 ps, because the router took up about a thousand wires again:
+place. In the timing models, 644 of 1,244 tables moved by more than 1 ps at the
+slow corner and 38 at the fast corner, because the router took up about a
+thousand wires again:
 
-* ``scan_out[2]`` clock-to-output grew by 0.55 ns at the slow corner (0.21 ns
+* ``scan_out[2]`` clock-to-output grew by 0.59 ns at the slow corner (0.23 ns
   fast), since its chain now ends on a new flop about 800 um from the port,
   behind a buffer. It is timed only in ``shift`` mode at 40 ns.
 * Of the functional ports, ``csr_rdata[6]`` clock-to-output moved most, by
-  60 ps at the slow corner, and the hold values of ``s_axis_sym_tdata`` by up
-  to 40 ps slow and 27 ps fast.
+  60 ps at the slow corner (18 ps fast). Setup and hold values moved by 3 ps at
+  most.
 * The input capacitance of ``test_mode`` rose by 21 fF at the slow corner
   (16 fF fast), since its wire was routed again; every other port's moved by
   2 fF or less.
 
-Regenerate the chip's timing with the ``_eco`` models and re-check hold on the
-symbol input and the register port.
+Time the chip again with the ``_eco`` models.
