@@ -13,7 +13,7 @@ an empty build folder, started at 03:06. ``make final`` rebuilt the release
 1.1 database in 85 minutes on eight threads, and its DEF is byte-equal to that
 of the signed-off release 1.1 database. The checkout then took each commit of
 the ECO's scripts as it landed, and ``make eco-final`` ran the ECO's stages on
-that database. The ECO's own scripts changed five times during the run, each
+that database. The ECO's own scripts changed six times during the run, each
 time after a stage failed or its timing missed (attempts below); each change
 reran the ECO from the stage that it touched, and the stages before stayed up
 to date by content. ``make signoff SIGNOFF_ARGS="--record"`` then ran at
@@ -53,20 +53,20 @@ missed rare differences, first in ``watchdog[11]``, then in
      -
    * - cells added
      - 323 of the patch, with up to 20 fanout and repair buffers
-     - CELLS_ADDED (323 of the patch, 4 fanout buffers, 2 scan buffers, 2
+     - 333 (``signoff``; the layout log counts 336 with the three diodes) (323 of the patch, 4 fanout buffers, 2 scan buffers, 2
        scan feed buffers, 2 repair buffers, 3 diodes)
    * - cells removed
      - 248
-     - CELLS_REMOVED
+     - 248
    * - cells resized
      - 0
-     - CELLS_RESIZED
+     - 0
    * - cells moved
      - 0
-     - CELLS_MOVED
+     - 0
    * - nets rerouted
      - 1,150 (575 changed, doubled for the router's neighbours)
-     - NETS_REROUTED
+     - 987 (the patch changed 570; the router took up the rest)
 
 The 323 cells of the patch are 53 ``inv_1``, 54 ``nor2_1``, 51 ``nand2_1``,
 35 ``nor3_1``, 26 ``o21ai_1``, 19 ``a21oi_1``, 18 ``a22oi_1``, 16
@@ -221,6 +221,18 @@ Attempts that failed
 - The resizer also replaces the extracted parasitics of every net once it
   runs. The script reads them again, with the changed nets estimated, after
   ``repair_design``, and repairs setup only below 0.35 ns.
+- The first whole sign-off of the ECO's database found the trunk net
+  ``clock_trunk_0`` open::
+
+      fail opens: 1 of 53692 signal nets open: clock_trunk_0 (clock_trunk_buffer_1/A on Metal1 at 575.330 769.025 um does not reach clock_trunk_buffer_0/X)
+
+  The router had taken it up again with ``clk`` and left a gap of 54 um on
+  Metal3, and the port check looks only at port nets. ``scripts/check_net_route.py``
+  now checks that every wide-rule net joins all of its pins, on the routed
+  DEF, and the ECO routes again any that does not. It fails on that database
+  and passes on the release 1.1 one, and ``make check-failures`` has a case
+  that cuts the trunk net after its first wire. That sign-off run was stopped
+  for ``bpe_eco`` and kept for ``bpe``.
 - An antenna round placed fill a second time over the ECO's own fill
   (``filler_placement`` does not see it), which ``signoff`` placement found as
   769 overlaps. The round now removes the ECO's fill and places it again.
@@ -239,4 +251,92 @@ Attempts that failed
 Equivalence and comparison with the RTL
 ---------------------------------------
 
-LOGIC_PARAGRAPH
+``signoff`` equiv compares the ECO's final netlist with the patched
+synthesis register by register, and proved every point: the release 1.1 cones,
+the multipliers among them, against the fresh synthesis, which maps them the
+same way, and the patch's cones against their own synthesis. rtl compares the
+final netlist with the patched RTL; as in release 1.1, 372 of 22,899 points of
+the multipliers rest on 20,000 random cycles with no difference, and every
+other point is proved.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS="--record"`` ran at commit 61f9e5b with both
+configurations side by side, 65 minutes after the views for ``bpe``::
+
+    [bpe] SIGNOFF PASS bpe: 30 passed; not applicable: frozen, levels, faults, record
+    [bpe] signoff: every check passed on bpe
+
+Its ``bpe_eco`` half failed routing on the open trunk net (above) and was
+stopped. After the net route check, ``make eco-final`` ran the ECO's routing
+again (878 s) and the frozen flow's last stages, ``make eco-views`` wrote the
+models committed at fa7dd7f, and ``make signoff SIGNOFF_CONFIGS=bpe_eco
+SIGNOFF_CORES=8 SIGNOFF_ARGS="--record"`` ran at fa7dd7f::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  equiv        6 of 6 items passed, 104 s
+    PASS  bench        16 of 16 items passed, 137 s
+    PASS  slack        60 of 60 items passed, 165 s
+    PASS  frozen       8 of 8 items passed, 166 s
+    PASS  routing      6 of 6 items passed, 281 s
+    PASS  gatesim      24 of 24 items passed, 409 s
+    PASS  power        4 of 4 items passed, 421 s
+    PASS  lvs          11 of 11 items passed, 592 s
+    PASS  ir           2 of 2 items passed, 594 s
+    PASS  rtl          7 of 7 items passed, 603 s
+    PASS  mutants      2 of 2 items passed, 641 s
+    PASS  drc          3 of 3 items passed, 1672 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS bpe_eco: 31 passed; not applicable: levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``signoff`` unless named)
+     - ``bpe`` (release 1.1)
+     - ``bpe_eco`` (release 1.2)
+   * - setup slack, slow corner, ``func`` and ``bist``
+     - +0.380 ns
+     - +0.380 ns (the same fourth-power path)
+   * - hold slack, fast / slow corner
+     - +0.051 / +0.140 ns
+     - +0.052 / +0.133 ns
+   * - power, ``test=power_virus``, typical corner
+     - 78.12 mW, clock group 20.81 mW
+     - 78.19 mW, clock group 20.85 mW
+   * - IR drop, worst rail
+     - 0.516% (6.19 mV)
+     - 0.516% (6.19 mV)
+   * - utilization, cell area
+     - 54.05%, 889,501 um2
+     - 54.09%, 890,477 um2
+   * - die
+     - 2,871,025 um2
+     - 2,871,025 um2
+   * - clock pin slew, typical corner
+     - 114.1 ps
+     - 114.1 ps
+   * - coverage, lines and branches
+     - 99.86%, 99.67%
+     - 99.86%, 99.67%
+   * - mutants, all and control
+     - 28 of 30, 19 of 20
+     - 29 of 30, 19 of 20 (survivors 4 and 92)
+   * - synthesized cells, logic cells
+     - 92,585, 43,657
+     - 91,923, 43,314
+   * - DRC, LVS, antenna
+     - pass
+     - pass
+   * - frozen: cells moved, added, removed, resized; nets rerouted
+     - not applicable
+     - 0, 333, 248, 0; 987
+ECO_OWN_ROWS
+
+``make check-failures`` ran whole in the same checkout after both sign-offs,
+with the ECO's cases: CHECK_FAILURES_LINES
+
+What was not run: the ``record`` check compares with ``runs/signoff.csv``, so
+a run with ``--record`` marks it not applicable and writes the file instead.

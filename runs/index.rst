@@ -229,3 +229,23 @@ tree and routing exist.
      - 0
      - 889,501
      - `third release 1.1 sign-off <2026-12-24-release11-antenna.rst>`_
+   * - release 1.2 run, ``bpe`` rebuilt from an empty build
+     - 79bb567 flow, checks of 61f9e5b
+     - GDS, whole sign-off
+     - +0.380
+     - 0.0
+     - +0.051
+     - 0
+     - 0
+     - 889,501
+     - `release 1.2 ECO <2026-12-25-release12-eco.rst>`_
+   * - release 1.2 run, ``bpe_eco``, the APP timeout ECO
+     - ECO_COMMIT
+     - GDS, whole sign-off
+     - ECO_SETUP
+     - 0.0
+     - ECO_HOLD
+     - 0
+     - 0
+     - ECO_AREA
+     - `release 1.2 ECO <2026-12-25-release12-eco.rst>`_
