@@ -540,7 +540,7 @@ How the views were checked
    * - models against flat timing, port by port, both corners
      - ``make check-model``
      - pass, every port within 20 ps, worst 14.4 ps (third release 1.1 run);
-       MODEL_ECO
+       pass for the release 1.2 models too, worst 14.4 ps (release 1.2 run)
    * - the same check with one arc of the slow model made wrong
      - ``make check-model-failure``
      - fails on that port, as it should

@@ -333,10 +333,40 @@ SIGNOFF_CORES=8 SIGNOFF_ARGS="--record"`` ran at fa7dd7f::
    * - frozen: cells moved, added, removed, resized; nets rerouted
      - not applicable
      - 0, 333, 248, 0; 987
-ECO_OWN_ROWS
+   * - own checks: skew slow / fast, utilization, power ratio, IR maps
+     - 0.407 / 0.195 ns, 54.05%, 1.046, pass
+     - 0.407 / 0.195 ns, 54.09%, 1.046, 6.17 mV worst (VSS)
+   * - own checks: scan shift, reset X, SRAM observe, stricter antenna deck
+     - pass, pass, pass, 0 violations
+     - pass (clk chains 842 to 844), pass, 1,099 inputs, 0 violations
+   * - timing models against flat timing
+     - 14.4 ps at most
+     - 14.4 ps at most, against ``views/bpe_eco_*``
+   * - memory BIST on the final netlist, activity
+     - 13 of 13 SRAMs, pass
+     - 13 of 13 SRAMs, pass
 
-``make check-failures`` ran whole in the same checkout after both sign-offs,
-with the ECO's cases: CHECK_FAILURES_LINES
+The ``bpe_eco`` invocation took 72 minutes after its views, and printed::
+
+    [bpe_eco] signoff: every check passed on bpe_eco
+
+``make check-failures`` ran whole once in the same checkout after both
+sign-offs (15 minutes). On ``bpe`` all 14 cases failed as they should. On
+``bpe_eco`` 9 of 10 did, and the harness failed the run on the proof case::
+
+    eco_proof: FAIL pin Y of sg13g2_or3_1 is in no Liberty file
+    eco_proof: failed, but not with eco_proof: FAIL the miter output is not zero
+    check-failures: FAIL on bpe_eco ( eco_proof )
+
+The case generator had turned a NOR3 into an OR3 without renaming its output
+pin (Y for X), so the proof refused the netlist for the wrong reason. The
+generator now renames it, and the case alone, run again by hand, fails as it
+should::
+
+    differs: u_sequencer.ev_abandoned/D
+    eco_proof: FAIL the miter output is not zero, 10 outputs differ in simulation
+
+``make check-failures`` was not run whole again after that fix.
 
 What was not run: the ``record`` check compares with ``runs/signoff.csv``, so
 a run with ``--record`` marks it not applicable and writes the file instead.

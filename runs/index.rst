@@ -240,12 +240,12 @@ tree and routing exist.
      - 889,501
      - `release 1.2 ECO <2026-12-25-release12-eco.rst>`_
    * - release 1.2 run, ``bpe_eco``, the APP timeout ECO
-     - ECO_COMMIT
+     - fa7dd7f
      - GDS, whole sign-off
-     - ECO_SETUP
+     - +0.380
      - 0.0
-     - ECO_HOLD
+     - +0.052
      - 0
      - 0
-     - ECO_AREA
+     - 890,477
      - `release 1.2 ECO <2026-12-25-release12-eco.rst>`_

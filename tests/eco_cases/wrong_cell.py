@@ -12,6 +12,9 @@ match = pattern.search(text)
 if match is None:
     print(f"wrong_cell: {source} has no nor3 cell of the patch")
     sys.exit(1)
-text = text[:match.start()] + "sg13g2_or3_1" + match.group(1) + text[match.end():]
+# the OR3 drives X where the NOR3 drives Y
+end = text.index(";", match.end())
+cell = text[match.end():end].replace(".Y(", ".X(")
+text = text[:match.start()] + "sg13g2_or3_1" + match.group(1) + cell + text[end:]
 open(target, "w").write(text)
 print(f"wrong_cell: {match.group(1).strip()} is an OR3 in {target}")
