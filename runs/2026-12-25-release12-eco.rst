@@ -351,8 +351,8 @@ The ``bpe_eco`` invocation took 72 minutes after its views, and printed::
     [bpe_eco] signoff: every check passed on bpe_eco
 
 ``make check-failures`` ran whole once in the same checkout after both
-sign-offs (15 minutes). On ``bpe`` all 14 cases failed as they should. On
-``bpe_eco`` 9 of 10 did, and the harness failed the run on the proof case::
+sign-offs (15 minutes). On ``bpe`` all 13 cases failed as they should. On
+``bpe_eco`` 8 of 9 did, and the harness failed the run on the proof case::
 
     eco_proof: FAIL pin Y of sg13g2_or3_1 is in no Liberty file
     eco_proof: failed, but not with eco_proof: FAIL the miter output is not zero
