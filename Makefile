@@ -172,10 +172,9 @@ unit-picture:
 clock-picture:
 	$(PYTHON_EXE) scripts/clock_picture.py $(ODB) build/clock_picture.png
 
-# Added cells, rerouted nets and removed cells of the ECO on its database, from the list of their names
+# Added cells, rerouted nets and removed cells of an ECO on its database, from the list of their names
 # (LIST=). The removed cells' sites are drawn when the database before the ECO is given (BEFORE=).
-LIST ?= build/eco/flow/eco_changes.json
-eco-picture: ODB = build/eco/flow/6_final.odb
+LIST ?= build/eco_changes.json
 eco-picture:
 	$(PYTHON_EXE) scripts/eco_picture.py $(ODB) $(LIST) build/eco_picture.png $(BEFORE)
 
@@ -214,10 +213,9 @@ picture-failures:
 
 # checks run on every landing
 ci:
-	$(MAKE) --no-print-directory eco-sources && python3 -m pytest -q tests/model tests/cases_test.py tests/netlist_checks_test.py tests/antenna_check_test.py tests/model_check_test.py tests/model_derates_test.py tests/eco_model_test.py tests/eco_netlist_test.py
+	python3 -m pytest -q tests/model tests/cases_test.py tests/netlist_checks_test.py tests/antenna_check_test.py tests/model_check_test.py tests/model_derates_test.py tests/eco_netlist_test.py
 	tests/unit/latency_run.sh
 	signoff run signoff/bpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-	signoff run signoff/bpe_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory early
 
@@ -225,7 +223,6 @@ clean:
 	rm -rf $(BUILD)
 include scripts/checks.mk
 include scripts/views.mk
-include scripts/eco.mk
 
 # run a Tcl script in openroad with the flow's settings, for a look at a stage's database
 tcl:

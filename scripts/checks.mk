@@ -1,37 +1,11 @@
 # Own sign-off checks on the layout
 
-# Each target below works on one configuration: bpe (release 1.1), or bpe_eco, the ECO's database with
-# its patched design description and bench. make signoff runs both.
-CONFIG ?= bpe
-SIGNOFF_CONFIGS ?= bpe bpe_eco
-ifeq ($(filter $(CONFIG),bpe bpe_eco),)
-$(error CONFIG=$(CONFIG) is none of bpe and bpe_eco)
-endif
-ifneq ($(filter-out bpe bpe_eco,$(SIGNOFF_CONFIGS))$(if $(strip $(SIGNOFF_CONFIGS)),,none),)
-$(error SIGNOFF_CONFIGS=$(SIGNOFF_CONFIGS) must list bpe, bpe_eco or both)
-endif
-
-# where each configuration's files are
-FINAL_DIR_bpe := $(BUILD)
-FINAL_DIR_bpe_eco := build/eco/flow
-DESIGN_JSON_bpe := design.json
-DESIGN_JSON_bpe_eco := build/eco/src/design.json
-SIGNOFF_OUT_bpe := build/signoff
-SIGNOFF_OUT_bpe_eco := build/eco/signoff
-CHECKS_OUT_bpe := build/checks
-CHECKS_OUT_bpe_eco := build/eco/checks
-POWER_WORK_bpe := build/power
-POWER_WORK_bpe_eco := build/eco/power
-FINAL_TARGET_bpe := final
-FINAL_TARGET_bpe_eco := eco-final
-VIEWS_TARGET_bpe := views
-VIEWS_TARGET_bpe_eco := eco-views
-
-FINAL_DIR := $(FINAL_DIR_$(CONFIG))
-DESIGN_JSON := $(DESIGN_JSON_$(CONFIG))
-SIGNOFF_OUT := $(SIGNOFF_OUT_$(CONFIG))
-CHECKS_OUT := $(CHECKS_OUT_$(CONFIG))
-POWER_WORK := $(POWER_WORK_$(CONFIG))
+CONFIG := bpe
+FINAL_DIR := $(BUILD)
+DESIGN_JSON := design.json
+SIGNOFF_OUT := build/signoff
+CHECKS_OUT := build/checks
+POWER_WORK := build/power
 FINAL_ODB := $(FINAL_DIR)/6_final.odb
 FINAL_NETLIST := $(FINAL_DIR)/6_final.v
 FINAL_DEF := $(FINAL_DIR)/6_final.def
@@ -44,7 +18,6 @@ OWN_CHECKS := skew utilization power ir-maps scan-shift reset-x sram-observe ant
 MODEL_OUT := $(CHECKS_OUT)/model
 MODELS = --model slow=views/$(CONFIG)_$(SLOW).lib --model fast=views/$(CONFIG)_$(FAST).lib
 SIGNOFF_TARGETS := $(OWN_CHECKS:%=check-%) bist-final activity
-SIGNOFF_RESULTS := $(foreach config,$(SIGNOFF_CONFIGS),$(config):$(CHECKS_OUT_$(config))/signoff_results.txt)
 
 .PHONY: signoff signoff-config $(OWN_CHECKS:%=check-%) check-failures check-failures-config
 .PHONY: check-model-failure clock-power
@@ -110,43 +83,19 @@ check-model:
 check-model-failure:
 	$(CHECK_ENV) SLOW_MODEL=views/$(CONFIG)_$(SLOW).lib scripts/check_model_failure.sh $(CHECKS_OUT)
 
-# Build both databases and both sets of views, then run signoff and every check on each
-# configuration, side by side, and fail at the end if any failed. The checks read the flow's final
-# files and signoff's parasitics, so the flows run once, here. The views come before signoff, which
-# compares the committed ones with them. A configuration's checks start once its own signoff run ends,
-# each even when an earlier one failed.
-signoff: $(foreach config,$(SIGNOFF_CONFIGS),$(FINAL_TARGET_$(config)))
-	@$(MAKE) --no-print-directory $(foreach config,$(SIGNOFF_CONFIGS),$(VIEWS_TARGET_$(config)))
+# Build the database and the views, then run signoff and every own check, and fail at the end if any
+# failed. The checks read the flow's final files and signoff's parasitics, so the flow runs once, here.
+# The views come before signoff, which compares the committed ones with them. Each check runs even when
+# an earlier one failed.
+signoff: final
+	@$(MAKE) --no-print-directory views
 	@start=$$(date +%s); \
-	rm -f $(foreach entry,$(SIGNOFF_RESULTS),$(lastword $(subst :, ,$(entry)))); \
-	pids=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(MAKE) --no-print-directory signoff-config CONFIG=$$config 2>&1 | sed -u "s/^/[$$config] /" & \
-	  pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || true; done; \
-	echo; \
-	echo "signoff summary ($$(( ($$(date +%s) - start) / 60 )) min after the views)"; \
-	for entry in $(SIGNOFF_RESULTS); do \
-	  verdict=$$(sed -n 's/^verdict //p' $${entry#*:} 2>/dev/null); \
-	  echo "  $${entry%%:*} signoff run: $${verdict:-no verdict}"; \
-	done; \
-	failed=""; \
-	printf '  %-14s' check; printf ' %-8s' $(SIGNOFF_CONFIGS); echo; \
-	for check in inputs signoff $(SIGNOFF_TARGETS:check-%=%); do \
-	  printf '  %-14s' $$check; \
-	  for entry in $(SIGNOFF_RESULTS); do \
-	    result=$$(awk -v check=$$check '$$1 == check {print $$2}' $${entry#*:} 2>/dev/null); \
-	    [ "$$result" = PASS ] || failed="$$failed $${entry%%:*}:$$check"; \
-	    printf ' %-8s' $${result:-none}; \
-	  done; \
-	  echo; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL ($$failed )"; exit 1; fi; \
-	echo "signoff: every check passed on $(SIGNOFF_CONFIGS)"
+	status=0; \
+	$(MAKE) --no-print-directory signoff-config || status=1; \
+	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) min after the views"; \
+	exit $$status
 
-# signoff and every check on one configuration (CONFIG), with a result line for each in the
-# configuration's checks folder
+# signoff and every own check, with a result line for each in the checks folder
 signoff-config:
 	@mkdir -p $(CHECKS_OUT)
 	@results=$(CHECKS_OUT)/signoff_results.txt; \
@@ -179,15 +128,8 @@ signoff-config:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL on $(CONFIG) ($$failed )"; exit 1; fi; \
 	echo "signoff: every check passed on $(CONFIG)"
 
-# Show that each own check fails on a bad input or a limit that no layout meets, in each configuration.
-check-failures:
-	@failed=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  echo "check-failures: $$config"; \
-	  $(MAKE) --no-print-directory check-failures-config CONFIG=$$config || failed="$$failed $$config"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "check-failures: FAIL in$$failed"; exit 1; fi; \
-	echo "check-failures: every own check failed on its bad input in $(SIGNOFF_CONFIGS)"
+# Show that each own check fails on a bad input or a limit that no layout meets.
+check-failures: check-failures-config
 
 # A case passes only when the check fails for the reason that the case gives, so that a missing
 # input does not pass for a bad one, nor a bad input that could not be written. The cases that draw
@@ -228,7 +170,6 @@ check-failures-config:
 	expect_failure ir_maps_tap 'ir_maps: FAIL, pins that feed no grid' \
 	  env $(CHECK_ENV) ODB=$(CHECKS_OUT)/stray_pin.odb ACTIVITY=$(POWER_WORK)/power_virus.saif \
 	  $(PYTHON_EXE) scripts/ir_maps.py $(CHECKS_OUT)/ir_maps_stray_pin; \
-	if [ $(CONFIG) = bpe ]; then \
 	  $(PYTHON_EXE) tests/cases/antenna_long_wire.py $(CHECKS_OUT)/antenna_long_wire.gds > $(CHECKS_OUT)/antenna_long_wire.log || true; \
 	  expect_failure antenna_strict 'check_antenna_strict: FAIL, 14 violations' \
 	    scripts/check_antenna_strict.sh $(CHECKS_OUT)/antenna_long_wire.gds $(CHECKS_OUT)/antenna_long_wire antenna_case; \
@@ -242,17 +183,6 @@ check-failures-config:
 	    expect_failure port_route_$$case 'check_port_route: FAIL, .*port clk' \
 	      $(PYTHON_EXE) scripts/check_port_route.py $(CHECKS_OUT)/port_route_$$case.def clk; \
 	  done; \
-	fi; \
-	if [ $(CONFIG) = bpe_eco ]; then \
-	  $(PYTHON_EXE) tests/eco_cases/wrong_cell.py $(ECO_NETLIST)/eco_netlist.v $(CHECKS_OUT)/eco_wrong_cell.v || true; \
-	  expect_failure eco_proof 'eco_proof: FAIL the miter output is not zero' \
-	    python3 scripts/eco_proof.py --gold $(ECO_NEW_NETLIST) --gate $(CHECKS_OUT)/eco_wrong_cell.v \
-	    --work $(CHECKS_OUT)/eco_wrong_cell_proof; \
-	  rm -rf $(CHECKS_OUT)/eco_offset && mkdir -p $(CHECKS_OUT)/eco_offset && cp eco/*.patch $(CHECKS_OUT)/eco_offset/; \
-	  sed -i '0,/^@@ -\([0-9]*\),/s//@@ -1\1,/' $(CHECKS_OUT)/eco_offset/rtl.patch; \
-	  expect_failure eco_sources 'eco_sources: FAIL, .*rtl.patch does not apply cleanly' \
-	    env ECO_PATCH_DIR=$(CHECKS_OUT)/eco_offset PROJECT_ROOT=$(PROJECT_ROOT) scripts/eco_sources.sh $(CHECKS_OUT)/eco_offset_src; \
-	fi; \
 	if $(CHECK_ENV) SLOW_MODEL=views/$(CONFIG)_$(SLOW).lib scripts/check_model_failure.sh $(CHECKS_OUT) \
 	    > $(CHECKS_OUT)/model_failure.log 2>&1; then \
 	  tail -2 $(CHECKS_OUT)/model_failure.log; \

@@ -1,14 +1,6 @@
 # Hand-off views, switching activity and memory BIST on the final netlist
 
-# The configuration's views keep the names of bpe in their folder. Those of bpe_eco are committed as
-# views/bpe_eco*, which signoff/bpe_eco.toml compares with build/eco/views.
-VIEWS_bpe := build/views
-VIEWS_bpe_eco := build/eco/views
-ACTIVITY_bpe := build/activity
-ACTIVITY_bpe_eco := build/eco/activity
-BIST_OUT_bpe := build/bist
-BIST_OUT_bpe_eco := build/eco/bist
-VIEWS := $(VIEWS_$(CONFIG))
+VIEWS := build/views
 VIEWS_THREADS := 2
 VIEWS_ENV := BUILD=$(FINAL_DIR) VIEWS_THREADS=$(VIEWS_THREADS) ODB=$(FINAL_ODB)
 VIEWS_OPENROAD := timeout 1800 openroad -no_init -exit -threads $(VIEWS_THREADS)
@@ -16,10 +8,10 @@ SLOW := slow_1p08V_125C
 FAST := fast_1p32V_m40C
 TYPICAL := typ_1p20V_25C
 COMMITTED_VIEWS := bpe.lef bpe_$(SLOW).lib bpe_$(FAST).lib
-ACTIVITY := $(ACTIVITY_$(CONFIG))
-BIST_OUT := $(BIST_OUT_$(CONFIG))
+ACTIVITY := build/activity
+BIST_OUT := build/bist
 
-.PHONY: views views-commit views-failures activity bist-final bist-final-failure eco-views eco-views-commit
+.PHONY: views views-commit views-failures activity bist-final bist-final-failure
 
 views: $(VIEWS)/bpe.gds $(VIEWS)/bpe.v $(VIEWS)/bpe.lef $(VIEWS)/bpe_$(SLOW).lib $(VIEWS)/bpe_$(FAST).lib \
   $(VIEWS)/bpe_$(SLOW).spef $(VIEWS)/bpe_$(FAST).spef $(VIEWS)/bpe_func.sdc $(VIEWS)/bpe_shift.sdc $(VIEWS)/bpe_bist.sdc
@@ -83,14 +75,10 @@ $(VIEWS)/bpe_%.lib: $(VIEWS)/bpe_%.spef $(VIEWS)/bpe_%.model.sdc scripts/views_m
 	  || { tail -5 $(VIEWS)/model_$*.log; exit 1; }
 	$(PYTHON_EXE) scripts/model_derates.py $@.raw $(VIEWS)/bpe_$*.corrections $@
 
-# Copy the abstract and the models into views/ for a commit, under the configuration's name.
+# Copy the abstract and the models into views/ for a commit.
 views-commit: views
 	@mkdir -p views
 	for view in $(COMMITTED_VIEWS); do cp $(VIEWS)/$$view views/$(CONFIG)$${view#bpe}; done
-
-# the same two for the ECO's database
-eco-views eco-views-commit:
-	@$(MAKE) --no-print-directory $(@:eco-%=%) CONFIG=bpe_eco
 
 # Show that the abstract check fails on a pin moved off its edge and on a missing obstruction.
 views-failures: $(VIEWS)/bpe.lef

@@ -1,26 +1,13 @@
-"""APP_TIMEOUT in the patched reference model"""
-
-import importlib.util
-import os
-from pathlib import Path
+"""APP_TIMEOUT in the reference model"""
 
 import pytest
 
-ROOT = Path(__file__).resolve().parents[1]
-ECO_SOURCES = Path(os.environ.get("ECO_SRC", ROOT / "build" / "eco" / "src"))
+from model import bpe_model
 
 
 @pytest.fixture(scope="module")
 def model():
-    # load the patched copy under its own name, apart from the frozen model package
-    path = ECO_SOURCES / "model" / "bpe_model.py"
-    if not path.is_file():
-        pytest.fail(f"{path} is missing: run make eco-sources first")
-    spec = importlib.util.spec_from_file_location("eco_bpe_model", path)
-    module = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(module)
-    print(f"eco_model: model from {path}")
-    return module
+    return bpe_model
 
 
 def test_reset_value(model):
