@@ -550,7 +550,7 @@ net route case with ``bpe``).
        and output port of the patched database equal to the patched
        synthesis, with ``scan_en`` low, matching state elements by name
      - the patched netlist with one NOR3 of the patch turned into an OR3
-       (``tests/eco_cases/wrong_cell.py``)
+       (``tests/cases/wrong_cell.py``)
    * - ``scripts/check_net_route.py``
      - the routed wires and vias of a net join all of its pins, on the DEF and
        the cells' LEF; ``eco/route.tcl`` runs it on every wide-rule net
@@ -563,3 +563,17 @@ inside its shape. It handles the orientations N, S, FN and FS and only
 rectangular pin shapes. It found the trunk net in two pieces on the first
 routed ECO database of the release 1.2 run, and passes on the release 1.1
 database.
+
+The netlist-patch scripts are kept as the tools for the next functional ECO.
+``scripts/eco_dump.py`` writes the instances, ports and nets of a database as
+JSON, ``scripts/eco_netlist.py`` plans the new cells, flops and reconnections
+from the old and new synthesis netlists and that dump, ``scripts/eco_apply.py``
+applies the plan to the database, places the new cells and removes the ones
+left driving nothing, ``scripts/eco_verilog.tcl`` writes the patched netlist,
+and ``scripts/eco_proof.py`` proves it equal to the new synthesis netlist.
+``make ci`` runs ``tests/eco_netlist_test.py`` on the planner alone and
+``tests/eco_tools_test.py``, which runs the whole chain on a placed twelve-cell
+database that it builds from the kit's LEF files and requires the proof to pass
+on the patch and to fail once ``tests/cases/wrong_cell.py`` has turned its NOR3
+into an OR3. The test also shows the command line and environment variables
+of each step.
