@@ -3,8 +3,11 @@ Timing models against flat timing
 
 The committed models were compared with flat timing of the release database
 by ``make check-model`` at 6b2cfb4. The database was the rebuild of release
-1.0 by ``make final`` (its ``6_final.def`` equals ``runs/release.def`` byte for
-byte), read through links from ``build/flow`` with the flow's
+1.0 by ``make final`` (its ``6_final.def`` equals the routed DEF of the release
+1.0 run byte for byte, SHA-256
+``27a64b40a45a677eb10d39236d7b7eb21ddc0cd6a091c09b7f4d5ce5e2028096``; that
+62 MB DEF was kept in the repository until release 1.3, which removed it because
+routed databases stay out of the repository), read through links from ``build/flow`` with the flow's
 ``6_final_slow.spef`` and ``6_final_fast.spef``. Models rebuilt from it by
 ``make build/views/bpe_slow_1p08V_125C.lib build/views/bpe_fast_1p32V_m40C.lib``
 equal the committed ones byte for byte. Every session ran on two threads::
