@@ -23,7 +23,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 COMMON := flow/config.mk flow/load.tcl constraints/flow.sdc constraints/interfaces.sdc
 
-.PHONY: synth floorplan place cts route final check early picture unit-picture clock-picture eco-picture picture-failures ci clean
+.PHONY: census synth floorplan place cts route final check early picture unit-picture clock-picture eco-picture picture-failures ci clean
 .PHONY: do-synth do-floorplan do-macros do-pins do-scan do-pdn do-place do-timing
 .PHONY: do-stitch do-tree do-repair do-report do-global_route do-detail_route do-eco do-antenna_probe do-antenna_eco do-final do-final_timing do-gds
 
@@ -210,6 +210,25 @@ picture-failures:
 	done; \
 	if [ -n "$$failed" ]; then echo "picture-failures: FAIL ($$failed )"; exit 1; fi; \
 	echo "picture-failures: every picture refused every bad input"
+
+# Census of the load conditions before any new gate: every flip-flop of the synthesized RTL by its enable,
+# the enable's duty in the workload and the power virus, and the clock power that a gate would save on a
+# routed database of the previous release (CENSUS_ODB with its typical SPEF, CENSUS_SPEF).
+CENSUS := build/census
+CENSUS_ODB ?= $(BUILD)/6_final.odb
+CENSUS_SPEF ?= build/views/bpe_typ_1p20V_25C.spef
+CENSUS_RECORD ?= $(CENSUS)/census.rst
+census: synth
+	@mkdir -p $(CENSUS)
+	python3 scripts/census/groups.py --rtlil $(ORFS_RESULTS)/1_1_yosys_canonicalize.rtlil \
+	  --work $(CENSUS)/work --out $(CENSUS)/groups.json 2>&1 | tee $(CENSUS)/groups.log
+	scripts/census/duty.sh $(CENSUS)/work/probes.v $(CENSUS)/duty 2>&1 | tee $(CENSUS)/duty.log
+	CENSUS_ODB=$(CENSUS_ODB) CENSUS_SPEF=$(CENSUS_SPEF) CENSUS_POWER=$(CENSUS)/power.json \
+	  openroad -no_init -exit -threads 2 scripts/census/power.tcl 2>&1 | tee $(CENSUS)/power.log
+	python3 scripts/census/table.py --groups $(CENSUS)/groups.json --power $(CENSUS)/power.json \
+	  --workload $(CENSUS)/duty/workload.saif --virus $(CENSUS)/duty/power_virus.saif \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --out $(CENSUS)/census.json --rst $(CENSUS_RECORD) 2>&1 | tee $(CENSUS)/table.log
 
 # checks run on every landing
 ci:

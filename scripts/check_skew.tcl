@@ -145,6 +145,31 @@ foreach clock [get_clocks *] {
   }
 }
 
+# Report the clock gates apart from the sinks: the arrival at each gate's clock pin and the setup slack of
+# its enable. Neither counts in the skew.
+set gate_rows {}
+foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp*" *] {
+  set name [get_full_name $cell]
+  set time [get_property [get_pins $name/CLK] arrival_max_rise]
+  set slack [get_property [get_pins $name/GATE] slack_max]
+  lappend gate_rows [list $name $time $slack]
+}
+puts "Clock gates: [llength $gate_rows]"
+set unchecked {}
+foreach row [lsort -real -index 2 [lmap row $gate_rows {
+    expr {[string is double -strict [lindex $row 2]] ? $row : [list [lindex $row 0] [lindex $row 1] 1e9]}}]] {
+  lassign $row name time slack
+  if {$slack == 1e9} {
+    lappend unchecked $name
+    continue
+  }
+  puts [format "  %-50s clock %s ns  enable slack %.3f ns" $name \
+    [expr {[string is double -strict $time] ? [format %.3f $time] : "none"}] $slack]
+}
+if {[llength $unchecked]} {
+  puts "  enables with no setup check in $mode mode: [join $unchecked {, }]"
+}
+
 # Every sink and every SRAM clock pin must have an arrival.
 foreach pin $sram_pins {
   if {[llength [get_property $pin clocks]] == 0} {

@@ -99,3 +99,17 @@ built = "build/views/bpe_slow_1p08V_125C.lib"
 [[rebuilt]]
 committed = "views/bpe_fast_1p32V_m40C.lib"
 built = "build/views/bpe_fast_1p32V_m40C.lib"
+
+# Release 1.3 targets: the power virus at the typical corner, and setup and hold over every mode and
+# corner, the clock gates' enable checks included
+[[goal]]
+figure = "power_mw"
+max = 70
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.30
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.04
