@@ -180,6 +180,7 @@ module control_tb;
   bpe_sequencer u_sequencer (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .llr_shift          (llr_shift),
     .bist_busy          (bist_busy),
     .claim              (claim),
@@ -296,6 +297,7 @@ module control_tb;
   bpe_llr_out u_llr_out (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .beat_valid        (beat_valid),
     .beat_user         (beat_user),
     .beat_first        (beat_first),
