@@ -11,7 +11,8 @@ echo "csr_run: building in $work"
 mkdir -p "$work"
 verilator --binary --timing --sched-zero-delay -j 4 --assert --timescale 1ns/1ps --top-module csr_tb \
   -Mdir "$work" -o csr_tb \
-  "$rtl/bpe_sync.sv" "$rtl/bpe_reset_sync.sv" "$rtl/bpe_csr_port.sv" \
+  "$rtl/bpe_sync.sv" "$rtl/bpe_reset_sync.sv" "$rtl/bpe_clock_gate.sv" "$rtl/bpe_csr_port.sv" \
+  "$root/tests/unit/bist_clock_gate_cell.sv" \
   "$root/tests/unit/csr_tb.sv" > "$work/build.log" 2>&1 || {
   cat "$work/build.log"
   echo "FAIL: csr_tb did not build"

@@ -7,6 +7,7 @@ module csr_tb;
   logic        rst_n = 1'b0;
   logic        csr_rst_n = 1'b0;
   logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
   logic        core_rst_n;
   logic        csr_side_rst_n;
   logic        handshake_rst_n;

@@ -10,11 +10,13 @@ status=0
 # lint each unit with every warning on
 echo "regs_lint: verilator bpe_regs"
 verilator --lint-only -Wall --top-module bpe_regs "$unit/regs_lint.vlt" \
-  "$rtl/bpe_pkg.sv" "$rtl/bpe_report_queue.sv" "$rtl/bpe_regs.sv" || status=1
+  "$rtl/bpe_pkg.sv" "$rtl/bpe_clock_gate.sv" "$rtl/bpe_report_queue.sv" "$rtl/bpe_regs.sv" \
+  "$unit/bist_clock_gate_cell.sv" || status=1
 
 echo "regs_lint: verilator bpe_csr_port"
 verilator --lint-only -Wall --top-module bpe_csr_port \
-  "$rtl/bpe_sync.sv" "$rtl/bpe_csr_port.sv" || status=1
+  "$rtl/bpe_sync.sv" "$rtl/bpe_clock_gate.sv" "$rtl/bpe_csr_port.sv" \
+  "$unit/bist_clock_gate_cell.sv" || status=1
 
 echo "regs_lint: verilator bpe_bist"
 verilator --lint-only -Wall --top-module bpe_bist "$unit/regs_lint.vlt" \

@@ -11,7 +11,8 @@ echo "regs_run: building in $work"
 mkdir -p "$work"
 verilator --binary --timing -j 4 --assert --timescale 1ns/1ps --top-module regs_tb \
   -Mdir "$work" -o regs_tb \
-  "$rtl/bpe_pkg.sv" "$rtl/bpe_report_queue.sv" "$rtl/bpe_regs.sv" \
+  "$rtl/bpe_pkg.sv" "$rtl/bpe_clock_gate.sv" "$rtl/bpe_report_queue.sv" "$rtl/bpe_regs.sv" \
+  "$root/tests/unit/bist_clock_gate_cell.sv" \
   "$root/tests/unit/regs_tb.sv" > "$work/build.log" 2>&1 || {
   cat "$work/build.log"
   echo "FAIL: regs_tb did not build"

@@ -19,6 +19,7 @@ module regs_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic        access = 1'b0;
   logic        access_we = 1'b0;
   logic [7:0]  access_addr = '0;
@@ -28,6 +29,7 @@ module regs_tb;
   logic [2:0]  half_window;
   logic [2:0]  passes;
   logic [3:0]  llr_shift;
+  logic [4:0]  app_timeout;
   logic        ev_runt = 1'b0;
   logic        ev_overrun = 1'b0;
   logic        ev_unmatched = 1'b0;
