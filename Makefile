@@ -223,6 +223,7 @@ clean:
 	rm -rf $(BUILD)
 include scripts/checks.mk
 include scripts/views.mk
+include scripts/lockstep.mk
 
 # run a Tcl script in openroad with the flow's settings, for a look at a stage's database
 tcl:

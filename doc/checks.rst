@@ -563,3 +563,135 @@ inside its shape. It handles the orientations N, S, FN and FS and only
 rectangular pin shapes. It found the trunk net in two pieces on the first
 routed ECO database of the release 1.2 run, and passes on the release 1.1
 database.
+
+Lockstep comparison with a reference RTL
+----------------------------------------
+
+``make lockstep`` simulates the RTL of ``design.json`` beside the RTL of a
+reference commit under the bench, and compares every register of the two
+designs on every cycle of every bench run. Use it for a change that must keep
+the function cycle for cycle, such as clock gates in front of register groups.
+A gate enable that misses one write condition of its group can change a
+register long before any port shows it. The reference is ``LOCKSTEP_REF``, by
+default 5014333, the release 1.2 RTL. The check is not part of ``make ci``,
+because it needs the reference commit in the history of the clone.
+
+The reference's design description and RTL are read from git into
+``build/lockstep/src``, and the working tree is not touched.
+``scripts/lockstep.py`` then lists the registers of both designs with Yosys
+(``read_slang``, ``proc``, ``flatten`` and ``memory_collect``, without
+optimization). A flip-flop or latch is named by the RTL signal at its output,
+and an array that Yosys keeps as a memory with a clocked write port counts as
+one register of all its words. The script fails, and names the register, when
+one design has a register that the other lacks or holds it in other bits. It
+also fails when the ports differ. It prefixes the modules of the design with
+``dut_`` and those of the reference with ``ref_``, together with the
+reference's package, so both compile into one simulation. The design keeps
+``bpe_pkg``, because the bench reads it. The generated top is named ``bpe``
+(``lockstep_top.sv``), so the locked bench runs unchanged. It drives both
+designs with the bench's inputs, gives the bench the design's outputs, and
+each run must still end with ``BENCH PASS``.
+
+The top compares on every falling edge of ``clk`` and of ``csr_clk``, when the
+rising edge before it has settled in both designs, flops behind clock gates
+included. Each sample compares the flip-flop bits of every register, every word
+of every memory and the nine outputs. The first sample with a difference ends
+the run. The bench's clocks (7.5 ns, and 40 ns from 13.3 ns) never have edges at
+the same time. A sample in the time step of the other clock's rising edge cannot
+be ordered against it, so it fails the run (``no comparison possible``). With
+``+period_ns=13.3`` the workload fails this way at 2,673.3 ns.
+
+The SRAM arrays are not compared, because each design has its own 13 macros on
+the kit's behavioural models. A write that differs shows once the word is read
+back into a register. The latches inside the clock gate cells are not
+registers of the RTL either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Compared on the release 1.2 RTL
+     - Registers
+     - Bits
+   * - flip-flop registers (Yosys ``$dff`` and ``$aldff``)
+     - 494
+     - 4,487
+   * - memories (arrays with a clocked write)
+     - 18
+     - 2,954
+   * - all
+     - 512
+     - 7,441
+
+Yosys with ``memory_map`` after the same steps counts the same 7,441 flop bits.
+
+``scripts/lockstep.sh`` builds the simulation with Verilator (``--binary
+--timing``, four threads, C++ at ``-O0``) and keeps it in
+``build/lockstep/obj`` until the content of its sources, its flags or the
+Verilator version changes. It runs the twelve ``plusargs`` entries of
+``design.json`` from the project's root with ``+period_ns=7.5`` last, as
+``signoff`` does, two at a time. A run passes when the bench passes, no
+difference was found, and both clocks were sampled. The target prints a line
+for each run and ends with a summary::
+
+    lockstep: PASS test=limits (69919 samples on clk, 13109 on csr_clk)
+    lockstep: PASS, 12 runs, 512 registers (7441 bits) compared on every cycle against 5014333
+
+A failing run names the register, the time, the clock cycle and both values,
+and up to seven more registers and outputs that differ on the same sample
+follow it. A memory is named with the index of its word::
+
+    lockstep: FAIL test=errors: u_app_in.cooldown differs at 127920.000 ns (cycle 17056, clk low): design 5'h0, reference 5'h10
+    lockstep: FAIL, 1 of 12 runs differ or fail (test=errors), 512 registers (7441 bits) compared against 5014333
+
+The register that differs first is usually the one whose load is wrong, because
+its readers can only differ a cycle later. Each run's log is
+``build/lockstep/runs/N.log``, numbered as in ``design.json`` from 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of ``make lockstep``
+     - Time
+   * - generation (Git, two Yosys reads)
+     - 2 s
+   * - build
+     - about 65 s
+   * - twelve runs, two at a time
+     - about 60 s
+
+Expected lockstep failures
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lockstep-failure`` runs the lockstep on copies of the RTL in
+``build/lockstep_failure``, each with one change made by
+``tests/cases/lockstep_enable.py``. A case of kind ``differs`` passes only when
+the lockstep fails and every register that differs first in a failing run
+belongs to the changed group. The kind ``unmatched`` passes when the lockstep
+refuses the design for lacking a register of the group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Must fail on
+   * - ``cooldown_fill``
+     - ``cooldown`` of ``bpe_app_in`` loads on the last correlated beat only,
+       not at the end of a fill
+     - ``u_app_in.cooldown``
+   * - ``correlation_gate``
+     - the enable of ``u_correlation_gate`` in ``bpe_datapath`` loses
+       ``app_stage[APP_WORD_STAGE+1]``
+     - the products and correlations of either lane
+   * - ``renamed_register``
+     - ``cooldown`` is renamed
+     - ``u_app_in.cooldown``, before any build
+
+``cooldown_fill`` fails in ``test=errors`` alone, at cycle 17,056.
+``correlation_gate`` fails in all twelve runs. Each case builds its own
+simulation, and the target takes about 3.5 minutes. To add a case, add a line
+to ``CASES`` with the file, a pattern that matches exactly once, its
+replacement, the group as a regular expression, and the kind. You can also try
+one without the table::
+
+    python3 tests/cases/lockstep_enable.py --case NAME rtl/FILE.sv 'PATTERN' 'REPLACEMENT' 'GROUP'
