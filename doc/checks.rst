@@ -596,7 +596,11 @@ The reference's design description and RTL are read from git into
 (``read_slang``, ``proc``, ``flatten`` and ``memory_collect``, without
 optimization). A flip-flop or latch is named by the RTL signal at its output,
 and an array that Yosys keeps as a memory with a clocked write port counts as
-one register of all its words. The script fails, and names the register, when
+one register of all its words. A memory of the reference that the design
+holds as a packed array of flip-flops, with the same words, matches it and is
+compared word by word. Queue entries on their own clock gates must be packed,
+because Yosys cannot map a memory whose words are written on different
+clocks. The script fails, and names the register, when
 one design has a register that the other lacks or holds it in other bits. It
 also fails when the ports differ. It prefixes the modules of the design with
 ``dut_`` and those of the reference with ``ref_``, together with the

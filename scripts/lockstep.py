@@ -190,10 +190,21 @@ def compare_lists(design, reference):
             problems.append(f"{path}: the design under test lacks this register of the reference")
         elif path not in reference:
             problems.append(f"{path}: the design under test has this register and the reference does not")
-        elif design[path] != reference[path]:
+        elif design[path] != reference[path] and not packed_words(design[path], reference[path]):
             problems.append(f"{path}: {describe(design[path])} in the design under test, "
                             f"{describe(reference[path])} in the reference")
     return problems
+
+
+def packed_words(design, reference):
+    """A reference memory that the design holds as a packed array of flops, every bit of every word.
+
+    Words written on their own gated clocks must be packed, since Yosys cannot map a memory with
+    several write clocks. The top still compares the array word by word."""
+    if reference["kind"] != "memory" or design["kind"] != "flop" or reference["offset"] != 0:
+        return False
+    bits = reference["width"] * reference["size"]
+    return design["width"] == bits and design["mask"] == (1 << bits) - 1
 
 
 def describe(entry):
