@@ -20,7 +20,18 @@ MODELS = --model slow=views/$(CONFIG)_$(SLOW).lib --model fast=views/$(CONFIG)_$
 SIGNOFF_TARGETS := $(OWN_CHECKS:%=check-%) bist-final activity
 
 .PHONY: signoff signoff-config $(OWN_CHECKS:%=check-%) check-failures check-failures-config
-.PHONY: check-model-failure clock-power
+.PHONY: check-model-failure clock-power place-power
+
+# Power of both workloads on the placed design, with parasitics estimated from placement and an ideal
+# clock, to judge the clock gates before the tree. Only the ratio and the difference between two
+# placements mean something here.
+PLACE_POWER := $(BUILD)/place_power
+place-power: place
+	@mkdir -p $(PLACE_POWER)
+	echo 'read_db $(BUILD)/3_place.odb; write_verilog $(PLACE_POWER)/3_place.v' > $(PLACE_POWER)/netlist.tcl
+	openroad -no_init -exit $(PLACE_POWER)/netlist.tcl > $(PLACE_POWER)/netlist.log 2>&1
+	ODB=$(BUILD)/3_place.odb SPEF=$(PLACE_POWER)/none.spef WORK_DIR=$(PLACE_POWER) DESIGN_JSON=design.json \
+	  scripts/check_power.sh $(PLACE_POWER)/3_place.v 2>&1 | tee $(PLACE_POWER)/power.log
 
 # Run both corners, each in a session of its own, even when the first fails.
 check-skew:
