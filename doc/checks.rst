@@ -625,9 +625,10 @@ registers of the RTL either.
 Yosys with ``memory_map`` after the same steps counts the same 7,441 flop bits.
 
 ``scripts/lockstep.sh`` builds the simulation with Verilator (``--binary
---timing``, four threads, C++ at ``-O0``) and keeps it in
-``build/lockstep/obj`` until the content of its sources, its flags or the
-Verilator version changes. It runs the twelve ``plusargs`` entries of
+--timing``, four threads) and keeps it in ``build/lockstep/obj`` until the
+content of its sources, its flags or the Verilator version changes. The C++ is
+compiled at ``-O0``, because at ``-O1`` the build took 13.4 minutes for runs
+that then took 6 s together. It runs the twelve ``plusargs`` entries of
 ``design.json`` from the project's root with ``+period_ns=7.5`` last, as
 ``signoff`` does, two at a time. A run passes when the bench passes, no
 difference was found, and both clocks were sampled. The target prints a line
@@ -655,9 +656,11 @@ its readers can only differ a cycle later. Each run's log is
    * - generation (Git, two Yosys reads)
      - 2 s
    * - build
-     - about 65 s
+     - 71 s
    * - twelve runs, two at a time
-     - about 60 s
+     - 66 s
+   * - all, from an empty folder / with the simulation kept
+     - 140 s / 74 s
 
 Expected lockstep failures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -688,8 +691,11 @@ refuses the design for lacking a register of the group.
      - ``u_app_in.cooldown``, before any build
 
 ``cooldown_fill`` fails in ``test=errors`` alone, at cycle 17,056.
-``correlation_gate`` fails in all twelve runs. Each case builds its own
-simulation, and the target takes about 3.5 minutes. To add a case, add a line
+``correlation_gate`` fails in all twelve runs, first at cycle 360 of
+``test=test_mode``. A case fails when the lockstep passes, when a run fails on
+the bench alone, or when a register outside the group differs first. Each case
+builds its own simulation and keeps it, so the target takes 195 s from an
+empty folder and 74 s after that. To add a case, add a line
 to ``CASES`` with the file, a pattern that matches exactly once, its
 replacement, the group as a regular expression, and the kind. You can also try
 one without the table::

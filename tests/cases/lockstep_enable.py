@@ -34,11 +34,12 @@ def write_copy(work, name, path, pattern, replacement, kind):
         design = json.load(handle)
     if path not in design["files"]:
         sys.exit(f"lockstep_enable: {name}: {path} is no file of design.json")
+    # keep the case's lockstep folder, whose simulation is reused while the copy stays the same
     folder = os.path.join(work, name)
-    shutil.rmtree(folder, ignore_errors=True)
+    shutil.rmtree(os.path.join(folder, "src"), ignore_errors=True)
     copies = []
     for source in design["files"]:
-        target = os.path.join(folder, source)
+        target = os.path.join(folder, "src", source)
         os.makedirs(os.path.dirname(target), exist_ok=True)
         with open(os.path.join(ROOT, source)) as handle:
             text = handle.read()
@@ -46,7 +47,7 @@ def write_copy(work, name, path, pattern, replacement, kind):
             text, count = re.subn(pattern, replacement, text)
             if count == 0 or (kind == "differs" and count != 1):
                 sys.exit(f"lockstep_enable: {name}: the pattern matches {count} times in {path}")
-            print(f"lockstep_enable: {name}: {count} change in {path}: '{replacement}'")
+            print(f"lockstep_enable: {name}: {count} replaced in {path} by '{replacement}'")
         with open(target, "w") as handle:
             handle.write(text)
         copies.append(os.path.relpath(target, ROOT))
@@ -111,13 +112,13 @@ def run_case(work, ref, case):
     if bench_only:
         print(f"lockstep_enable: {name}: FAIL, runs {', '.join(bench_only)} failed on the bench before any difference")
         return False
-    if failing == 0 or not found:
-        print(f"lockstep_enable: {name}: FAIL, no run named a register of {group}")
-        return False
     if strays:
         print(f"lockstep_enable: {name}: FAIL, registers outside the group differed first: {', '.join(sorted(set(strays)))}")
         return False
-    print(f"lockstep_enable: {name}: pass, {failing} runs failed first on {', '.join(sorted(found))}")
+    if failing == 0 or not found:
+        print(f"lockstep_enable: {name}: FAIL, no run named a register of {group}")
+        return False
+    print(f"lockstep_enable: {name}: pass, {failing} of the runs failed first on {', '.join(sorted(found))}")
     return True
 
 
