@@ -12,5 +12,5 @@ lockstep:
 # Each case drops one write condition from a copy of the RTL and must fail the lockstep on that group.
 lockstep-failure:
 	@mkdir -p build/lockstep_failure
-	python3 tests/cases/lockstep_enable.py --ref $(LOCKSTEP_REF) --work build/lockstep_failure 2>&1 \
+	python3 -u tests/cases/lockstep_enable.py --ref $(LOCKSTEP_REF) --work build/lockstep_failure 2>&1 \
 	  | tee build/lockstep_failure/lockstep_failure.log
