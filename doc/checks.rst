@@ -604,7 +604,9 @@ be ordered against it, so it fails the run (``no comparison possible``). With
 The SRAM arrays are not compared, because each design has its own 13 macros on
 the kit's behavioural models. A write that differs shows once the word is read
 back into a register. The latches inside the clock gate cells are not
-registers of the RTL either.
+registers of the RTL either, and the eight read-only tables of ``bpe_soft_map``
+hold no state. ``build/lockstep/src/registers.txt`` lists every register that
+is compared.
 
 .. list-table::
    :header-rows: 1
