@@ -118,6 +118,11 @@ if [ $selftest -eq 0 ]; then
     design="the RTL"
     check_rtl "$build/rtl" && status=0 || status=1
   fi
+  # Name every gated flip-flop without a reset, which must be written before its first read.
+  if ! python3 "$root/scripts/reset_x_gated.py" "${netlist:-$synthesized}" \
+      "${GATED_LIST:-$root/scripts/reset_x_gated.txt}"; then
+    status=1
+  fi
   if [ $status -eq 0 ]; then
     echo "PASS: reset X, every control output known after reset on $design"
     exit 0

@@ -181,19 +181,22 @@ check-failures-config:
 	expect_failure ir_maps_tap 'ir_maps: FAIL, pins that feed no grid' \
 	  env $(CHECK_ENV) ODB=$(CHECKS_OUT)/stray_pin.odb ACTIVITY=$(POWER_WORK)/power_virus.saif \
 	  $(PYTHON_EXE) scripts/ir_maps.py $(CHECKS_OUT)/ir_maps_stray_pin; \
-	  $(PYTHON_EXE) tests/cases/antenna_long_wire.py $(CHECKS_OUT)/antenna_long_wire.gds > $(CHECKS_OUT)/antenna_long_wire.log || true; \
-	  expect_failure antenna_strict 'check_antenna_strict: FAIL, 14 violations' \
-	    scripts/check_antenna_strict.sh $(CHECKS_OUT)/antenna_long_wire.gds $(CHECKS_OUT)/antenna_long_wire antenna_case; \
-	  expect_failure antenna_sinks 'antenna_sinks: FAIL, gates .* reach none of their candidate pins' \
-	    $(PYTHON_EXE) scripts/antenna_sinks.py $(FINAL_GDS) tests/cases/antenna_sinks_wrong_pin.txt; \
-	  $(PYTHON_EXE) tests/eco_cases/trunk_gap.py $(FINAL_DEF) $(CHECKS_OUT)/trunk_gap.def > /dev/null || true; \
-	  expect_failure net_route 'check_net_route: FAIL, net clock_trunk_0 joins its pins in [0-9]+ pieces' \
-	    $(PYTHON_EXE) scripts/check_net_route.py $(CHECKS_OUT)/trunk_gap.def clock_trunk_0 $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef; \
-	  for case in stub_port stub_via taper; do \
-	    $(PYTHON_EXE) tests/cases/port_route_stub.py $$case $(CHECKS_OUT)/port_route_$$case.def > /dev/null || true; \
-	    expect_failure port_route_$$case 'check_port_route: FAIL, .*port clk' \
-	      $(PYTHON_EXE) scripts/check_port_route.py $(CHECKS_OUT)/port_route_$$case.def clk; \
-	  done; \
+	grep -v '^u_llr_out.entry$$' scripts/reset_x_gated.txt > $(CHECKS_OUT)/reset_x_gated_short.txt; \
+	expect_failure reset_x_gated 'reset_x_gated: FAIL, gated flip-flops without a reset that the list does not name: u_llr_out.entry \(364\)' \
+	  python3 scripts/reset_x_gated.py $(FINAL_NETLIST) $(CHECKS_OUT)/reset_x_gated_short.txt; \
+	$(PYTHON_EXE) tests/cases/antenna_long_wire.py $(CHECKS_OUT)/antenna_long_wire.gds > $(CHECKS_OUT)/antenna_long_wire.log || true; \
+	expect_failure antenna_strict 'check_antenna_strict: FAIL, 14 violations' \
+	  scripts/check_antenna_strict.sh $(CHECKS_OUT)/antenna_long_wire.gds $(CHECKS_OUT)/antenna_long_wire antenna_case; \
+	expect_failure antenna_sinks 'antenna_sinks: FAIL, gates .* reach none of their candidate pins' \
+	  $(PYTHON_EXE) scripts/antenna_sinks.py $(FINAL_GDS) tests/cases/antenna_sinks_wrong_pin.txt; \
+	$(PYTHON_EXE) tests/cases/trunk_gap.py $(FINAL_DEF) $(CHECKS_OUT)/trunk_gap.def > /dev/null || true; \
+	expect_failure net_route 'check_net_route: FAIL, net clock_trunk_0 joins its pins in [0-9]+ pieces' \
+	  $(PYTHON_EXE) scripts/check_net_route.py $(CHECKS_OUT)/trunk_gap.def clock_trunk_0 $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef; \
+	for case in stub_port stub_via taper; do \
+	  $(PYTHON_EXE) tests/cases/port_route_stub.py $$case $(CHECKS_OUT)/port_route_$$case.def > /dev/null || true; \
+	  expect_failure port_route_$$case 'check_port_route: FAIL, .*port clk' \
+	    $(PYTHON_EXE) scripts/check_port_route.py $(CHECKS_OUT)/port_route_$$case.def clk; \
+	done; \
 	if $(CHECK_ENV) SLOW_MODEL=views/$(CONFIG)_$(SLOW).lib scripts/check_model_failure.sh $(CHECKS_OUT) \
 	    > $(CHECKS_OUT)/model_failure.log 2>&1; then \
 	  tail -2 $(CHECKS_OUT)/model_failure.log; \

@@ -24,6 +24,12 @@ CASES = [
      r"assign correlation_enable = \|app_stage\[APP_WORD_STAGE\+1:APP_WORD_STAGE\];",
      "assign correlation_enable = app_stage[APP_WORD_STAGE];",
      r"u_datapath\.g_lane\[[0-9]\]\.u_lane\.(product_[a-z]+|correlation_[xy])", "differs"),
+    ("report_gate", "rtl/bpe_sequencer.sv",
+     r"\.enable    \(report_load\),", ".enable    (result_take),",
+     r"u_sequencer\.report_[a-z_]+", "differs"),
+    ("history_gate", "rtl/bpe_window_sum.sv",
+     r"\.enable    \(step\),", ".enable    (sum_valid),",
+     r"u_datapath\.u_(app|fourth)_window\.(history_[xy]|step_count)", "differs"),
     ("renamed_register", "rtl/bpe_app_in.sv", r"\bcooldown\b", "cool_down", r"u_app_in\.cooldown", "unmatched"),
 ]
 
