@@ -155,18 +155,13 @@ of the power virus against the workload, or where on the die the supply drops.
 Four scripts cover these on the flow's final views and on the parasitics that
 ``signoff`` extracts. Each prints its figures as it runs and exits non-zero on a
 failure or on anything it cannot read. ``make signoff`` builds the final
-databases and views of both configurations, ``bpe`` and the ECO's ``bpe_eco``,
-and runs ``signoff run`` on each side by side (``--out build/signoff`` and
-``build/eco/signoff``). Once a configuration's run ends, every own check runs on
-it, including the scan shift, four-state reset and SRAM observation scripts,
-the stricter antenna deck, ``bist-final`` and ``activity``, even when one fails.
-It ends with a summary of every check in each configuration and fails if any
-check failed. Each check also has a target of its own (``make check-skew``,
-``check-utilization``, ``check-power``, ``check-ir-maps``), with its log in
-``build/checks``. With ``CONFIG=bpe_eco`` a target reads the ECO's database in
-``build/eco/flow``, its design description and bench in ``build/eco/src``, its
-models ``views/bpe_eco_*.lib`` and its sign-off parasitics, and logs to
-``build/eco/checks``.
+database and views of ``bpe``, runs ``signoff run signoff/bpe.toml`` on them
+(``--out build/signoff``), and then runs every own check, including the scan
+shift, four-state reset and SRAM observation scripts, the stricter antenna
+deck, ``bist-final`` and ``activity``, each even when an earlier one failed. It
+ends with a summary of every check and fails if any check failed. Each check
+also has a target of its own (``make check-skew``, ``check-utilization``,
+``check-power``, ``check-ir-maps``), with its log in ``build/checks``.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +208,20 @@ an arrival, or a register clocked on the falling edge, fails the check.
 ::
 
    ODB=build/flow/6_final.odb CORNER=slow openroad -no_init -exit scripts/check_skew.tcl
+
+The script then lists every clock gate apart from the sinks, with the late
+arrival at its ``CLK`` pin and the setup slack at its ``GATE`` pin, worst slack
+first. A gate whose enable has no setup check in the mode is named on a line
+of its own. Neither figure counts in the skew or in the result, since
+``signoff`` judges the enables' setup with every other path. Use the list to
+find a gate that is hung too early or too late on the tree, or whose enable
+comes near failing. On the release 1.2 database, at the slow corner::
+
+   Clock gates: 6
+     u_datapath.u_derotation_gate.u_cell                clock 0.757 ns  enable slack 2.645 ns
+     u_bist.u_clock_gate.u_cell                         clock 1.579 ns  enable slack 3.815 ns
+     ...
+     u_datapath.u_correlation_gate.u_cell               clock 1.218 ns  enable slack 5.504 ns
 
 Utilization
 ~~~~~~~~~~~
@@ -329,8 +338,63 @@ outputs, and gives the same clock group.
      - 0.1%
 
 Of the 1,525 clock cells, 1,236 are ``sg13g2_buf_16``, and they draw 33.78 mW.
-The six clock gates hold 1,191 of the 6,791 flip-flops (17.5%) and none of the
-26 SRAM clock pins.
+On that database the six clock gates held 1,191 of the 6,791 flip-flops (17.5%)
+and none of the 26 SRAM clock pins. In the synthesis of the release 1.3 RTL, 54
+gates hold 3,634 of the 6,796 flip-flops (53.5%), and still none of the SRAM
+clock pins.
+
+Power on the placed design
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make place-power`` runs the power check on the database after global
+placement (``build/flow/3_place.odb``), before the clock tree exists, so that
+you can judge a change of clock gates without building the tree and routing.
+It writes the placed netlist, estimates the parasitics from placement, and runs
+both workloads on that netlist with the power check's bench. With no tree in
+the database, the clock reaches every flip-flop as an ideal clock would. The
+log and activity files go to ``build/flow/place_power``. It prints the same lines as
+``make check-power`` and fails in the same cases. Compare only the ratio of the
+two workloads and the difference between two placements, since the absolute
+figures leave out the tree and the routed wire. ``make signoff`` does not run
+it.
+
+Census of the load conditions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make census`` lists every flip-flop of the synthesized RTL by its load
+condition and works out what a clock gate in front of each condition would
+save. It is the analysis that chose the release 1.3 gates, and you run it
+before gating more groups. It synthesizes the RTL of the working tree and reads
+a routed database of the previous release with its typical parasitics, by
+default ``build/flow/6_final.odb`` and ``build/views/bpe_typ_1p20V_25C.spef``.
+Give another build's files as ``CENSUS_ODB`` and ``CENSUS_SPEF``. The table is
+written to ``CENSUS_RECORD`` (``build/census/census.rst`` by default)::
+
+   make census CENSUS_ODB=<build>/flow/6_final.odb \
+     CENSUS_SPEF=<build>/views/bpe_typ_1p20V_25C.spef
+
+It runs in four steps, with their logs in ``build/census``:
+
+#. ``scripts/census/groups.py`` takes the synthesis up to the enabled
+   flip-flops, before Yosys maps an enable to a multiplexer, groups the
+   flip-flops by clock, enable and polarity, and writes a copy of the design
+   with every enable brought out as a port.
+#. ``scripts/census/duty.sh`` runs that copy under the bench in the workload
+   and the power virus (Verilator), and takes each enable's duty from the SAIF.
+#. ``scripts/census/power.tcl`` reads the routed database with the typical
+   parasitics and gives each flip-flop its share of its leaf driver's power.
+#. ``scripts/census/table.py`` adds the clock pin's power with Q held and the
+   gate's own power from the typical Liberty, works out each condition's
+   saving in both workloads, chooses conditions in order of the power virus
+   saving until 10 mW (``--target-mw``), and writes the table.
+
+Each step stops with a ``FAIL`` line on a missing or empty input, a bench run
+that does not pass, a group whose flip-flops the database lacks, or a Liberty
+cell without the expected power groups. The table step also prints whether
+the workload's saving stays at least the power virus's less the virus's
+present lead (3.07 mW, ``--lead-mw``), and writes ``BELOW`` when it does not,
+but it does not fail on that. The method, its limits and the release 1.3
+result are in the run record "Release 1.3 census of the load conditions".
 
 Expected failures
 ~~~~~~~~~~~~~~~~~
@@ -346,7 +410,9 @@ must report exactly 14 violations, and it runs ``make check-model-failure``
 port-route check on three drawn DEF cases (``tests/cases/port_route_stub.py``:
 a stub at the port, a stub at the via stack, a tapered wire), and the gate
 trace on the final GDS when it is offered only a pin that does not reach the
-gate (``tests/cases/antenna_sinks_wrong_pin.txt``).
+gate (``tests/cases/antenna_sinks_wrong_pin.txt``). The net route check must
+fail on a copy of the final DEF whose trunk net ``clock_trunk_0`` is cut after
+its first wire (``tests/eco_cases/trunk_gap.py``).
 
 Timing models against flat timing
 ---------------------------------
@@ -529,54 +595,49 @@ Five of them are inputs of the SRAMs ``u_bank_0_s1``, ``u_bank_1_s1`` and
 ``u_bank_1_f1``, and one is an input of a flip-flop in ``u_app_in``. Their
 ratios are 200.3, 205.5, 207.0, 209.0, 230.8 and 253.9.
 
-ECO checks
-----------
+Netlist ECO tools
+-----------------
 
-Three scripts guard the release 1.2 ECO before ``signoff`` sees its database.
-Each fails on its case in ``make check-failures`` (``CONFIG=bpe_eco``, and the
-net route case with ``bpe``).
+Release 1.2 was made as a functional ECO on the release 1.1 database. Release
+1.3 carries that change in its RTL, and the netlist-patch scripts are kept as
+the tools for the next functional ECO:
 
 .. list-table::
    :header-rows: 1
 
    * - Script
-     - Passes when
-     - Failing case
-   * - ``scripts/eco_sources.sh``
-     - every patch in ``eco/`` applies to the copies with no offset or fuzz
-     - a copy of the patches whose first RTL hunk names line 162 for 62
+     - Step
+   * - ``scripts/eco_dump.py``
+     - writes the instances, ports and nets of a database as JSON
+   * - ``scripts/eco_netlist.py``
+     - plans the new cells, flip-flops and reconnections from the old and new
+       synthesis netlists and that dump
+   * - ``scripts/eco_apply.py``
+     - applies the plan to the database, places the new cells and removes the
+       cells left driving nothing
+   * - ``scripts/eco_verilog.tcl``
+     - writes the patched netlist
    * - ``scripts/eco_proof.py``
-     - Yosys and ABC prove every register input, clock-gate and SRAM input
-       and output port of the patched database equal to the patched
+     - proves with Yosys and ABC that every register input, clock-gate and
+       SRAM input and output port of the patched netlist equals the new
        synthesis, with ``scan_en`` low, matching state elements by name
-     - the patched netlist with one NOR3 of the patch turned into an OR3
-       (``tests/cases/wrong_cell.py``)
-   * - ``scripts/check_net_route.py``
-     - the routed wires and vias of a net join all of its pins, on the DEF and
-       the cells' LEF; ``eco/route.tcl`` runs it on every wide-rule net
-     - the trunk net ``clock_trunk_0`` cut after its first wire
-       (``tests/eco_cases/trunk_gap.py``)
 
-The net route check joins wires whose ends lie on each other and the two
-layers of each via at its point, and reaches a pin through a wire end or via
-inside its shape. It handles the orientations N, S, FN and FS and only
-rectangular pin shapes. It found the trunk net in two pieces on the first
-routed ECO database of the release 1.2 run, and passes on the release 1.1
-database.
-
-The netlist-patch scripts are kept as the tools for the next functional ECO.
-``scripts/eco_dump.py`` writes the instances, ports and nets of a database as
-JSON, ``scripts/eco_netlist.py`` plans the new cells, flops and reconnections
-from the old and new synthesis netlists and that dump, ``scripts/eco_apply.py``
-applies the plan to the database, places the new cells and removes the ones
-left driving nothing, ``scripts/eco_verilog.tcl`` writes the patched netlist,
-and ``scripts/eco_proof.py`` proves it equal to the new synthesis netlist.
 ``make ci`` runs ``tests/eco_netlist_test.py`` on the planner alone and
-``tests/eco_tools_test.py``, which runs the whole chain on a placed twelve-cell
-database that it builds from the kit's LEF files and requires the proof to pass
-on the patch and to fail once ``tests/cases/wrong_cell.py`` has turned its NOR3
-into an OR3. The test also shows the command line and environment variables
-of each step.
+``tests/eco_tools_test.py``, which runs the whole chain on a placed
+twelve-cell database that it builds from the kit's LEF files. The proof must
+pass on the patch and fail once ``tests/cases/wrong_cell.py`` has turned a
+NOR3 of the patch into an OR3. The test also prints the command line and
+environment variables of each step, so you can follow it for a real ECO.
+
+``scripts/check_net_route.py DEF NET LEF...`` checks that the routed wires and
+vias of a net join all of its pins, on the DEF and the cells' LEF. It joins
+wires whose ends lie on each other and the two layers of each via at its point,
+and reaches a pin through a wire end or via inside its shape. It handles the
+orientations N, S, FN and FS and only rectangular pin shapes. Run it on every
+wide-rule net after an incremental route. In the release 1.2 run it found the
+trunk net in two pieces on the first routed ECO database. It passes on the
+release 1.1 database, and ``make check-failures`` shows it failing on a cut
+trunk.
 
 Lockstep comparison with a reference RTL
 ----------------------------------------
@@ -584,11 +645,11 @@ Lockstep comparison with a reference RTL
 ``make lockstep`` simulates the RTL of ``design.json`` beside the RTL of a
 reference commit under the bench, and compares every register of the two
 designs on every cycle of every bench run. Use it for a change that must keep
-the function cycle for cycle, such as clock gates in front of register groups.
-A gate enable that misses one write condition of its group can change a
-register long before any port shows it. The reference is ``LOCKSTEP_REF``, by
-default 5014333, the release 1.2 RTL. The check is not part of ``make ci``,
-because it needs the reference commit in the history of the clone.
+the function cycle for cycle, such as the release 1.3 clock gates. A gate
+enable that misses one write condition of its group can change a register long
+before any port shows it. The reference is ``LOCKSTEP_REF``, by default
+5014333, the release 1.2 RTL. The check is not part of ``make ci``, because it
+needs the reference commit in the history of the clone.
 
 The reference's design description and RTL are read from git into
 ``build/lockstep/src``, and the working tree is not touched.
@@ -596,19 +657,20 @@ The reference's design description and RTL are read from git into
 (``read_slang``, ``proc``, ``flatten`` and ``memory_collect``, without
 optimization). A flip-flop or latch is named by the RTL signal at its output,
 and an array that Yosys keeps as a memory with a clocked write port counts as
-one register of all its words. A memory of the reference that the design
-holds as a packed array of flip-flops, with the same words, matches it and is
-compared word by word. Queue entries on their own clock gates must be packed,
-because Yosys cannot map a memory whose words are written on different
-clocks. The script fails, and names the register, when
-one design has a register that the other lacks or holds it in other bits. It
-also fails when the ports differ. It prefixes the modules of the design with
-``dut_`` and those of the reference with ``ref_``, together with the
-reference's package, so both compile into one simulation. The design keeps
-``bpe_pkg``, because the bench reads it. The generated top is named ``bpe``
-(``lockstep_top.sv``), so the locked bench runs unchanged. It drives both
-designs with the bench's inputs, gives the bench the design's outputs, and
-each run must still end with ``BENCH PASS``.
+one register of all its words. The release 1.3 queues whose entries sit on
+their own clock gates are packed arrays of flip-flops, since Yosys cannot map a
+memory whose words are written on different clocks. Such an array matches the
+reference's memory when it holds the same words, and is compared word by word.
+The script fails, and names the register, when one design has a register that
+the other lacks or holds it in other bits. It also fails when the ports differ.
+
+The script then prefixes the modules of the design with ``dut_`` and those of
+the reference with ``ref_``, together with the reference's package, so both
+compile into one simulation. The design keeps ``bpe_pkg``, because the bench
+reads it. The generated top is named ``bpe`` (``lockstep_top.sv``), so the
+locked bench runs unchanged. It drives both designs with the bench's inputs,
+gives the bench the design's outputs, and each run must still end with
+``BENCH PASS``.
 
 The top compares on every falling edge of ``clk`` and of ``csr_clk``, when the
 rising edge before it has settled in both designs, flops behind clock gates
@@ -627,13 +689,14 @@ registers of the RTL either.
 .. list-table::
    :header-rows: 1
 
-   * - Compared on the release 1.2 RTL
+   * - Compared, release 1.3 RTL against release 1.2
      - Registers
      - Bits
    * - flip-flop registers (Yosys ``$dff`` and ``$aldff``)
      - 494
      - 4,487
-   * - memories (arrays with a clocked write)
+   * - memories of the reference (arrays with a clocked write), four of them
+       packed arrays in release 1.3
      - 18
      - 2,954
    * - all
@@ -641,6 +704,8 @@ registers of the RTL either.
      - 7,441
 
 Yosys with ``memory_map`` after the same steps counts the same 7,441 flop bits.
+On the release 1.3 RTL (commit 6db8125) all twelve runs passed against 5014333,
+with these counts, in 123 s.
 
 ``scripts/lockstep.sh`` builds the simulation with Verilator (``--binary
 --timing``, four threads, C++ at ``-O0``) and keeps it in

@@ -314,7 +314,10 @@ The plan for release 1.2, which adds the ``APP_TIMEOUT`` register as a
 functional ECO on the release 1.1 database, was read against the release 1.1
 RTL, constraints, flow scripts, sign-off configuration, views and records, and
 against how ``signoff`` judges an ECO. The status column gives the state in the
-release 1.2 run (run record release 1.2 ECO).
+release 1.2 run (run record release 1.2 ECO). The sign-off configuration
+``bpe_eco``, the ``eco/`` scripts and the ``views/bpe_eco*`` files named below
+belong to release 1.2 and are kept in commit f0cabb8. Release 1.3 carries the
+register in its RTL and has none of them.
 
 .. list-table::
    :header-rows: 1
@@ -392,3 +395,66 @@ release 1.2 run (run record release 1.2 ECO).
      - the scan shift check on the ECO's netlist, and the chain lengths in the
        run record
      - closed: ``clk`` chains 838 to 844 flops before, 842 to 844 after
+
+Release 1.3 plan review
+-----------------------
+
+The plan for release 1.3, which folds ``APP_TIMEOUT`` into the RTL and puts
+register groups behind clock gates to bring the power virus to 70 mW, was read
+against the release 1.2 database, its power and clock figures, the kit's
+Liberty and the locked bench. The status column gives the state before the
+release 1.3 run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 20 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - CG-1
+     - serious
+     - The plan's saving of 10 to 15 mW was overstated. A flop-cycle that a
+       gate closes saves at most about 6 uW: 2.8 uW in the clock pin of an
+       ``sg13g2_sdfrbpq_1`` whose Q does not change, and at most 3.3 uW of
+       tree. The ten largest groups closed on every cycle then save at most
+       11.4 mW, and 70 mW needs 8.2 mW.
+     - Before any RTL work, each group's saving is worked out on the release
+       1.2 routed database with the activity of each workload, and groups are
+       gated in order of the power virus saving until 8.2 mW is passed with
+       margin. The 70 mW target stays.
+     - the census run record (Release 1.3 census of the load conditions), and
+       ``signoff`` power on the release 1.3 database
+     - open
+   * - CG-2
+     - minor
+     - A gate left driving eight flops straight sees too slow an edge.
+       ``sg13g2_slgcp_1`` has one drive strength, and 8 x 2.75 fF with about
+       12 fF of wire gives about 0.23 ns of slew at the slow corner, against
+       the leaf target of 0.12 ns.
+     - Every gate drives its flops through a buffered subtree, which the tree
+       builder sizes to the leaf slew like any other.
+     - the own skew check, and ``signoff`` electrical
+     - open
+   * - CG-3
+     - minor
+     - Removing the hold multiplexers of about 1,868 flops (``sg13g2_mux2_1``,
+       18.1 um2 each) takes about 33,900 um2 out, so utilization falls from
+       54.09% to about 52.9% on the kept outline, which the plan did not
+       derive.
+     - The plan derives the area and keeps the outline (design plan,
+       Clocking, Area). A smaller outline is a job of its own.
+     - the own utilization check
+     - open
+   * - CG-4
+     - minor
+     - The bench is locked, so the power virus's lead over the workload
+       (4.6%) can only be kept by the choice of gates. Gates that save more in
+       the virus than in the workload shrink it.
+     - The census gives each group's saving in both workloads, and the chosen
+       set keeps the workload's saving at least the virus's less that lead.
+     - the census run record, and the own power check
+     - open

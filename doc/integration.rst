@@ -7,12 +7,19 @@ page gives what you need to place, power, time and test it in the chip. Port
 behaviour is in the interface specification, and the sizes and margins are
 derived in the design plan.
 
-Figures on this page come from the release run, whose database was built by
-flow commit 057ee51 (RTL as at a626778), and from the views, activity and BIST
-runs made on that database at commit d09ab1b. Those runs are recorded in the
-section "Release database" of "Hand-off views on the freeze and release
+Release 1.3 is the block to integrate. It has the function of release 1.2,
+``APP_TIMEOUT`` included, now in its RTL, and puts more of its register groups
+behind clock gates to save power. What that changes for the chip is in
+the section Release 1.3 below.
+
+The figures on this page were measured on earlier databases until the release
+1.3 run is committed. Most come from the release run, whose database was built
+by flow commit 057ee51 (RTL as at a626778), and from the views, activity and
+BIST runs made on that database at commit d09ab1b. Those runs are recorded in
+the section "Release database" of "Hand-off views on the freeze and release
 databases". The whole sign-off of the release database has its own run record
 ("Release run and whole sign-off"), which gives the static drop, DRC and LVS.
+Figures from the release 1.1 and 1.2 runs say so.
 
 Views
 -----
@@ -51,14 +58,14 @@ layout.
      - ``bpe_func.sdc``, ``bpe_shift.sdc``, ``bpe_bist.sdc``
      - no
 
-Release 1.2 is the same block with the ``APP_TIMEOUT`` register, made as an
-ECO on the release 1.1 database. ``make eco-views`` writes its views into
-``build/eco/views/`` from the ECO's database (``make eco-final``,
-``build/eco/flow/6_final.*``), and its abstract and models are committed as
-``views/bpe_eco.lef``, ``views/bpe_eco_slow_1p08V_125C.lib`` and
-``views/bpe_eco_fast_1p32V_m40C.lib``. Use these for a chip that takes release
-1.2, and the ``views/bpe*`` files without ``_eco`` for release 1.1. What
-changed in them is given in the section Release 1.2 below.
+The committed ``views/bpe.lef`` and ``views/bpe_*.lib`` become release 1.3's
+once its run is committed, and until then they are release 1.1's. Release 1.2
+was made as an ECO on the release 1.1 database, and its abstract and models are
+in commit f0cabb8 as ``views/bpe_eco.lef``, ``views/bpe_eco_slow_1p08V_125C.lib``
+and ``views/bpe_eco_fast_1p32V_m40C.lib`` (for example ``git show
+f0cabb8:views/bpe_eco.lef``). To rebuild an older release, check out its commit
+cleanly beside the locked limits and run ``make signoff``: 79bb567 for release
+1.1, and f0cabb8 for release 1.2, which builds both databases.
 
 The parasitics are the flow's own corner files where it wrote them
 (``6_final_slow.spef`` and ``6_final_fast.spef``). Otherwise ``make views``
@@ -355,8 +362,8 @@ Test
 
 Scan has nine chains: ``scan_in[0]`` and ``scan_out[0]`` carry the chain on
 ``csr_clk`` (52 flops), and indices 1 to 8 the chains on ``clk`` (838 to 844
-flops, 6,739 in all). Shift runs at 25 MHz with ``test_mode`` and ``scan_en`` high.
-``test_mode`` bypasses both reset synchronizers and makes every SRAM
+flops, 6,739 in all, in release 1.1). Shift runs at 25 MHz with ``test_mode``
+and ``scan_en`` high, which opens every clock gate. ``test_mode`` bypasses both reset synchronizers and makes every SRAM
 transparent to scan, since its capture register loads an XOR fold of the
 macro's inputs. Hold ``test_mode`` and ``scan_en`` low in operation.
 
@@ -568,11 +575,11 @@ the return time under the expected traffic and use it as ``L``, since the
 block's own queueing can hold APP beats back (interface specification,
 Watchdog).
 
-The ports, pins, outline and abstract are unchanged (``views/bpe_eco.lef``
-equals ``views/bpe.lef``), as are the clock tree and every release 1.1 cell's
-place. In the timing models, 644 of 1,244 tables moved by more than 1 ps at the
-slow corner and 38 at the fast corner, because the router took up about a
-thousand wires again:
+The ports, pins, outline and abstract are unchanged (release 1.2's
+``views/bpe_eco.lef`` equals release 1.1's ``views/bpe.lef``), as are the clock
+tree and every release 1.1 cell's place. In the timing models, 644 of 1,244
+tables moved by more than 1 ps at the slow corner and 38 at the fast corner,
+because the router took up about a thousand wires again:
 
 * ``scan_out[2]`` clock-to-output grew by 0.59 ns at the slow corner (0.23 ns
   fast), since its chain now ends on a new flop about 800 um from the port,
@@ -584,4 +591,50 @@ thousand wires again:
   (16 fF fast), since its wire was routed again; every other port's moved by
   2 fF or less.
 
-Time the chip again with the ``_eco`` models.
+A chip that takes release 1.2 must be timed with its ``_eco`` models from
+commit f0cabb8.
+
+Release 1.3
+-----------
+
+Release 1.3 behaves as release 1.2 at every port and register, cycle for
+cycle, with ``APP_TIMEOUT`` as given above. Its RTL carries the register, so
+the block is built by the flow from the start and no longer patched. It adds
+48 clock gates to the six of release 1.1. The census estimates that the 47
+groups it chose save 10.22 mW at the typical corner in both workloads (design
+plan, Clocking).
+
+For chip integration:
+
+* The ports, pins, pin order, outline and abstract are the same as in releases
+  1.1 and 1.2. The floorplan and pin scripts are unchanged, and the release 1.3
+  run checks the rebuilt abstract as before.
+* The timing models will be written again from the release 1.3 database,
+  because the clock tree is built again through the new gates and every path
+  is placed and routed afresh. Expect the insertion delay and the
+  clock-to-output arcs to move, and time the chip again with the new
+  ``views/bpe_*.lib`` once they are committed.
+* The power figures on this page will be replaced by those of the release 1.3
+  run. The power virus target is 70 mW at the typical corner, with setup slack
+  of at least +0.30 ns and hold slack of at least +0.04 ns inside the block.
+
+For chip test:
+
+* The 54 gates are ``sg13g2_slgcp_1`` cells, latch-based integrated clock gates
+  whose test enable ``SCE`` is on ``scan_en`` ahead of the latch (Liberty type
+  ``latch_posedge_precontrol``). With ``scan_en`` high every gate is open, so
+  the chains shift as before, nine chains with ``scan_en`` and ``test_mode``
+  high at 25 MHz. The chain lengths come from the release 1.3 stitching.
+* In capture, with ``scan_en`` low, each gate's enable decides whether its
+  flip-flops take the capture edge. Your ATPG must model the gates from their
+  Liberty cell, or the patterns will expect captures that the gated flip-flops
+  do not make.
+* The flip-flops of the queues that are written one entry at a time are packed
+  arrays now, which renames them in the netlist: the report queue
+  (``u_regs.u_report_queue.entries``), the LLR queue (``u_llr_out.entry``) and
+  the phase port queue (``u_datapath.u_port.entry_address`` and
+  ``entry_value``). For example bit 10 of report queue entry 1,
+  ``entries[1][10]``, becomes ``entries[61]``. Update any script or pattern
+  that names them.
+* Memory BIST is unchanged, with the same procedure, March and cycle count as
+  given in the section Test.

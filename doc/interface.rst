@@ -129,6 +129,17 @@ Every stream port is registered at the block's edge. ``clk`` is 133 MHz
      -
      - scan chains (eight on ``clk``, one on ``csr_clk``)
 
+Scan and clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Register groups are clock-gated inside the block to save power, with 54 gates
+from release 1.3. A gate is open in every cycle in which one of its registers
+can change, so nothing changes at any port or register, cycle for cycle,
+against release 1.2. Every gate's test enable is ``scan_en``, so with
+``scan_en`` high every gate is open and the chains shift on every clock edge.
+With ``scan_en`` low, in capture and during memory BIST, each gate follows its
+enable as in operation.
+
 Stream formats
 --------------
 

@@ -287,10 +287,165 @@ and every path between them is bounded by ``set_max_delay`` with the hold check
 removed, each with its reason in the constraints. The SRAM clock pins
 (``A_CLK`` and ``A_BIST_CLK``) must be balanced with the flip-flops in the clock
 tree, because the SRAMs' input hold is 0.85 to 0.91 ns at the slow corner, and
-every macro input is driven straight from a flip-flop. Six clock gates
-(``sg13g2_slgcp_1``, test enable on ``scan_en``) stop the derotation,
-correlation and fourth-power datapaths, the two input capture registers and the
-BIST controller when idle.
+every macro input is driven straight from a flip-flop.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ``sg13g2_slgcp_1`` inside ``bpe_clock_gate``, with its
+test enable (``SCE``) on ``scan_en``, so every gate is open in scan shift. In
+capture and in BIST the enables decide, as in operation. Release 1.1 has six
+gates, which stop the derotation, correlation and fourth-power datapaths, the
+two input capture registers and the BIST controller when idle. They hold 1,191
+flip-flops.
+
+Release 1.3 adds 48 gates in front of the register groups that save the most
+clock power, because the power virus must come down from 78.2 mW in release
+1.2 to 70 mW at the typical corner, 8.2 mW less. The groups were chosen by a census of every load
+condition of the release 1.2 RTL. Each condition's saving was worked out on the
+release 1.2 routed database with the enable's duty in both workloads, and the
+conditions were taken in order of their power virus saving until the sum passed
+10 mW (run record "Release 1.3 census of the load conditions", section Method).
+The 47 chosen conditions hold 2,407 flip-flops and save an estimated 10.22 mW
+in the power virus and 10.22 mW in the workload, so the virus keeps its lead
+over the workload (design review, Release 1.3 plan review, CG-1 and CG-4).
+Each gate's enable is the write condition of its group, taken unchanged from
+the release 1.2 RTL, and the group's flip-flops load on every edge of the
+gated clock without a hold multiplexer. Asynchronous resets are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate (instance or family)
+     - Flops
+     - Enable
+     - Saving, power virus / workload (mW)
+   * - ``u_datapath.u_fourth_window.u_history_gate``
+     - 487
+     - ``step``
+     - 2.12 / 2.11
+   * - ``u_datapath.u_app_window.u_history_gate``
+     - 487
+     - ``step``
+     - 1.94 / 1.96
+   * - ``u_llr_out.g_entry[0:13].u_entry_gate``
+     - 14 x 26
+     - ``store`` to entry ``i``
+     - 1.60 / 1.60
+   * - ``u_regs.u_report_queue.g_entry[0:3].u_entry_gate``
+     - 4 x 51
+     - ``pushed`` to entry ``i``
+     - 0.90 / 0.90
+   * - ``u_datapath.u_port.g_entry[0:7].u_entry_gate``
+     - 8 x 25
+     - ``push_valid`` to entry ``k``
+     - 0.85 / 0.85
+   * - ``u_sequencer.g_slot[0:2].u_slot_gate``
+     - 3 x 32
+     - ``accept`` into slot ``s``
+     - 0.41 / 0.41
+   * - ``u_app_in.g_two_lanes.g_slot[0:2].u_first_half_gate``
+     - 3 x 32
+     - ``write_valid`` of half 0 in slot ``s``
+     - 0.36 / 0.37
+   * - ``u_sequencer.u_report_gate``
+     - 51
+     - ``result_take`` or any ``abandon_due``
+     - 0.23 / 0.23
+   * - ``u_datapath.u_app_held_gate``
+     - 44
+     - ``app_window_valid`` and not ``take_app``
+     - 0.20 / 0.20
+   * - ``u_datapath.u_fourth_window.u_window_gate``
+     - 40
+     - ``delta_valid``
+     - 0.18 / 0.18
+   * - ``u_datapath.u_app_window.u_window_gate``
+     - 40
+     - ``delta_valid``
+     - 0.17 / 0.17
+   * - ``u_sequencer.u_start_gate``
+     - 38
+     - ``start``
+     - 0.16 / 0.16
+   * - ``u_datapath.u_residual_sum_gate``
+     - 40
+     - ``residual_stage[RESIDUAL_STAGES]``
+     - 0.16 / 0.15
+   * - ``u_regs.u_rdata_gate``
+     - 32
+     - ``access``
+     - 0.15 / 0.15
+   * - ``u_datapath.u_holder.u_phase_gate``
+     - 32
+     - ``advance`` or a ``LOAD_FIRST`` load
+     - 0.14 / 0.14
+   * - ``u_writer.u_burst_gate``
+     - 32
+     - ``ending``
+     - 0.14 / 0.14
+   * - ``u_datapath.u_fourth_subblock.u_sum_gate``
+     - 36
+     - ``read_valid``
+     - 0.13 / 0.13
+   * - ``u_csr_port.u_read_data_gate``
+     - 32
+     - ``step == CAPTURE``
+     - 0.13 / 0.13
+   * - ``u_datapath.u_fourth_subblock.u_preamble_gate``
+     - 28
+     - ``term_read_valid``
+     - 0.12 / 0.12
+   * - ``u_datapath.u_pending_gate``
+     - 28
+     - ``preamble_valid``
+     - 0.12 / 0.12
+   * - chosen by the census, 47 gates
+     - 2,407
+     -
+     - 10.22 / 10.22
+   * - ``u_datapath.u_app_subblock.u_sum_gate``
+     - 36
+     - ``read_valid``
+     - 0.03 / 0.04
+
+The census did not choose the APP sub-block sum, which is busy on 70% to 78%
+of the cycles. Its gate comes with ``bpe_subblock_sum``, which both streams
+share. The module's preamble gate is removed in synthesis on the APP side,
+whose preamble input is tied off. The synthesized release 1.3 RTL has 54 gates
+holding 3,634 of its 6,796 flip-flops.
+
+The queue entries (report queue, LLR queue and phase port queue) are packed
+arrays, since synthesis cannot map an array written on several clocks to
+flip-flops. Their flip-flops are named by the packed bit in the netlist, so
+``entries[1][10]`` of a 51-bit entry becomes ``entries[61]``.
+
+Clock tree through the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder takes each gate as a sink of the root tree and builds a
+buffered subtree below its output. No gate drives its flip-flops straight,
+because ``sg13g2_slgcp_1`` has one drive strength. Eight flip-flops on it
+(8 x 2.75 fF and about 12 fF of wire) would see about 0.23 ns of slew at the
+slow corner, against the 0.12 ns that the leaf buffers are sized to (CG-2).
+The leaf sizing, the fanout limit of 8 on every clock net, the double-width
+rule on the trunk alone and Metal3 to Metal5 for the upper clock nets stay as
+in release 1.1. After global placement each gate is moved to the median of
+its flip-flops, so that its subtree starts among them. The tree stage then
+hangs each gate on the register-tree tap that brings the middle of its
+flip-flops' arrivals nearest that of the ungated flip-flops.
+
+Area
+~~~~
+
+Each gated flip-flop loses its hold multiplexer, at most one ``sg13g2_mux2_1``
+of 18.1 um2. For the 2,407 chosen flip-flops that is at most 43,600 um2, and
+the 48 gates add 1,500 um2 (30.8 um2 each). The release 1.2 database held
+1,512,466 um2 of cells and macros in a core of 2,796,281 um2 (54.09%). The
+outline is kept, so release 1.3 is expected at about 52.6% before the gates'
+subtrees add leaf buffers. The synthesis of the release 1.3 RTL, without ABC
+buffers, is 37,600 um2 smaller than that of release 1.2, which gives 52.7%.
+A smaller outline is a job of its own (CG-3).
 
 Power grid
 ----------
