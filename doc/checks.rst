@@ -412,7 +412,7 @@ a stub at the port, a stub at the via stack, a tapered wire), and the gate
 trace on the final GDS when it is offered only a pin that does not reach the
 gate (``tests/cases/antenna_sinks_wrong_pin.txt``). The net route check must
 fail on a copy of the final DEF whose trunk net ``clock_trunk_0`` is cut after
-its first wire (``tests/eco_cases/trunk_gap.py``).
+its first wire (``tests/cases/trunk_gap.py``).
 
 Timing models against flat timing
 ---------------------------------

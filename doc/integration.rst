@@ -600,7 +600,7 @@ Release 1.3
 Release 1.3 behaves as release 1.2 at every port and register, cycle for
 cycle, with ``APP_TIMEOUT`` as given above. Its RTL carries the register, so
 the block is built by the flow from the start and no longer patched. It adds
-48 clock gates to the six of release 1.1. The census estimates that the 47
+51 clock gates to the six of release 1.1. The census estimates that the 47
 groups it chose save 10.22 mW at the typical corner in both workloads (design
 plan, Clocking).
 
@@ -620,7 +620,7 @@ For chip integration:
 
 For chip test:
 
-* The 54 gates are ``sg13g2_slgcp_1`` cells, latch-based integrated clock gates
+* The 57 gates are ``sg13g2_slgcp_1`` cells, latch-based integrated clock gates
   whose test enable ``SCE`` is on ``scan_en`` ahead of the latch (Liberty type
   ``latch_posedge_precontrol``). With ``scan_en`` high every gate is open, so
   the chains shift as before, nine chains with ``scan_en`` and ``test_mode``

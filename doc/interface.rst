@@ -132,7 +132,7 @@ Every stream port is registered at the block's edge. ``clk`` is 133 MHz
 Scan and clock gates
 ~~~~~~~~~~~~~~~~~~~~
 
-Register groups are clock-gated inside the block to save power, with 54 gates
+Register groups are clock-gated inside the block to save power, with 57 gates
 from release 1.3. A gate is open in every cycle in which one of its registers
 can change, so nothing changes at any port or register, cycle for cycle,
 against release 1.2. Every gate's test enable is ``scan_en``, so with

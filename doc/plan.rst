@@ -299,7 +299,7 @@ gates, which stop the derotation, correlation and fourth-power datapaths, the
 two input capture registers and the BIST controller when idle. They hold 1,191
 flip-flops.
 
-Release 1.3 adds 48 gates in front of the register groups that save the most
+Release 1.3 adds 51 gates in front of the register groups that save the most
 clock power, because the power virus must come down from 78.2 mW in release
 1.2 to 70 mW at the typical corner, 8.2 mW less. The groups were chosen by a census of every load
 condition of the release 1.2 RTL. Each condition's saving was worked out on the
@@ -344,8 +344,8 @@ gated clock without a hold multiplexer. Asynchronous resets are unchanged.
      - 3 x 32
      - ``accept`` into slot ``s``
      - 0.41 / 0.41
-   * - ``u_app_in.g_two_lanes.g_slot[0:2].u_first_half_gate``
-     - 3 x 32
+   * - ``u_app_in.g_two_lanes.g_slot[0:2].g_lane[0:1].u_first_half_gate``
+     - 6 x 16
      - ``write_valid`` of half 0 in slot ``s``
      - 0.36 / 0.37
    * - ``u_sequencer.u_report_gate``
@@ -412,8 +412,12 @@ gated clock without a hold multiplexer. Asynchronous resets are unchanged.
 The census did not choose the APP sub-block sum, which is busy on 70% to 78%
 of the cycles. Its gate comes with ``bpe_subblock_sum``, which both streams
 share. The module's preamble gate is removed in synthesis on the APP side,
-whose preamble input is tied off. The synthesized release 1.3 RTL has 54 gates
-holding 3,634 of its 6,796 flip-flops.
+whose preamble input is tied off. Each slot's first half of the APP input has
+one gate for each lane's 16 bits, since the two halves lie beside their soft
+banks in two bands of the floorplan (the placed design put 16 of each slot's
+32 flip-flops in the band of row 2 and 16 in the band of row 3). The
+synthesized release 1.3 RTL has 57 gates holding 3,634 of its 6,796
+flip-flops.
 
 The queue entries (report queue, LLR queue and phase port queue) are packed
 arrays, since synthesis cannot map an array written on several clocks to
@@ -440,7 +444,7 @@ Area
 
 Each gated flip-flop loses its hold multiplexer, at most one ``sg13g2_mux2_1``
 of 18.1 um2. For the 2,407 chosen flip-flops that is at most 43,600 um2, and
-the 48 gates add 1,500 um2 (30.8 um2 each). The release 1.2 database held
+the 51 gates add 1,570 um2 (30.8 um2 each). The release 1.2 database held
 1,512,466 um2 of cells and macros in a core of 2,796,281 um2 (54.09%). The
 outline is kept, so release 1.3 is expected at about 52.6% before the gates'
 subtrees add leaf buffers. The synthesis of the release 1.3 RTL, without ABC
