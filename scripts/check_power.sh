@@ -69,6 +69,11 @@ sources=("$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$bench_dir/bpe_activity_tb.sv" "$bench_dir/bpe_activity.vlt")
 flags=(--binary --timing -j 2 --timescale 1ns/1ps --top-module bpe_activity_tb --trace-saif --trace-underscore
   -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style)
+# A placed netlist becomes one C++ function that the compiler takes over half an hour to optimize, so a
+# quick look can build it unoptimized (BUILD_UNOPTIMIZED=1).
+if [ "${BUILD_UNOPTIMIZED:-0}" = 1 ]; then
+  flags+=(-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
+fi
 key=$( (cat "${sources[@]}"; echo "${flags[*]}") | sha256sum | cut -d' ' -f1)
 # A bench that another work folder (BENCH_FROM) built from the same key is copied.
 if [ -x "$work/obj/sim" ] && [ "$(cat "$work/sim.key" 2>/dev/null)" = "$key" ]; then

@@ -30,7 +30,7 @@ place-power: place
 	@mkdir -p $(PLACE_POWER)
 	echo 'read_db $(BUILD)/3_place.odb; write_verilog $(PLACE_POWER)/3_place.v' > $(PLACE_POWER)/netlist.tcl
 	openroad -no_init -exit $(PLACE_POWER)/netlist.tcl > $(PLACE_POWER)/netlist.log 2>&1
-	ODB=$(BUILD)/3_place.odb SPEF=$(PLACE_POWER)/none.spef WORK_DIR=$(PLACE_POWER) DESIGN_JSON=design.json \
+	ODB=$(BUILD)/3_place.odb SPEF=$(PLACE_POWER)/none.spef WORK_DIR=$(PLACE_POWER) DESIGN_JSON=design.json BUILD_UNOPTIMIZED=1 \
 	  scripts/check_power.sh $(PLACE_POWER)/3_place.v 2>&1 | tee $(PLACE_POWER)/power.log
 
 # Run both corners, each in a session of its own, even when the first fails.
