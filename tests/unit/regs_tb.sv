@@ -16,6 +16,7 @@ module regs_tb;
   localparam logic [7:0] BIST_START    = 8'h0B;
   localparam logic [7:0] BIST_RESULT   = 8'h0C;
   localparam logic [7:0] FRAGMENTS     = 8'h0D;
+  localparam logic [7:0] APP_TIMEOUT   = 8'h0E;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -163,10 +164,12 @@ module regs_tb;
     expect_read(BIST_START, 32'h0);
     expect_read(BIST_RESULT, 32'h0);
     expect_read(FRAGMENTS, 32'h0);
+    expect_read(APP_TIMEOUT, 32'h1F);
     check("input_enable", 32'(input_enable), 32'h1);
     check("half_window", 32'(half_window), 32'h2);
     check("passes", 32'(passes), 32'h4);
     check("llr_shift", 32'(llr_shift), 32'h8);
+    check("app_timeout", 32'(app_timeout), 32'h1F);
     check("bist_request", 32'(bist_request), 32'h0);
   endtask
 
@@ -175,6 +178,7 @@ module regs_tb;
   logic [31:0] model_window;
   logic [31:0] model_passes;
   logic [31:0] model_shift;
+  logic [31:0] model_timeout;
   logic        model_done;
   logic        model_refused;
   logic        model_lost;
@@ -187,6 +191,7 @@ module regs_tb;
     model_window = 2;
     model_passes = 4;
     model_shift = 8;
+    model_timeout = 31;
     model_done = 0;
     model_refused = 0;
     model_lost = 0;
@@ -230,6 +235,7 @@ module regs_tb;
         LENGTH_ERRORS: value = {24'd0, model_counts[4]};
         BIST_RESULT: value = {19'd0, bist_fail};
         FRAGMENTS: value = {24'd0, model_counts[5]};
+        APP_TIMEOUT: value = model_timeout;
         default: value = 0;
       endcase
     end
@@ -260,6 +266,7 @@ module regs_tb;
           model_passes = {29'd0, written};
         end
         LLR_SHIFT: model_shift = {28'd0, access_wdata[3:0]};
+        APP_TIMEOUT: model_timeout = {27'd0, access_wdata[4:0]};
         STATUS: begin
           if (access_wdata[1]) begin
             model_done = 0;
@@ -307,7 +314,6 @@ module regs_tb;
 
     $display("regs_tb: reset values");
     check_reset_values();
-    expect_read(8'h0E, 32'h0);
     expect_read(8'h0F, 32'h0);
     expect_read(8'h81, 32'h0);
     expect_read(8'hFF, 32'h0);
@@ -338,13 +344,27 @@ module regs_tb;
       check($sformatf("passes after writing %0d", value), 32'(passes), 32'(clamped));
     end
 
+    // only bits 4:0 of an APP_TIMEOUT write are kept
+    write(APP_TIMEOUT, 32'hFFFF_FFE0);
+    expect_read(APP_TIMEOUT, 32'h00);
+    check("app_timeout after FFFFFFE0", 32'(app_timeout), 32'h00);
+    write(APP_TIMEOUT, 32'hA5A5_A5A9);
+    expect_read(APP_TIMEOUT, 32'h09);
+    check("app_timeout after A5A5A5A9", 32'(app_timeout), 32'h09);
+    write(APP_TIMEOUT, 32'hFFFF_FFFF);
+    expect_read(APP_TIMEOUT, 32'h1F);
+    check("app_timeout after FFFFFFFF", 32'(app_timeout), 32'h1F);
+    write(APP_TIMEOUT, 32'h0000_0016);
+    expect_read(APP_TIMEOUT, 32'h16);
+    check("app_timeout after 16", 32'(app_timeout), 32'h16);
+
     $display("regs_tb: read-only and unlisted indexes ignore writes");
     write(ID, 32'h0);
     write(REPORT_HEAD, 32'hFFFF_FFFF);
     write(REPORT_POP, 32'hFFFF_FFFF);
     write(BURSTS, 32'hFFFF_FFFF);
     write(BIST_RESULT, 32'hFFFF_FFFF);
-    write(8'h0E, 32'hFFFF_FFFF);
+    write(8'h0F, 32'hFFFF_FFFF);
     write(8'h81, 32'h0);
     write(8'h82, 32'h0);
     write(8'hFF, 32'hFFFF_FFFF);
@@ -354,7 +374,8 @@ module regs_tb;
     expect_read(PASSES, 32'h6);
     expect_read(LLR_SHIFT, 32'h3);
     expect_read(BURSTS, 32'h0);
-    expect_read(8'h0E, 32'h0);
+    expect_read(APP_TIMEOUT, 32'h16);
+    expect_read(8'h0F, 32'h0);
 
     $display("regs_tb: read data holds until the next access");
     read(ID, held);
@@ -556,6 +577,7 @@ module regs_tb;
     pulse(ev_overrun, 2);
     pulse(ev_fragment, 2);
     write(CONTROL, 32'h0);
+    write(APP_TIMEOUT, 32'h3);
     read(ID, held);
     #2;
     rst_n = 1'b0;
@@ -606,6 +628,9 @@ module regs_tb;
         check($sformatf("random read of %02h in cycle %0d", access_addr, cycle), access_rdata, expected);
       end else if (access) begin
         check("random write data", access_rdata, 32'h0);
+        if (access_addr == APP_TIMEOUT) begin
+          check($sformatf("app_timeout after a random write in cycle %0d", cycle), 32'(app_timeout), model_timeout);
+        end
       end
       if (failed > 20) begin
         break;
