@@ -43,6 +43,7 @@ echo "building the control unit test in $work"
 mkdir -p "$work"
 verilator --binary --timing --assert -j 4 -DFUNCTIONAL \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN \
+  -Wwarn-PINMISSING -Werror-PINMISSING \
   --top-module control_tb -Mdir "$work" -o control_tb \
   "${models[@]}" "${sources[@]}" > "$work/build.log" 2>&1 || {
     tail -30 "$work/build.log"

@@ -23,6 +23,7 @@ module control_tb;
   logic [2:0] half_window = 3'd2;
   logic [2:0] passes = 3'd4;
   logic [3:0] llr_shift = 4'd8;
+  logic [4:0] app_timeout = 5'd31;
   logic bist_busy = 1'b0;
 
   // ports
@@ -182,6 +183,7 @@ module control_tb;
     .rst_n              (rst_n),
     .scan_en            (1'b0),
     .llr_shift          (llr_shift),
+    .app_timeout        (app_timeout),
     .bist_busy          (bist_busy),
     .claim              (claim),
     .accept             (accept),
@@ -432,6 +434,7 @@ module control_tb;
   int unmatched_count;
   int length_count;
   int abandoned_count;
+  int abandon_edges[$];
 
   typedef struct {
     int cycle;
@@ -465,7 +468,10 @@ module control_tb;
       if (ev_overrun) overrun_count++;
       if (ev_unmatched) unmatched_count++;
       if (ev_length) length_count++;
-      if (ev_abandoned) abandoned_count++;
+      if (ev_abandoned) begin
+        abandoned_count++;
+        abandon_edges.push_back(cycle);
+      end
       if (report_push) begin
         reports.push_back('{cycle, report_burst_tag, report_carrier_tag, report_overrun,
                             report_length, report_abandoned, report_phase, report_residual});
@@ -555,6 +561,17 @@ module control_tb;
   int soft_checks;
   bit soft_check_off [int];
 
+  // The port carries only 12 x LANES bits of a beat and drives the rest low, so keep
+  // each whole echo word in port order and check the bank words from it.
+  localparam int PORT_W = 12 * LANES;
+  logic [47:0] echo_words[$];
+
+  always @(negedge clk) begin
+    if (rst_n && llr_valid) begin
+      echo_words.push_back(llr_data);
+    end
+  end
+
   // ready patterns: random, every other cycle, or three cycles in 23
   int llr_ready_pattern = 0;
 
@@ -583,6 +600,7 @@ module control_tb;
       int half;
       logic [63:0] symbols;
       logic [7:0] tag;
+      logic [47:0] word;
       int pass;
       key = int'(llr_tuser);
       tag = llr_tuser[7:0];
@@ -595,19 +613,25 @@ module control_tb;
       check(total > 0, $sformatf("LLR beat for a pass that never started, tuser %h", llr_tuser));
       check(llr_tdata[7:0] == 8'(beat) && llr_tdata[8] == ((READS == 2) && j[0]),
             $sformatf("LLR beat order, tuser %h beat %0d got %0d", llr_tuser, j, llr_tdata[7:0]));
+
+      // take the echo word of this beat and compare what the port carries
+      check(echo_words.size() != 0, $sformatf("datapath word for tuser %h beat %0d", llr_tuser, j));
+      word = (echo_words.size() != 0) ? echo_words.pop_front() : 48'd0;
+      check(llr_tdata == 48'(word[PORT_W-1:0]),
+            $sformatf("port data, tuser %h beat %0d got %h expected %h", llr_tuser, j, llr_tdata, 48'(word[PORT_W-1:0])));
       // with two lanes the bank mux register loads the read's half into bits 15:0
       half = (READS == 2) && j[0];
       symbols = symbol_word(tag, beat);
-      check(llr_tdata[47:32] == symbols[16*half +: 16] && llr_tdata[15:12] == symbols[32+16*half +: 4],
+      check(word[47:32] == symbols[16*half +: 16] && word[15:12] == symbols[32+16*half +: 4],
             $sformatf("symbol words, tuser %h beat %0d half %0d got %h %h expected %h %h", llr_tuser, beat, half,
-                      llr_tdata[47:32], llr_tdata[15:12], symbols[16*half +: 16], symbols[32+16*half +: 4]));
+                      word[47:32], word[15:12], symbols[16*half +: 16], symbols[32+16*half +: 4]));
       check(llr_tlast == (j == total - 1), $sformatf("TLAST, tuser %h beat %0d of %0d", llr_tuser, j, total));
       // only the last pass reads the soft banks, for its residual
       if (pass >= 2 && pass == int'(u_sequencer.slot_passes[llr_tuser[12:11]]) && !soft_check_off.exists(int'(tag))) begin
         logic [15:0] expected;
         expected = soft_symbol0(app_word(tag, pass - 1, j));
-        check(llr_tdata[31:16] == expected,
-              $sformatf("soft word, tuser %h beat %0d got %h expected %h", llr_tuser, beat, llr_tdata[31:16], expected));
+        check(word[31:16] == expected,
+              $sformatf("soft word, tuser %h beat %0d got %h expected %h", llr_tuser, beat, word[31:16], expected));
         soft_checks++;
       end
       decoder_take(llr_tuser, llr_tlast, j);
@@ -726,11 +750,13 @@ module control_tb;
     close_passes.delete();
     pass_beats_of.delete();
     soft_check_off.delete();
+    echo_words.delete();
     runt_count = 0;
     overrun_count = 0;
     unmatched_count = 0;
     length_count = 0;
     abandoned_count = 0;
+    abandon_edges.delete();
     llr_beats_total = 0;
     soft_checks = 0;
     held_cycles = 0;
@@ -744,6 +770,7 @@ module control_tb;
     input_enable = 1'b1;
     passes = 3'd4;
     half_window = 3'd2;
+    app_timeout = 5'd31;
     bist_busy = 1'b0;
     wait_cycles(4);
     rst_n = 1'b1;
@@ -922,13 +949,26 @@ module control_tb;
     check(slots_busy == 3'b000, "slots free");
   endtask
 
-  // a lost APP pass abandons its burst
-  task automatic test_watchdog();
+  // edge on which a pass of a burst started, or -1
+  function automatic int open_edge_of(input logic [7:0] tag, input logic [2:0] index);
+    foreach (pass_log[i]) begin
+      if (pass_log[i].tag == tag && pass_log[i].index == index) begin
+        return pass_log[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  // a lost APP pass abandons its burst 128 x (T + 1) edges after the pass starts
+  task automatic test_watchdog(input logic [4:0] timeout, input int latency);
     report_t report;
     int open_cycle;
-    $display("test watchdog: APP of pass 2 of one burst never comes");
+    int limit;
+    limit = 128 * (int'(timeout) + 1);
+    $display("test watchdog: APP_TIMEOUT %0d, limit %0d cycles, APP of pass 2 of one burst never comes", timeout, limit);
+    app_timeout = timeout;
     passes = 3'd4;
-    app_latency = 100;
+    app_latency = latency;
     drop_user = int'({2'd0, 3'd2, 8'h71});
     send_burst(8'h71, 8'hB1, 16);
     send_burst(8'h72, 8'hB2, 16);
@@ -938,17 +978,56 @@ module control_tb;
     report = report_of(8'h71);
     check(report.cycle >= 0 && report.abandoned && report.phase == 16'h0000 && report.residual == 16'hFFFF
           && report.carrier == 8'hB1, "abandon report");
-    open_cycle = -1;
-    foreach (pass_log[i]) begin
-      if (pass_log[i].tag == 8'h71 && pass_log[i].index == 3'd2) begin
-        open_cycle = pass_log[i].cycle;
-      end
-    end
-    check(open_cycle >= 0 && report.cycle - open_cycle >= WATCHDOG_CYCLES && report.cycle - open_cycle <= WATCHDOG_CYCLES + 4,
-          $sformatf("abandoned %0d cycles after the pass opened", report.cycle - open_cycle));
+    open_cycle = open_edge_of(8'h71, 3'd2);
+    check(open_cycle >= 0 && abandon_edges.size() == 1 && abandon_edges[0] - open_cycle == limit,
+          $sformatf("abandoned %0d edges after the pass started, limit %0d",
+                    abandon_edges.size() == 1 ? abandon_edges[0] - open_cycle : -1, limit));
+    check(report.cycle - open_cycle >= limit && report.cycle - open_cycle <= limit + 4,
+          $sformatf("abandon report %0d cycles after the pass opened", report.cycle - open_cycle));
     check(passes_of(8'h71) == 3, "no pass after the abandon");
     report = report_of(8'h72);
     check(report.cycle >= 0 && !report.abandoned && passes_of(8'h72) == 5, "other burst completes");
+    wait_cycles(20);
+    check(slots_busy == 3'b000, "slots free");
+  endtask
+
+  task automatic wait_open(input logic [7:0] tag, input logic [2:0] index, input int limit);
+    int start;
+    start = cycle;
+    while (open_edge_of(tag, index) < 0 && cycle - start < limit) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // a limit lowered below a running count abandons the pass on the next edge
+  task automatic test_watchdog_lowered();
+    report_t report;
+    int open_cycle;
+    int write_cycle;
+    $display("test watchdog: APP_TIMEOUT lowered from 31 to 3 while a lost pass has counted 1000 cycles");
+    passes = 3'd4;
+    app_latency = 100;
+    drop_user = int'({2'd0, 3'd2, 8'h73});
+    send_burst(8'h73, 8'hB3, 16);
+    send_burst(8'h74, 8'hB4, 16);
+    wait_open(8'h73, 3'd2, 20000);
+    open_cycle = open_edge_of(8'h73, 3'd2);
+    check(open_cycle >= 0, "lost pass started");
+
+    // change the register value after the edge, as a register write does
+    while (cycle < open_cycle + 1000) begin
+      @(negedge clk);
+    end
+    app_timeout = 5'd3;
+    write_cycle = cycle;
+    check(abandoned_count == 0, "no abandon before the write");
+    wait_reports(2, 20000);
+    check(abandon_edges.size() == 1 && abandon_edges[0] == write_cycle + 1,
+          $sformatf("abandoned %0d edges after the write", abandon_edges.size() == 1 ? abandon_edges[0] - write_cycle : -1));
+    report = report_of(8'h73);
+    check(report.cycle >= 0 && report.abandoned && report.residual == 16'hFFFF, "abandon report after the write");
+    report = report_of(8'h74);
+    check(report.cycle >= 0 && !report.abandoned && passes_of(8'h74) == 5, "other burst completes");
     wait_cycles(20);
     check(slots_busy == 3'b000, "slots free");
   endtask
@@ -1004,7 +1083,13 @@ module control_tb;
     restart();
     test_app_errors();
     restart();
-    test_watchdog();
+    test_watchdog(5'd31, 100);
+    restart();
+    test_watchdog(5'd1, 100);
+    restart();
+    test_watchdog(5'd0, 40);
+    restart();
+    test_watchdog_lowered();
     restart();
     test_registers();
     $display("APP TLAST to the next pass's first LLR beat: %0d passes measured, at most %0d edges", close_measured, close_worst);
