@@ -223,6 +223,7 @@ module bist_tb;
   int refused_pulses = 0;
   int long_pulses = 0;
   int idle_march_edges = 0;
+  int reset_march_edges = 0;
   logic done_before = 1'b0;
   logic refused_before = 1'b0;
   always @(posedge clk) begin
@@ -239,8 +240,12 @@ module bist_tb;
     refused_before = bist_refused;
   end
 
+  // The gate stays open in reset, so that the March registers clear even when
+  // rst_n never had a falling edge. Count those edges apart from idle ones.
   always @(posedge dut.march_clk) begin
-    if (!bist_busy && !bist_request && !scan_en) begin
+    if (!rst_n) begin
+      reset_march_edges++;
+    end else if (!bist_busy && !bist_request && !scan_en) begin
       idle_march_edges++;
     end
   end
@@ -317,6 +322,7 @@ module bist_tb;
     cycles(3);
 
     $display("bist_tb: clock gate idle");
+    check("gated edges in the first reset", int'(reset_march_edges > 0), 1);
     cycles(20);
     check("gated edges while idle", idle_march_edges, 0);
 
