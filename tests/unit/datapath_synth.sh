@@ -23,7 +23,7 @@ for name in bpe_clock_gate bpe_sine_table bpe_soft_map bpe_lane bpe_fourth_power
   files="$files $root/rtl/$name.sv"
 done
 echo "datapath synth: parsing with read_slang"
-if yosys -m slang -p "read_liberty -lib $liberty; read_slang --top bpe_datapath --top bpe_soft_map $files; hierarchy -check" \
+if yosys -p "read_liberty -lib $liberty; read_slang --top bpe_datapath --top bpe_soft_map $files; hierarchy -check" \
   > "$work/parse.log" 2>&1; then
   passed=$((passed + 1))
 else
@@ -34,12 +34,10 @@ fi
 for lanes in 4 2; do
   out=$work/lanes$lanes
   mkdir -p "$out"
-  package=$root/rtl/bpe_pkg.sv
-  if [ "$lanes" != 4 ]; then
-    package=$out/bpe_pkg.sv
-    sed "s/localparam int LANES = 4;/localparam int LANES = $lanes;/" "$root/rtl/bpe_pkg.sv" > "$package"
-    grep -q "LANES = $lanes;" "$package"
-  fi
+  # set the lane count in a scratch copy of the package, whatever the package holds
+  package=$out/bpe_pkg.sv
+  sed -E "s/localparam int LANES = [0-9]+;/localparam int LANES = $lanes;/" "$root/rtl/bpe_pkg.sv" > "$package"
+  grep -q "localparam int LANES = $lanes;" "$package"
 
   # synthesize with the slow-corner cells
   echo "datapath synth: LANES = $lanes"
