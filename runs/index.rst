@@ -249,3 +249,23 @@ tree and routing exist.
      - 0
      - 890,477
      - `release 1.2 ECO <2026-12-25-release12-eco.rst>`_
+   * - census of the load conditions on the release 1.2 database
+     - 5014333
+     - synthesis, activity, routed power
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release 1.3 census <2026-12-25-release13-census.rst>`_
+   * - ECO with the resizer on SPEF and global routes, wide-rule nets routed anew
+     - 4214023
+     - ECO (5_3_eco), extracted
+     - +0.378
+     - 0.0
+     - +0.051
+     -
+     - 0
+     - not measured
+     - `wide-rule nets and the ECO's parasitics <2026-12-25-wide-rule-nets.rst>`_
