@@ -1,0 +1,149 @@
+Release 1.3 clock gates at placement and at the clock tree
+==========================================================
+
+The gated RTL (commit ab4c82e: the 47 load conditions of the census behind 51
+new gates, 57 in all) was placed and judged before routing, against the
+release 1.2 RTL (commit 5014333) placed by the same flow. Both placements were
+made with ``make place`` on eight threads. Power was read with ``make
+place-power``, which runs the own power check's bench on the placed netlist
+with parasitics estimated from placement, and again on the database after the
+clock tree (``scripts/check_power.sh`` on ``4_cts.odb``, estimated
+parasitics). The release 1.2 figure at the tree stage was read from the
+release 1.2 run's ``4_cts.odb``, the release 1.1 tree without the ECO's five
+flip-flops.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 RTL
+     - Release 1.3 RTL
+   * - clock gates, gated flip-flops
+     - 6, 1,191
+     - 57, 3,634
+   * - cell and macro area (``report_design_area``)
+     - 1,486,487 um2
+     - 1,443,388 um2
+   * - utilization (own check)
+     - 53.16%
+     - 51.62%
+   * - setup slack after placement repair, slow corner
+     - +0.037 ns
+     - +0.133 ns
+   * - worst gate enable slack, ideal clock
+     - not read
+     - +1.11 ns (BIST gate of release 1.1), +1.67 ns for a new gate
+   * - power virus over workload, standard cells, ideal clock
+     - 1.019
+     - 1.025
+
+The cell area fell by 43,100 um2, close to the plan's 43,600 um2 for the removed hold
+multiplexers less the gates. The
+power at placement is not a figure of the design: with an ideal clock, the
+unbuffered ``clk`` net and its estimated wire take most of it (859 mW with the
+release 1.2 RTL, 338 mW gated). Only the ratio and the enable slack are read
+there.
+
+Each gate is moved to the median of its flip-flops after global placement
+(``flow/place.tcl``). The placer had left gates up to 1,073 um from their
+flip-flops. On the first gated placement every new gate's flip-flops lay in
+one band of the floorplan, or in the channels of the SRAM row beside it,
+except the APP input's first halves: each slot's 32 flip-flops split 16 and 16
+between the bands of rows 2 and 3, beside the two lanes' soft banks. Those
+gates were split by lane (commit ab4c82e), and on the next placement each of
+the six lay in its lane's band with its 16 flip-flops.
+
+Clock tree
+----------
+
+The tree stage first stopped with CTS-0056: the tree builder splits
+``-clk_nets`` at spaces, and the gated nets of gate arrays (``g_entry\[0\]``)
+came in braces from a Tcl list. The names now go as one string.
+
+The stock balancing of release 1.1 then left the gates' flip-flops and the
+SRAM pins spread (first row below): one SRAM sat behind a delay buffer at
+2.61 ns, since the ungated register tree near it had lost its taps to the
+gates, and eight gates had crowded onto one tap and came 0.4 ns late. Each
+experiment ran the tree stage alone on the same ``3_stitch.odb``; figures are
+the stage's own report at the slow and fast corners on estimated parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - All flip-flops, slow (ns)
+     - Ungated, slow (ns)
+     - SRAM pins, slow (ns)
+     - All flip-flops, fast (ns)
+   * - release 1.2 (6 gates)
+     - 1.965 to 2.264
+     - 1.965 to 2.238
+     - 1.998 to 2.155
+     - 0.942 to 1.162
+   * - gated, balancing of release 1.1
+     - 1.934 to 2.421
+     - 1.939 to 2.347
+     - 2.001 to 2.482
+     - 0.928 to 1.241
+   * - with ``-balance_levels``
+     - 1.934 to 2.421
+     - 1.939 to 2.347
+     - 2.001 to 2.482
+     - 0.928 to 1.241
+   * - taps up to 1,500 um away, ten rounds
+     - 1.942 to 2.983
+     - 1.942 to 2.451
+     - 2.028 to 2.171
+     - 0.942 to 1.436
+   * - taps judged with their wire, moves kept for a 0.03 ns gain
+     - 1.953 to 2.623
+     - 1.953 to 2.350
+     - 2.047 to 2.184
+     - 0.944 to 1.247
+   * - and at most one move onto a tap a round, two gates a tap (committed)
+     - 1.937 to 2.417
+     - 1.937 to 2.351
+     - 1.986 to 2.172
+     - 0.931 to 1.245
+   * - and late register-tree subtrees moved to earlier taps
+     - 1.134 to 2.604
+     - 1.134 to 2.572
+     - 2.159 to 2.331
+     - 0.584 to 1.322
+
+``-balance_levels`` changed nothing, since every gated net is built on its
+own. Taps further away without their wire delay made the moves swing from
+round to round. With the wire counted and crowding barred, the gates settle in
+eight rounds and the SRAM pins lie within the flip-flops' range. Moving whole
+late subtrees to earlier taps made some flip-flops 0.8 ns early and is not
+kept. The ungated register tree keeps a late tail up to 2.35 ns: with half of
+the flip-flops behind gates its leaves are sparser, and one region carries a
+second level of leaf buffers. This is the open point of the tree.
+
+Power after the tree
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``test=power_virus``, typical corner, estimated parasitics
+     - Release 1.2 tree
+     - Release 1.3 tree (balancing of release 1.1)
+   * - total
+     - 78.03 mW
+     - 64.91 mW
+   * - standard cells, power virus / workload
+     - 69.32 / 66.26 mW
+     - 56.20 / 53.28 mW
+   * - power virus over workload
+     - 1.046
+     - 1.055
+
+The release 1.2 figure at the tree stage equals its sign-off figure within
+0.1 mW (78.12 mW). The gates save 13.1 mW of standard-cell power in the power
+virus and 13.0 mW in the workload, more than the census's 10.22 mW, which left
+out the removed multiplexers and the smaller tree. The virus keeps its lead
+over the workload (2.93 mW, ratio 1.055).
