@@ -23,7 +23,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 COMMON := flow/config.mk flow/load.tcl constraints/flow.sdc constraints/interfaces.sdc
 
-.PHONY: census synth floorplan place cts route final check early picture unit-picture clock-picture eco-picture picture-failures ci clean
+.PHONY: census synth floorplan place cts route final check early picture unit-picture clock-picture gate-picture eco-picture picture-failures ci clean
 .PHONY: do-synth do-floorplan do-macros do-pins do-scan do-pdn do-place do-timing
 .PHONY: do-stitch do-tree do-repair do-report do-global_route do-detail_route do-eco do-antenna_probe do-antenna_eco do-final do-final_timing do-gds
 
@@ -164,7 +164,8 @@ early: place
 picture: place
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/3_place.odb $(BUILD)/layout.png
 
-# Cells coloured by design unit, and the clock tree, from any database after the clock tree (ODB=).
+# Cells coloured by design unit, the clock tree, and the flops coloured by clock gate, from any database
+# after the clock tree (ODB=).
 ODB ?= $(BUILD)/6_final.odb
 unit-picture:
 	$(PYTHON_EXE) scripts/unit_picture.py $(ODB) build/unit_picture.png
@@ -172,29 +173,32 @@ unit-picture:
 clock-picture:
 	$(PYTHON_EXE) scripts/clock_picture.py $(ODB) build/clock_picture.png
 
+gate-picture:
+	$(PYTHON_EXE) scripts/gate_picture.py $(ODB) build/gate_picture.png
+
 # Added cells, rerouted nets and removed cells of an ECO on its database, from the list of their names
 # (LIST=). The removed cells' sites are drawn when the database before the ECO is given (BEFORE=).
 LIST ?= build/eco_changes.json
 eco-picture:
 	$(PYTHON_EXE) scripts/eco_picture.py $(ODB) $(LIST) build/eco_picture.png $(BEFORE)
 
-# Show that the unit and clock pictures refuse a renamed unit, flattened names and a database without
-# clock nets, and that the ECO picture refuses a cell or net that the database does not hold. The ECO
-# cases name the antenna diodes of the release 1.1 database.
+# Show that the unit, clock and gate pictures refuse a renamed unit, flattened names, a database without
+# clock nets and one without clock gates, and that the ECO picture refuses a cell or net that the database
+# does not hold. The ECO cases name the antenna diodes of the release 1.1 database.
 PICTURE_WORK := build/picture_work
 picture-failures:
 	@mkdir -p $(PICTURE_WORK)
 	@failed=""; \
 	dump=$(PICTURE_WORK)/$$(basename $(ODB) .odb)_picture.json; \
 	openroad -python -no_init -no_splash scripts/picture_dump.py $(ODB) $$dump > $(PICTURE_WORK)/dump.log; \
-	for mode in angle bist flat unclocked; do \
+	for case in angle:unit bist:unit flat:unit unclocked:clock flat:gate ungated:gate; do \
+	  mode=$${case%%:*}; script=$${case#*:}_picture; \
 	  python3 tests/cases/picture_renamed.py $$mode $$dump $(PICTURE_WORK)/$$mode.json; \
-	  case $$mode in unclocked) script=clock_picture.py ;; *) script=unit_picture.py ;; esac; \
-	  if $(PYTHON_EXE) scripts/$$script $(PICTURE_WORK)/$$mode.json $(PICTURE_WORK)/$$mode.png \
-	      > $(PICTURE_WORK)/$$mode.log 2>&1; then \
-	    echo "$$mode: passed where it should have failed"; failed="$$failed $$mode"; \
+	  if $(PYTHON_EXE) scripts/$$script.py $(PICTURE_WORK)/$$mode.json $(PICTURE_WORK)/$$mode.png \
+	      > $(PICTURE_WORK)/$${mode}_$$script.log 2>&1; then \
+	    echo "$$mode, $$script: passed where it should have failed"; failed="$$failed $$mode"; \
 	  else \
-	    grep FAIL $(PICTURE_WORK)/$$mode.log; echo "$$mode: failed as it should"; \
+	    grep FAIL $(PICTURE_WORK)/$${mode}_$$script.log; echo "$$mode, $$script: failed as it should"; \
 	  fi; \
 	done; \
 	for case in unknown_cell:antenna_strict_11 unknown_net:net99999; do \

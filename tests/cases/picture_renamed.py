@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture dumps with renamed units, flattened names or no clock nets"""
+"""Picture dumps with renamed units, flattened names, no clock nets or no clock gates"""
 
 import argparse
 import json
@@ -14,7 +14,7 @@ RENAMES = {
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("mode", choices=sorted(RENAMES) + ["flat", "unclocked"])
+    parser.add_argument("mode", choices=sorted(RENAMES) + ["flat", "unclocked", "ungated"])
     parser.add_argument("dump")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -35,6 +35,12 @@ def main():
         for net in dump["nets"]:
             if net["type"] == "CLOCK":
                 net["type"] = "SIGNAL"
+
+    # retype the clock gates as buffers, as in a netlist without gating
+    if args.mode == "ungated":
+        for record in dump["instances"]:
+            if record[1].startswith("sg13g2_slgcp"):
+                record[1] = "sg13g2_buf_1"
 
     with open(args.output, "w") as handle:
         json.dump(dump, handle)
