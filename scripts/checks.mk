@@ -33,12 +33,16 @@ place-power: place
 	ODB=$(BUILD)/3_place.odb SPEF=$(PLACE_POWER)/none.spef WORK_DIR=$(PLACE_POWER) DESIGN_JSON=design.json BUILD_UNOPTIMIZED=1 \
 	  scripts/check_power.sh $(PLACE_POWER)/3_place.v 2>&1 | tee $(PLACE_POWER)/power.log
 
-# Run both corners, each in a session of its own, even when the first fails.
+# Run both corners, each in a session of its own, even when the first fails. The limits are the release
+# targets at each corner.
+SKEW_LIMIT_slow ?= 0.45
+SKEW_LIMIT_fast ?= 0.25
 check-skew:
 	@mkdir -p $(CHECKS_OUT)
 	@status=0; \
 	for corner in slow fast; do \
-	  $(CHECK_ENV) CORNER=$$corner timeout 1800 openroad -no_init -exit -threads 2 scripts/check_skew.tcl 2>&1 \
+	  limit=$(SKEW_LIMIT_slow); [ $$corner = fast ] && limit=$(SKEW_LIMIT_fast); \
+	  $(CHECK_ENV) CORNER=$$corner SKEW_LIMIT=$$limit timeout 1800 openroad -no_init -exit -threads 2 scripts/check_skew.tcl 2>&1 \
 	    | tee $(CHECKS_OUT)/skew_$$corner.log || status=1; \
 	done; \
 	exit $$status
