@@ -123,6 +123,60 @@ kept. The ungated register tree keeps a late tail up to 2.35 ns: with half of
 the flip-flops behind gates its leaves are sparser, and one region carries a
 second level of leaf buffers. This is the open point of the tree.
 
+Trimming both ends of the range
+-------------------------------
+
+The late tail has two causes. The SRAMs block much of the west half, so the
+tree builder put the west branch buffers in the channel between the middle
+row's first two SRAMs, and leaf wires of 500 to 900 um run from there to the
+SRAM input flip-flops at the west edge (``u_banks.s0_din_q``, the latest
+ungated flip-flops at 2.47 ns on one leaf). A bigger leaf buffer there only
+loads the long wire more. On the early side, leaves that carry the tree
+builder's dummy loads count as non-leaves, stay ``buf_16`` and are the
+earliest. Behind the gates, the east LLR queue entries' gates find no tap
+between 1.56 and 1.90 ns and end about 0.15 ns late, which fixes the top of
+the range.
+
+Changing the tree builder did not help. Without dummy loads the range grew
+(1.901 to 2.416 ns), stand-in flip-flops where the gated ones stand made it
+0.92 ns wide, and a second ``clock_tree_synthesis`` in one session stops with
+CTS-0065. The tree stage now trims the range after the gate moves, at both
+corners, until nothing changes: a leaf over 0.12 ns of slew, or one holding a
+flip-flop within 0.03 ns (slow) or 0.02 ns (fast) of the latest, steps up one
+size, or moves up to its driver's input when it lies over 400 um from it; a
+leaf holding only flip-flops more than 0.32 ns (slow) or 0.19 ns (fast) before
+the latest goes behind a ``buf_4``. The early-flop threshold drops from 0.12 to
+0.08 ns below the group mean. A check at the end of the stage fails if any
+gate drives anything but a clock buffer (CG-2); moving one flip-flop onto a
+gate's output made it fail.
+
+.. code-block:: text
+
+   Trim round 1: flops 1.984 to 2.431 ns slow, 0.968 to 1.244 ns fast, 4 leaves raised for slew, 8 raised, 2 lifted, 49 delayed
+   Trim round 6: flops 2.059 to 2.374 ns slow, 1.035 to 1.224 ns fast, 0 leaves raised for slew, 0 raised, 0 lifted, 0 delayed
+   Clock gates: 57, each driving only clock buffers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Flip-flops and SRAM pins, slow (ns)
+     - Flip-flops and SRAM pins, fast (ns)
+     - Clock buffers
+   * - balancing of the gates only (committed first)
+     - 1.934 to 2.417 (0.483)
+     - 0.931 to 1.244 (0.313)
+     - 1,477 (34,263 um2)
+   * - with the trim (commit b5e64c3)
+     - 2.059 to 2.374 (0.316)
+     - 1.022 to 1.224 (0.202)
+     - 2,082 (44,028 um2)
+
+The trim costs 606 ``buf_4`` delay buffers, 114 of them chained behind
+another, and about 2.4 mW of clock-group power at the slow corner with default
+activity. A tap beside the east gates and repeaters on the west leaves should
+need far fewer; neither was tried.
+
 Power after the tree
 --------------------
 
