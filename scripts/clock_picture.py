@@ -142,6 +142,9 @@ macro_text_layer = canvas.style("#909090")
 branches = sorted(set(branch_of.values()), key=lambda branch: (-flops[branch], branch))
 branch_layers = {branch: canvas.style(BRANCH_COLOURS[number % len(BRANCH_COLOURS)])
                  for number, branch in enumerate(branches)}
+# Name the largest trees, and count the rest in one entry, whose colours repeat.
+named = branches[:len(BRANCH_COLOURS) - 1]
+rest = branches[len(named):]
 trunk_layer = canvas.style(TRUNK)
 masters = sorted(buffers, key=lambda master: (not master.startswith("sg13g2_buf"),
                                               -int(re.sub(r"\D", "", master.rsplit("_", 1)[-1]) or 0), master))
@@ -186,9 +189,11 @@ for master, points in buffers.items():
         canvas.dot(master_layers[master], x, y, radius * (1.4 if index in trunk_cells else 1.0))
 
 # clock gates, SRAM clock pins and clock ports
+# Name the gates of the largest trees only, since the queue entries' gates stand side by side.
 for x, y, name in gate_points:
     canvas.diamond(gate_layer, x, y, 9 * pixel)
-    canvas.text(text_layer, title(name), x + 12 * pixel, y - 6 * pixel, 12 * pixel, backdrop=backdrop_layer)
+    if name in named:
+        canvas.text(text_layer, title(name), x + 12 * pixel, y - 6 * pixel, 12 * pixel, backdrop=backdrop_layer)
 for x, y, _, _ in sram_pins:
     canvas.box(sram_layer, x - 4 * pixel, y - 4 * pixel, x + 4 * pixel, y + 4 * pixel)
 for root in roots:
@@ -200,7 +205,9 @@ for root in roots:
 heading = f"{dump['design']} clock tree ({os.path.basename(source)}), " + \
           ("routed wires" if routed else "straight lines from driver to load")
 canvas.text(text_layer, heading, die[0], die[3] + 30 * pixel, 20 * pixel)
-entries = [(branch_layers[branch], f"{title(branch)} tree  {flops[branch]} flops") for branch in branches]
+entries = [(branch_layers[branch], f"{title(branch)} tree  {flops[branch]} flops") for branch in named]
+if rest:
+    entries += [(branch_layers[rest[0]], f"{len(rest)} more gated trees  {sum(flops[branch] for branch in rest)} flops")]
 entries += [(trunk_layer, f"trunk  {len(trunk_cells)} buffers")]
 entries += [(master_layers[master], f"{master.replace('sg13g2_', '')}  {len(buffers[master])}") for master in masters]
 entries += [(gate_layer, f"clock gate  {len(gate_points)}"),
