@@ -201,3 +201,60 @@ The release 1.2 figure at the tree stage equals its sign-off figure within
 virus and 13.0 mW in the workload, more than the census's 10.22 mW, which left
 out the removed multiplexers and the smaller tree. The virus keeps its lead
 over the workload (2.93 mW, ratio 1.055).
+
+Routed development run
+----------------------
+
+The flow of commit 12ad02a (the trim included) ran from synthesis to GDS with
+``make final`` on eight threads, and ``make views``, then ``make
+signoff-config`` at commit 34c4ec5 with the run's views copied into
+``views/`` (not committed), ran ``signoff`` and the own checks on it. It was
+not a clean checkout and its build folder had been moved, so it is a
+development run, not the release run.
+
+.. code-block:: text
+
+   Setup, slow: worst 0.343 ns
+   Hold, fast: worst 0.038 ns
+   Hold, slow: worst 0.057 ns
+   Antenna ECO: check_antennas finds 0 nets
+   Routing DRC violations: 0
+   SIGNOFF FAIL bpe (not signed off): 29 passed; failed: goals, record; not applicable: frozen, levels, faults
+   goals hold_slack_ns 0.03786 (at least 0.04)
+   check_skew: clk FAIL skew 0.591 ns, limit 0.450 ns
+   check_skew: clk PASS skew 0.207 ns, limit 0.250 ns
+
+``signoff`` passed every check but two: the hold goal, 2.1 ps short at an SRAM
+address input at the fast corner, and the record, whose figures are still
+those of release 1.2 (power 78.1 against 67.8 mW, cell area, synthesized cells,
+wire length and excepted endpoints). Power under the power virus is 67.8 mW at
+the typical corner, setup +0.343 ns, IR drop 0.47%, utilization 53.19%, and
+equiv, LVS, DRC, antennas, electrical and the bench on the final netlist pass.
+
+The hold miss: the ECO mended every endpoint under 0.05 ns, and the antenna
+stage's routes then took the SRAM input to 0.038 ns. The ECO stage now mends
+every endpoint under 0.08 ns (commit 34c4ec5). A second development run with
+that change had not finished when this record was written.
+
+The skew at the slow corner grew from 0.316 ns at the tree stage to 0.591 ns
+on the extracted parasitics, against 0.299 to 0.407 ns in release 1.2. The
+fast corner holds (0.207 ns). By gate, at the slow corner:
+
+.. code-block:: text
+
+   u_writer.u_capture_gate        88 flops  1.750 to 1.814 ns
+   u_datapath.u_derotation_gate  608 flops  1.760 to 1.959 ns
+   first_half g_slot[1] g_lane[0]  16 flops  1.786 to 1.800 ns
+   clk (ungated)                3110 flops  1.798 to 2.218 ns
+   u_llr_out.g_entry[10]          26 flops  2.219 to 2.226 ns
+   u_datapath.u_residual_sum_gate 40 flops  2.332 to 2.341 ns
+
+Two release 1.1 gates whose flip-flops lie far from the gate (the writer's
+capture gate drives flip-flops at the west edge, some 800 um away) and one
+new gate come early, and the residual sum's gate 0.11 ns later than any other.
+The tree stage judges on placement estimates, which put these groups within
+the trimmed range, so the trim at the tree stage does not hold after routing.
+The fix belongs on the routed database: a clock ECO stage that moves the late
+gate to an earlier tap and puts the early groups behind a delay buffer, judged
+on the extracted parasitics. It was not written in this session, so the skew
+target stays open.
