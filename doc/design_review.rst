@@ -402,8 +402,9 @@ Release 1.3 plan review
 The plan for release 1.3, which folds ``APP_TIMEOUT`` into the RTL and puts
 register groups behind clock gates to bring the power virus to 70 mW, was read
 against the release 1.2 database, its power and clock figures, the kit's
-Liberty and the locked bench. The status column gives the state before the
-release 1.3 run.
+Liberty and the locked bench. The status column gives the state after the
+census and a development run of the gated design (release 1.3 census and
+gating records); the release run is still to be made.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +429,8 @@ release 1.3 run.
        margin. The 70 mW target stays.
      - the census run record (Release 1.3 census of the load conditions), and
        ``signoff`` power on the release 1.3 database
-     - open
+     - census done (47 conditions, 10.22 mW); 67.8 mW on the development
+       run; release run open
    * - CG-2
      - minor
      - A gate left driving eight flops straight sees too slow an edge.
@@ -438,7 +440,9 @@ release 1.3 run.
      - Every gate drives its flops through a buffered subtree, which the tree
        builder sizes to the leaf slew like any other.
      - the own skew check, and ``signoff`` electrical
-     - open
+     - the tree stage fails if a gate drives anything but a clock buffer;
+       ``signoff`` electrical passes on the development run; the own skew
+       check is open at the slow corner (0.591 ns)
    * - CG-3
      - minor
      - Removing the hold multiplexers of about 1,868 flops (``sg13g2_mux2_1``,
@@ -448,7 +452,7 @@ release 1.3 run.
      - The plan derives the area and keeps the outline (design plan,
        Clocking, Area). A smaller outline is a job of its own.
      - the own utilization check
-     - open
+     - 51.62% placed, 53.19% routed on the development run
    * - CG-4
      - minor
      - The bench is locked, so the power virus's lead over the workload
@@ -457,4 +461,5 @@ release 1.3 run.
      - The census gives each group's saving in both workloads, and the chosen
        set keeps the workload's saving at least the virus's less that lead.
      - the census run record, and the own power check
-     - open
+     - census: both workloads save 10.22 mW; 1.055 after the clock tree;
+       release run open
