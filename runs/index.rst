@@ -269,3 +269,23 @@ tree and routing exist.
      - 0
      - not measured
      - `wide-rule nets and the ECO's parasitics <2026-12-25-wide-rule-nets.rst>`_
+   * - gated RTL placed, against the release 1.2 RTL
+     - ab4c82e
+     - placement, clock tree
+     - +0.133
+     - 0.0
+     -
+     -
+     -
+     - 821,399
+     - `release 1.3 gating <2026-12-25-release13-gating.rst>`_
+   * - gated design, development run to GDS with sign-off
+     - 12ad02a flow, checks of 34c4ec5
+     - GDS, whole sign-off
+     - +0.343
+     - 0.0
+     - +0.038
+     - 0
+     - 0
+     - 865,447
+     - `release 1.3 gating <2026-12-25-release13-gating.rst>`_
