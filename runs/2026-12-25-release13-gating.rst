@@ -224,6 +224,18 @@ development run, not the release run.
    check_skew: clk FAIL skew 0.591 ns, limit 0.450 ns
    check_skew: clk PASS skew 0.207 ns, limit 0.250 ns
 
+The own checks: power (the virus takes 1.052 times the workload's
+standard-cell power, 58.78 against 55.86 mW), IR maps (5.66 mV on VSS), scan
+shift (9 chains of 6,796 flip-flops), reset X, SRAM observe (1,099 inputs
+observed), the stricter antenna deck (0 violations), utilization (53.19%),
+memory BIST (13 of 13) and activity pass. The model check first failed with
+835 port checks, because the committed views had been put back to those of
+release 1.1 while it ran; rerun with the run's views (``make check-model
+MODEL_OUT=build/checks/model_rerun``), it fails on two: ``rst_n`` setup
+differs from flat timing by -90.2 ps at the slow corner and -38.3 ps at the
+fast corner (the model pessimistic). That cause was not looked into. The skew
+check fails at the slow corner (below).
+
 ``signoff`` passed every check but two: the hold goal, 2.1 ps short at an SRAM
 address input at the fast corner, and the record, whose figures are still
 those of release 1.2 (power 78.1 against 67.8 mW, cell area, synthesized cells,
@@ -234,7 +246,10 @@ equiv, LVS, DRC, antennas, electrical and the bench on the final netlist pass.
 The hold miss: the ECO mended every endpoint under 0.05 ns, and the antenna
 stage's routes then took the SRAM input to 0.038 ns. The ECO stage now mends
 every endpoint under 0.08 ns (commit 34c4ec5). A second development run with
-that change had not finished when this record was written.
+that change (flow of 34c4ec5, ``make final`` only) ended with hold +0.045 ns
+at the fast corner and +0.112 ns at the slow corner and setup +0.324 ns, on
+the flow's extraction; 320 and 26 delay cells went in over the two rounds. It
+was not signed off.
 
 The skew at the slow corner grew from 0.316 ns at the tree stage to 0.591 ns
 on the extracted parasitics, against 0.299 to 0.407 ns in release 1.2. The
@@ -257,4 +272,9 @@ the trimmed range, so the trim at the tree stage does not hold after routing.
 The fix belongs on the routed database: a clock ECO stage that moves the late
 gate to an earlier tap and puts the early groups behind a delay buffer, judged
 on the extracted parasitics. It was not written in this session, so the skew
-target stays open.
+target stays open. A first version of such a stage was tried on a copy of
+this run's ECO database and did not land: on its own estimates it took the
+slow-corner skew from 0.606 to 0.424 ns (one gate moved to an earlier tap, the
+three early gates and 17 leaves behind buffers), but setup fell to +0.178 ns,
+hold to -0.048 ns at the fast corner, and its hold repair stopped with
+EST-0104. Its slack guard read stale delays after each single-net estimate.
