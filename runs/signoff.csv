@@ -18,22 +18,3 @@ bpe,setup_slack_ns,0.380115
 bpe,synth_cells,92585
 bpe,timed_endpoints,47476
 bpe,wire_length_um,2.76873e+06
-bpe_eco,bench_app_close_to_llr,15
-bpe_eco,bench_bist_cycles,2496
-bpe_eco,bench_burst_cycles,2588
-bpe_eco,bench_burst_cycles_slow_decoder,2588
-bpe_eco,bench_lanes,2
-bpe_eco,burst_cycles_four_lanes,1294
-bpe_eco,cell_area_um2,890477
-bpe_eco,core_area_um2,2.79628e+06
-bpe_eco,die_area_um2,2.87103e+06
-bpe_eco,excepted_endpoints,2514
-bpe_eco,exceptions,16
-bpe_eco,hold_slack_ns,0.051938
-bpe_eco,max_delays_ns,47.5
-bpe_eco,period_ns,7.5
-bpe_eco,power_mw,78.1873
-bpe_eco,setup_slack_ns,0.380114
-bpe_eco,synth_cells,91923
-bpe_eco,timed_endpoints,47521
-bpe_eco,wire_length_um,2.79918e+06

@@ -55,39 +55,63 @@ foreach port [get_ports -filter "direction == input"] {
     foreach delay {max min} {
       foreach clock [all_clocks] {
         set clock_name [get_name $clock]
+        # Every endpoint that the port reaches at this clock, each by its worst path. The tool's arc is
+        # the largest nominal value over them, and the signed-off requirement the largest derated one;
+        # the two can come from different endpoints (two flops of a reset synchronizer with clock
+        # arrivals 90 ps apart gave a model that much too pessimistic), so the amount is taken between
+        # the two maxima, not from the worst path alone.
         set ends [find_timing_paths -${rf}_from $port -to $clock -path_delay $delay \
-          -group_path_count 1 -endpoint_path_count 1]
+          -group_path_count 1000000 -endpoint_path_count 1]
         if {![llength $ends]} {
           continue
         }
-        set end [lindex $ends 0]
-        set points [get_property $end points]
-        set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-        # The path end's methods give seconds, its properties the library's unit.
-        set latency [sta::time_sta_ui [$end target_clk_delay]]
-        if {$delay eq "max"} {
-          set data_nominal [expr {$data / $late_derate}]
-          set latency_nominal [expr {$latency / $early_derate}]
-          set amount [expr {($data - $data_nominal) - ($latency - $latency_nominal)}]
-        } else {
-          set data_nominal [expr {$data / $early_derate}]
-          set latency_nominal [expr {$latency / $late_derate}]
-          set amount [expr {($latency - $latency_nominal) - ($data - $data_nominal)}]
-        }
-        # Every set_max_delay of the constraints ignores the clock latency, so the arc gets back the
-        # latency that the tool took off it.
-        set bound 0
-        if {[$end is_path_delay]} {
-          if {$delay ne "max"} {
-            puts "views_model: FAIL, a min path delay end from $port_name, which the constraints do not set"
-            exit 1
+        set worst_true ""
+        set worst_tool ""
+        foreach end $ends {
+          set points [get_property $end points]
+          set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+          # The path end's methods give seconds, its properties the library's unit.
+          set latency [sta::time_sta_ui [$end target_clk_delay]]
+          if {$delay eq "max"} {
+            set data_nominal [expr {$data / $late_derate}]
+            set latency_nominal [expr {$latency / $early_derate}]
+            set delta [expr {($data - $data_nominal) - ($latency - $latency_nominal)}]
+          } else {
+            set data_nominal [expr {$data / $early_derate}]
+            set latency_nominal [expr {$latency / $late_derate}]
+            set delta [expr {($latency - $latency_nominal) - ($data - $data_nominal)}]
           }
-          set bound 1
-          set amount [expr {$amount + $latency}]
+          # Every set_max_delay of the constraints ignores the clock latency, so the requirement holds
+          # no latency, while the tool's arc takes it off.
+          set bound 0
+          if {[$end is_path_delay]} {
+            if {$delay ne "max"} {
+              puts "views_model: FAIL, a min path delay end from $port_name, which the constraints do not set"
+              exit 1
+            }
+            set bound 1
+            set delta [expr {$delta + $latency}]
+          }
+          # The requirement of each endpoint, less a term common to all of them: the negative slack.
+          # The tool's value is the requirement less delta.
+          set need [expr {-[get_property $end slack]}]
+          set tool [expr {$need - $delta}]
+          if {$worst_true eq "" || $need > [lindex $worst_true 0]} {
+            set worst_true [list $need $data $latency $bound [get_full_name [get_property $end endpoint]]]
+          }
+          if {$worst_tool eq "" || $tool > [lindex $worst_tool 0]} {
+            set worst_tool [list $tool [get_full_name [get_property $end endpoint]]]
+          }
+        }
+        lassign $worst_true need data latency bound endpoint
+        set amount [expr {$need - [lindex $worst_tool 0]}]
+        if {$endpoint ne [lindex $worst_tool 1]} {
+          puts [format "views_model: %s %s %s %s, the requirement is worst at %s and the tool's arc at %s" \
+            $port_name $rf $delay $clock_name $endpoint [lindex $worst_tool 1]]
         }
         puts $table [format "%s %s %s %s %.5f data %.5f latency %.5f bound %d endpoint %s" \
           $port_name $rf [expr {$delay eq "max" ? "setup" : "hold"}] $clock_name $amount \
-          $data $latency $bound [get_full_name [get_property $end endpoint]]]
+          $data $latency $bound $endpoint]
         incr arcs
       }
     }
