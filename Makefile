@@ -94,15 +94,25 @@ route: cts
 	  $(STAMPS)/global_route $(COMMON) flow/detail_route.tcl \
 	  -- $(MAKE) --no-print-directory do-detail_route
 	@$(STAGE) eco $(STAMPS)/eco $(BUILD)/5_3_eco.odb \
-	  $(STAMPS)/detail_route $(COMMON) flow/extract.tcl flow/eco.tcl -- $(MAKE) --no-print-directory do-eco
+	  $(STAMPS)/detail_route $(COMMON) flow/extract.tcl flow/eco.tcl \
+	  -- $(MAKE) --no-print-directory do-eco ECO_ROUNDS=$(ECO_ROUNDS)
 
-# Two rounds, each judged on a fresh extraction, since one round's hold repair was judged on estimates
-# for the nets it changed, and left -0.13 ns.
+# Three rounds, each judged on a fresh extraction, since one round's hold repair was judged on estimates
+# for the nets it changed, and left -0.13 ns. The third catches detours that the second round's routes
+# make: a nand3_1 rerouted around an SRAM row drove 143 fF, and setup fell from +0.364 ns as judged to
+# +0.088 ns. The count is part of the stage's command, so that a change redoes the stage.
+ECO_ROUNDS := 3
 do-eco:
 	STAGE_NAME=5_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_2_route_extract.log
-	ECO_FROM=5_2_route ECO_TO=5_3_eco_1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_1.log
-	STAGE_NAME=5_3_eco_1 $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_3_eco_1_extract.log
-	ECO_FROM=5_3_eco_1 ECO_TO=5_3_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_2.log
+	from=5_2_route; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  to=5_3_eco_$$round; [ $$round -eq $(ECO_ROUNDS) ] && to=5_3_eco; \
+	  ECO_FROM=$$from ECO_TO=$$to $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_$$round.log; \
+	  if [ $$round -lt $(ECO_ROUNDS) ]; then \
+	    STAGE_NAME=$$to $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/$${to}_extract.log; \
+	  fi; \
+	  from=$$to; \
+	done
 
 do-global_route do-detail_route:
 	$(OPENROAD) flow/$(@:do-%=%).tcl 2>&1 | tee $(LOGS)/$(@:do-%=%).log

@@ -470,15 +470,24 @@ models agree with flat timing:
    (``scripts/views_slews.tcl``), so the clock tree's first stage and each
    input's first gate see the edge they see in the block, while the cell's own
    delay stays out of the arcs. The consumer adds it in front of the pin.
-#. For each setup and hold arc, ``scripts/views_model.tcl`` finds the worst
-   flat path from the same input edge to the same clock with the 5% derates
-   set, and adds to the arc 5% of its data delay and of its capture latency.
-   ``write_timing_model`` leaves both out, and a derate in the consumer's
-   constraints scales only the clock-to-output arcs, not the check values.
+#. For each setup and hold arc, ``scripts/views_model.tcl`` times every
+   endpoint that the input edge reaches at that clock, by its worst flat path
+   with the 5% derates set. ``write_timing_model`` leaves the derates out, and
+   a derate in the consumer's constraints scales only the clock-to-output arcs,
+   not the check values. The arc grows by the difference between the worst
+   derated requirement and the worst nominal value that the tool took, and the
+   two may come from different endpoints.
 #. The two resets are bounded to their synchronizers by ``set_max_delay
    -ignore_clock_latency``, and ``write_timing_model`` still takes the capture
    latency off their arcs. Each such arc gets the latency back, so that it
-   holds the bound that the block is signed off with.
+   holds the bound that the block is signed off with. Release 1.3 clocks the
+   two flops of the ``rst_n`` synchronizer 0.10 ns apart at the slow corner
+   (2.06 and 1.96 ns).
+   Taken from the worst path alone, the correction then added the first flop's
+   latency to the second flop's arc, and the model was 90.2 ps (slow) and
+   38.3 ps (fast) pessimistic on ``rst_n`` setup. Taken over every endpoint,
+   the same database passes within 18.5 ps (``make check-model`` on the
+   release 1.3 hold-fix run, views of commit a3c3f61).
 
 ``scripts/model_derates.py`` adds the corrections and stops the views when a
 check value has no correction or a correction meets no value

@@ -437,7 +437,18 @@ rule on the trunk alone and Metal3 to Metal5 for the upper clock nets stay as
 in release 1.1. After global placement each gate is moved to the median of
 its flip-flops, so that its subtree starts among them. The tree stage then
 hangs each gate on the register-tree tap that brings the middle of its
-flip-flops' arrivals nearest that of the ungated flip-flops.
+flip-flops' arrivals nearest that of the ungated flip-flops, and trims both
+ends of the range with leaf sizes and delay buffers.
+
+The tree stage judges on placement estimates, so those must track the routed
+clock. The platform's clock wire figures (2.49 ohm/um, 0.145 fF/um) put the
+long gated branches up to 0.26 ns later than their extracted arrivals, and
+the trim then hung them too early. The flow estimates clock wires at
+0.80 ohm/um and 0.152 fF/um, fitted to the extracted arrival of every flip-flop
+of a routed release 1.3 database, since the clock routes on Metal3 to Metal5.
+Every buffer that drives a gate is also sized for slew, like the leaves. A
+``buf_2`` that drove 600 um of wire to the residual sum's gate gave 0.52 ns of
+slew at the gate after routing, and that group came 0.2 ns late.
 
 Area
 ~~~~
