@@ -403,8 +403,9 @@ The plan for release 1.3, which folds ``APP_TIMEOUT`` into the RTL and puts
 register groups behind clock gates to bring the power virus to 70 mW, was read
 against the release 1.2 database, its power and clock figures, the kit's
 Liberty and the locked bench. The status column gives the state after the
-census and a development run of the gated design (release 1.3 census and
-gating records); the release run is still to be made.
+census, the gating runs and the two release runs (release 1.3 census, gating
+and release runs records); the release run of the present flow is still to
+be made.
 
 .. list-table::
    :header-rows: 1
@@ -429,8 +430,9 @@ gating records); the release run is still to be made.
        margin. The 70 mW target stays.
      - the census run record (Release 1.3 census of the load conditions), and
        ``signoff`` power on the release 1.3 database
-     - census done (47 conditions, 10.22 mW); 67.8 mW on the development
-       run; release run open
+     - census done (47 conditions, 10.22 mW); 67.9 mW in release run A,
+       66.2 mW in release run B and development run C; the release run of
+       the present flow is open
    * - CG-2
      - minor
      - A gate left driving eight flops straight sees too slow an edge.
@@ -440,9 +442,12 @@ gating records); the release run is still to be made.
      - Every gate drives its flops through a buffered subtree, which the tree
        builder sizes to the leaf slew like any other.
      - the own skew check, and ``signoff`` electrical
-     - the tree stage fails if a gate drives anything but a clock buffer;
-       ``signoff`` electrical passes on the development run; the own skew
-       check is open at the slow corner (0.591 ns)
+     - the tree stage fails if a gate drives anything but a clock buffer,
+       and sizes every buffer that drives a gate for slew; ``signoff``
+       electrical passes in runs A and B; the own skew check passes in run B
+       (0.349 / 0.161 ns); ``signoff`` clocks failed in run B on one leaf
+       (160.4 ps at 5 pins), which the ECO stage steps up in run C (largest
+       clock slew 132.5 ps); the release run of the present flow is open
    * - CG-3
      - minor
      - Removing the hold multiplexers of about 1,868 flops (``sg13g2_mux2_1``,
@@ -452,7 +457,7 @@ gating records); the release run is still to be made.
      - The plan derives the area and keeps the outline (design plan,
        Clocking, Area). A smaller outline is a job of its own.
      - the own utilization check
-     - 51.62% placed, 53.19% routed on the development run
+     - 51.62% placed; 53.30% in release run A, 53.01% in release run B
    * - CG-4
      - minor
      - The bench is locked, so the power virus's lead over the workload
@@ -461,5 +466,5 @@ gating records); the release run is still to be made.
      - The census gives each group's saving in both workloads, and the chosen
        set keeps the workload's saving at least the virus's less that lead.
      - the census run record, and the own power check
-     - census: both workloads save 10.22 mW; 1.055 after the clock tree;
-       release run open
+     - census: both workloads save 10.22 mW; the own power check gives
+       1.052 in release run A and 1.054 in release run B

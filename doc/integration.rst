@@ -58,8 +58,11 @@ layout.
      - ``bpe_func.sdc``, ``bpe_shift.sdc``, ``bpe_bist.sdc``
      - no
 
-The committed ``views/bpe.lef`` and ``views/bpe_*.lib`` become release 1.3's
-once its run is committed, and until then they are release 1.1's. Release 1.2
+The committed ``views/bpe.lef`` and ``views/bpe_*.lib`` are release 1.3's,
+written from the database of the present flow (development run C of the
+release 1.3 release runs record). They pass the model check within 15 ps, and
+the release run of that flow, which rebuilds and compares them, is still to be
+made. Release 1.2
 was made as an ECO on the release 1.1 database, and its abstract and models are
 in commit f0cabb8 as ``views/bpe_eco.lef``, ``views/bpe_eco_slow_1p08V_125C.lib``
 and ``views/bpe_eco_fast_1p32V_m40C.lib`` (for example ``git show
@@ -609,14 +612,14 @@ For chip integration:
 * The ports, pins, pin order, outline and abstract are the same as in releases
   1.1 and 1.2. The floorplan and pin scripts are unchanged, and the release 1.3
   run checks the rebuilt abstract as before.
-* The timing models will be written again from the release 1.3 database,
+* The timing models are written again from the release 1.3 database,
   because the clock tree is built again through the new gates and every path
-  is placed and routed afresh. Expect the insertion delay and the
-  clock-to-output arcs to move, and time the chip again with the new
-  ``views/bpe_*.lib`` once they are committed.
-* The power figures on this page will be replaced by those of the release 1.3
-  run. The power virus target is 70 mW at the typical corner, with setup slack
-  of at least +0.30 ns and hold slack of at least +0.04 ns inside the block.
+  is placed and routed afresh. The insertion delay and the clock-to-output
+  arcs move, so time the chip again with the committed ``views/bpe_*.lib``.
+* Under the power virus the block takes 66.2 mW at the typical corner
+  (release run B and development run C), against the target of 70 mW, with
+  setup slack of +0.36 ns and hold slack of +0.07 ns inside the block. The
+  power figures elsewhere on this page are those of earlier releases.
 
 For chip test:
 

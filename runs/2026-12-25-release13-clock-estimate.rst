@@ -121,6 +121,63 @@ of the flow without them.
    ungated                         1.805 to 2.220         1.783 to 2.073
    u_datapath.u_residual_sum_gate  2.319 to 2.328         2.114 to 2.132
 
-The estimate at the tree stage (0.319 ns) now holds after routing (0.352 ns).
+The estimate at the tree stage (0.319 ns) now holds after routing (0.352 ns),
+and on the final databases of release run B and development run C the own
+check reads 0.349 ns slow and 0.161 ns fast on ``signoff``'s parasitics
+(release runs record).
 The trim needs far fewer delay buffers: 37 clock nets put behind a ``buf_4``
 before the gate moves and 139 in the trim, against 136 and 495 before.
+
+A clock ECO on the routed database
+----------------------------------
+
+A second version of the clock ECO stage ran beside this work, on a copy of the
+same routed database (``5_3_eco.odb``), on four threads, with two rounds each
+judged on a fresh extraction. It found the same late gate: sizing
+``clkbuf_leaf_9_clock_root`` from ``buf_2`` to ``buf_8`` brought the residual
+sum's flip-flops 0.345 ns earlier (2.335 to 1.990 ns), while moving the gate
+to another tap gained at most 0.045 ns once extracted. With 21 delay buffers
+on early subtrees, one resized clock buffer, two resized data-path buffers and
+two hold delay cells (45 nets routed again, no routing DRC, 14.6 min), it
+reached 0.405 ns slow and 0.167 ns fast, setup +0.396 ns and hold +0.059 ns on
+the flow's extraction. The antenna stage, the final database and ``signoff``
+were not run on it. It did not land: the tree-stage fix above reaches a
+smaller skew without a stage of its own, and leaves the data path alone.
+
+Setup after the ECO stage
+-------------------------
+
+The first full run with the tree-stage fix (``build/flow4``) met the skew
+targets after routing, but the ECO stage left setup at +0.088 ns on the final
+database against +0.364 ns as judged by its second round. The worst path runs
+through a ``nand3_1`` whose net joins two cells 181 um apart on either side of
+an SRAM row. The detailed router takes it round the row, 490 um in all, and the
+gate drives 143 fF with 1.94 ns of slew:
+
+.. code-block:: text
+
+   1  143.3003  1.9366  1.6011  6.1867 v _50944_/Y (sg13g2_nand3_1)
+   ...
+                                0.0880   slack (MET)
+
+The resizer judges every net that it touches on its global route, which
+crosses the row, so each round sized or swapped pins on that path, judged it
+at +0.364 ns, and the router laid the same detour again. A third ECO round, in
+a clean checkout of commit 3152328, ended the same way (+0.089 ns before its
+repair, +0.100 ns on the final database).
+
+The ECO stage now lists, on the extracted parasitics before any repair, every
+net whose slew at a load passes 1.0 ns where setup has under 1.0 ns to spare,
+and puts a ``buf_4`` at its driver, held against the resizer until the setup
+repair is over. ``insert_buffer`` stopped with a floating-point exception when
+run before the resizer (with ``-net`` and with ``-load_pins``), so the buffers
+go in after the design repair. A held instance is also passed over by
+``global_connect``, so the buffers are released before the cells are placed.
+Tried on the third-round input of that checkout (``5_3_eco_2``, 11 detours
+buffered, 60 nets routed again, one antenna round), the routed and extracted
+result was:
+
+.. code-block:: text
+
+   worst slack max 0.3641
+   worst slack min 0.0747

@@ -278,3 +278,6 @@ slow-corner skew from 0.606 to 0.424 ns (one gate moved to an earlier tap, the
 three early gates and 17 leaves behind buffers), but setup fell to +0.178 ns,
 hold to -0.048 ns at the fast corner, and its hold repair stopped with
 EST-0104. Its slack guard read stale delays after each single-net estimate.
+
+The cause of the routed skew and its fix at the tree stage are in the clock
+wire estimate record; the release runs record gives the routed figures.

@@ -289,3 +289,43 @@ tree and routing exist.
      - 0
      - 865,447
      - `release 1.3 gating <2026-12-25-release13-gating.rst>`_
+   * - clock wire estimate fitted to the routed clock, gate drivers sized for slew
+     - 3152328 flow, development folder
+     - detailed route, extracted
+     -
+     -
+     -
+     - 0
+     -
+     - not measured
+     - `clock wire estimate and gate drivers <2026-12-25-release13-clock-estimate.rst>`_
+   * - release run A, clean checkout, one ``make signoff``
+     - a3c3f61 (flow of 34c4ec5)
+     - GDS, whole sign-off
+     - +0.324
+     - 0.0
+     - +0.045
+     - 0
+     - 0
+     - 868,290
+     - `release 1.3 release runs <2026-12-25-release13-release-runs.rst>`_
+   * - release run B, clean checkout, views committed between final and sign-off
+     - 891470e (flow of 22aea66)
+     - GDS, whole sign-off
+     - +0.360
+     - 0.0
+     - +0.071
+     - 0
+     - 0
+     - 860,238
+     - `release 1.3 release runs <2026-12-25-release13-release-runs.rst>`_
+   * - development run C, clock leaves stepped up in the ECO stage
+     - e0d378e flow, development folder
+     - GDS, 22 sign-off groups
+     - +0.363
+     - 0.0
+     - +0.068
+     - 0
+     - 0
+     - not measured
+     - `release 1.3 release runs <2026-12-25-release13-release-runs.rst>`_
