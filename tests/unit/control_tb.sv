@@ -67,6 +67,7 @@ module control_tb;
   logic [7:0] sym_write_addr;
   logic [63:0] sym_write_data;
   logic soft_write;
+  logic [1:0] soft_write_halves;
   logic [1:0] soft_write_slot;
   logic [7:0] soft_write_addr;
   logic [31:0] soft_write_data0;
@@ -269,6 +270,7 @@ module control_tb;
     .sym_write_addr   (sym_write_addr),
     .sym_write_data   (sym_write_data),
     .soft_write       (soft_write),
+    .soft_write_halves (soft_write_halves),
     .soft_write_slot  (soft_write_slot),
     .soft_write_addr  (soft_write_addr),
     .soft_write_data0 (soft_write_data0),
@@ -338,6 +340,7 @@ module control_tb;
     .ev_unmatched      (ev_unmatched),
     .ev_length         (ev_length),
     .soft_write        (soft_write),
+    .soft_write_halves (soft_write_halves),
     .soft_write_slot   (soft_write_slot),
     .soft_write_addr   (soft_write_addr),
     .soft_write_data0  (soft_write_data0),
