@@ -521,6 +521,10 @@ module control_tb;
     key = int'(user);
     close_edge.delete(key);
     close_passes.delete(key);
+    // the limit holds only for a TLAST on the pass's last beat
+    if (key == short_user) begin
+      return;
+    end
     if (!u_sequencer.active && u_sequencer.start_ok[user[12:11]]) begin
       close_edge[key] = cycle + 1;
       close_passes[key] = pass_log.size();
@@ -632,7 +636,13 @@ module control_tb;
       // only the last pass reads the soft banks, for its residual
       if (pass >= 2 && pass == int'(u_sequencer.slot_passes[llr_tuser[12:11]]) && !soft_check_off.exists(int'(tag))) begin
         logic [15:0] expected;
-        expected = soft_symbol0(app_word(tag, pass - 1, j));
+        int source;
+        // beats after an early TLAST keep the soft symbols of the pass before
+        source = pass - 1;
+        if (int'({llr_tuser[12:11], 3'(source), tag}) == short_user && j > short_at) begin
+          source = pass - 2;
+        end
+        expected = soft_symbol0(app_word(tag, source, j));
         check(word[31:16] == expected,
               $sformatf("soft word, tuser %h beat %0d got %h expected %h", llr_tuser, beat, word[31:16], expected));
         soft_checks++;
@@ -952,6 +962,21 @@ module control_tb;
     check(slots_busy == 3'b000, "slots free");
   endtask
 
+  // an early TLAST on an even beat, then on an odd one
+  task automatic test_short_soft(input int beat);
+    report_t report;
+    $display("test soft symbols after an early TLAST on APP beat %0d of pass 2", beat);
+    passes = 3'd3;
+    short_user = int'({2'd0, 3'd2, 8'h66});
+    short_at = beat;
+    send_burst(8'h66, 8'hA6, 32);
+    wait_idle(20000);
+    report = report_of(8'h66);
+    check(report.cycle >= 0 && report.length && !report.abandoned, "early TLAST sets LENGTH");
+    check(passes_of(8'h66) == 4, "burst complete");
+    check(soft_checks == 32 * READS, $sformatf("soft words checked %0d", soft_checks));
+  endtask
+
   // edge on which a pass of a burst started, or -1
   function automatic int open_edge_of(input logic [7:0] tag, input logic [2:0] index);
     foreach (pass_log[i]) begin
@@ -1085,6 +1110,12 @@ module control_tb;
     test_runt_overrun();
     restart();
     test_app_errors();
+    restart();
+    test_short_soft(0);
+    restart();
+    test_short_soft(8);
+    restart();
+    test_short_soft(9);
     restart();
     test_watchdog(5'd31, 100);
     restart();
