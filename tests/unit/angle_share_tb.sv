@@ -410,18 +410,22 @@ module angle_share_tb;
     rst_n <= 1'b1;
     repeat (5) @(negedge clk);
 
-    // sweep the line-up of the two streams around the close of their last windows
+    // Sweep the line-up of the two streams around the close of both last
+    // windows, and around the APP's last windows meeting the preamble.
     foreach (app_beat_list[a]) begin
       foreach (fourth_beat_list[f]) begin
         foreach (half_window_list[i]) begin
           foreach (half_window_list[j]) begin
-            int aligned;
-            aligned = fourth_beat_list[f] * READS - app_beat_list[a] * READS + 1;
+            int centres [2];
+            centres[0] = fourth_beat_list[f] * READS - app_beat_list[a] * READS + 1;
+            centres[1] = 4 - app_beat_list[a] * READS;
             run_alone(app_beat_list[a], half_window_list[i], app_beat_list[a] * READS,
                       fourth_beat_list[f], half_window_list[j], 0, 0);
-            for (int offset = aligned - 30; offset <= aligned + 30; offset++) begin
-              run_together(app_beat_list[a], half_window_list[i], app_beat_list[a] * READS,
-                           fourth_beat_list[f], half_window_list[j], offset, 0, 0);
+            foreach (centres[c]) begin
+              for (int offset = centres[c] - 30; offset <= centres[c] + 30; offset++) begin
+                run_together(app_beat_list[a], half_window_list[i], app_beat_list[a] * READS,
+                             fourth_beat_list[f], half_window_list[j], offset, 0, 0);
+              end
             end
           end
         end
