@@ -202,9 +202,9 @@ module angle_share_tb;
   // The tasks drive on the falling edge, so that every input is settled
   // before the rising edge whatever the order of processes in the simulator.
 
-  // fourth-power pass on a slot, returning the delay from pass_start to the first read
-  task automatic run_fourth(input int slot, input int beats, input int half_window, input int gap,
-                            output int first_read);
+  // pass on a slot, returning the delay from pass_start to the first read
+  task automatic run_pass(input int slot, input int index, input int beats, input int half_window, input int gap,
+                          output int first_read);
     int reads;
     int issued;
     int start;
@@ -214,7 +214,7 @@ module angle_share_tb;
     end
     pass_start <= 1'b1;
     pass_slot <= 2'(slot);
-    pass_index <= 3'd0;
+    pass_index <= 3'(index);
     pass_beats <= 9'(beats);
     pass_half_window <= 3'(half_window);
     start = cycle;
@@ -337,7 +337,7 @@ module angle_share_tb;
 
     // set the APP slot's half window
     clear_writes();
-    run_fourth(APP_SLOT, 4, app_half_window, 0, first_read);
+    run_pass(APP_SLOT, 0, 4, app_half_window, 0, first_read);
     settle("setup pass");
 
     clear_writes();
@@ -347,7 +347,7 @@ module angle_share_tb;
     app_reference = writes[APP_SLOT];
 
     clear_writes();
-    run_fourth(FOURTH_SLOT, fourth_beats, fourth_half_window, fourth_gap, latency);
+    run_pass(FOURTH_SLOT, 0, fourth_beats, fourth_half_window, fourth_gap, latency);
     settle("fourth-power pass alone");
     check_complete("fourth-power pass alone", FOURTH_SLOT, fourth_beats);
     fourth_reference = writes[FOURTH_SLOT];
@@ -355,16 +355,19 @@ module angle_share_tb;
 
   // Run both at once, the first APP beat the given number of cycles after
   // the fourth-power pass's first read, and compare with the runs alone.
+  // A sweep of the APP's burst can follow the fourth-power pass at once, so
+  // that its phase fetches hold up the phase writes.
   task automatic run_together(input int app_beats, input int app_half_window, input int zero_from,
                               input int fourth_beats, input int fourth_half_window, input int offset,
-                              input int app_gap, input int fourth_gap);
+                              input int app_gap, input int fourth_gap, input int sweep_beats);
+    int sweep_read;
     int first_read;
     int app_delay;
     int fourth_delay;
     string what;
 
-    what = $sformatf("APP of %0d beats h %0d zero from %0d with a fourth-power pass of %0d beats h %0d offset %0d",
-                     app_beats, app_half_window, zero_from, fourth_beats, fourth_half_window, offset);
+    what = $sformatf("APP of %0d beats h %0d zero from %0d with a fourth-power pass of %0d beats h %0d offset %0d sweep %0d",
+                     app_beats, app_half_window, zero_from, fourth_beats, fourth_half_window, offset, sweep_beats);
     app_delay = latency + offset > 0 ? latency + offset : 0;
     fourth_delay = latency + offset < 0 ? -(latency + offset) : 0;
     clear_writes();
@@ -375,7 +378,10 @@ module angle_share_tb;
       end
       begin
         repeat (fourth_delay) @(negedge clk);
-        run_fourth(FOURTH_SLOT, fourth_beats, fourth_half_window, fourth_gap, first_read);
+        run_pass(FOURTH_SLOT, 0, fourth_beats, fourth_half_window, fourth_gap, first_read);
+        if (sweep_beats != 0) begin
+          run_pass(APP_SLOT, 2, sweep_beats, app_half_window, fourth_gap, sweep_read);
+        end
       end
     join
     settle(what);
@@ -424,7 +430,9 @@ module angle_share_tb;
             foreach (centres[c]) begin
               for (int offset = centres[c] - 30; offset <= centres[c] + 30; offset++) begin
                 run_together(app_beat_list[a], half_window_list[i], app_beat_list[a] * READS,
-                             fourth_beat_list[f], half_window_list[j], offset, 0, 0);
+                             fourth_beat_list[f], half_window_list[j], offset, 0, 0, 0);
+                run_together(app_beat_list[a], half_window_list[i], app_beat_list[a] * READS,
+                             fourth_beat_list[f], half_window_list[j], offset, 0, 0, 32);
               end
             end
           end
@@ -454,7 +462,7 @@ module angle_share_tb;
       for (int k = 0; k < 4; k++) begin
         run_together(app_beats, app_half_window, zero_from, fourth_beats, fourth_half_window,
                      int'($urandom_range(fourth_beats * READS + 40, 0)) - 20 - app_beats * READS / 2,
-                     app_gap, fourth_gap);
+                     app_gap, fourth_gap, $urandom_range(1, 0) == 0 ? 0 : int'($urandom_range(64, 4)));
       end
     end
 
