@@ -79,13 +79,13 @@ module control_datapath_echo
   writes_t writes [$];
   residual_t residuals [$];
 
-  // words three cycles after the read, LLR four cycles later
+  // words three cycles after the read, LLR three cycles later
   logic [2:0] word_valid;
   logic [7:0] word_beat [3];
   logic [2:0] word_half;
   logic [2:0] word_code;
-  logic [3:0] out_valid;
-  logic [47:0] out_data [4];
+  logic [2:0] out_valid;
+  logic [47:0] out_data [3];
 
   assign pass_ready = 1'b1;
 
@@ -190,7 +190,7 @@ module control_datapath_echo
       word_valid <= {word_valid[1:0], rd_valid};
       word_half <= {word_half[1:0], rd_half};
       word_code <= {word_code[1:0], index != 3'd0};
-      out_valid <= {out_valid[2:0], word_valid[2] && word_code[2]};
+      out_valid <= {out_valid[1:0], word_valid[2] && word_code[2]};
     end
   end
 
@@ -201,11 +201,10 @@ module control_datapath_echo
     out_data[0] <= {sym_word0[15:0], soft_word0[15:0], sym_word1[3:0], 3'd0, word_half[2], word_beat[2]};
     out_data[1] <= out_data[0];
     out_data[2] <= out_data[1];
-    out_data[3] <= out_data[2];
   end
 
-  assign llr_valid = out_valid[3];
-  assign llr_data = out_data[3];
+  assign llr_valid = out_valid[2];
+  assign llr_data = out_data[2];
 
   logic unused;
   assign unused = ^{pass_half_window, llr_shift, sym_word0[31:16], sym_word1[31:4], soft_word0[31:16], soft_word1};

@@ -823,7 +823,7 @@ module control_tb;
       if (pass_log[i].index != 0) begin
         int key;
         key = int'({pass_log[i].slot, pass_log[i].index, pass_log[i].tag});
-        check(llr_first_port.exists(key) && llr_first_port[key] - pass_log[i].first_read == 8,
+        check(llr_first_port.exists(key) && llr_first_port[key] - pass_log[i].first_read == 7,
               $sformatf("pass %0d first LLR beat %0d edges after its first address", i,
                         llr_first_port.exists(key) ? llr_first_port[key] - pass_log[i].first_read : -1));
         check(llr_count.exists(key) && llr_count[key] == 256 * READS, $sformatf("pass %0d LLR beats", i));

@@ -6,7 +6,7 @@ module datapath_tb;
   localparam int MAX_RUN = 64;
   localparam int BEAT_STRIDE = 256;
   localparam int PHASE_STRIDE = 64;
-  localparam int LLR_LATENCY = 7;
+  localparam int LLR_LATENCY = 6;
   localparam int BANK_LATENCY = 3;
   localparam int TIMEOUT = 200000;
   localparam int GAP_LIMIT = 12;
@@ -391,7 +391,7 @@ module datapath_tb;
     end
   end
 
-  // LLR beats seven cycles after their read
+  // LLR beats six cycles after their read
   int read_cycles [$];
   int read_indexes [$];
   int read_halves [$];
