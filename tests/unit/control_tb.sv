@@ -485,7 +485,8 @@ module control_tb;
   always @(negedge clk) begin
     if (rst_n && pass_start) begin
       pass_t entry;
-      entry.cycle = cycle;
+      // the pass starts on the edge that samples pass_start
+      entry.cycle = cycle + 1;
       entry.slot = pass_slot;
       entry.index = pass_index;
       entry.tag = u_sequencer.app_tag[pass_slot];
