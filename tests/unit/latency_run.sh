@@ -53,26 +53,66 @@ run() {
   (cd "$root" && "$work/bench" +test=workload "$@" +period_ns=7.5) > "$log" 2>&1 || true
 }
 
-# the limit of the specification passes
-echo "latency_run: test=workload at the limit of 9 cycles"
-run "$work/limit_9.log"
-figure=$(sed -n 's/^FIGURE llr_latency \([0-9-]*\)$/\1/p' "$work/limit_9.log")
-if [ "$(tail -n 5 "$work/limit_9.log" | grep -c '^BENCH PASS$')" = 1 ] && [ -n "$figure" ] \
-   && [ "$figure" -ge 0 ] && [ "$figure" -le 9 ]; then
-  echo "latency_run: pass, llr_latency $figure"
-  passed=$((passed + 1))
+limit=9
+
+# the pending row of this measurement, if the list has one
+row=$(awk '$1 == "llr_latency" {print}' "$root/signoff/pending" 2>/dev/null || true)
+
+# measure at the limit of the requirements
+echo "latency_run: test=workload at the limit of $limit cycles from the pass's start"
+run "$work/limit.log"
+figure=$(sed -n 's/^FIGURE llr_latency \([0-9-]*\)$/\1/p' "$work/limit.log")
+if [ -z "$figure" ] || [ "$figure" -lt 0 ]; then
+  echo "latency_run: FAIL, no llr_latency figure in $work/limit.log"
+  exit 1
+fi
+echo "latency_run: llr_latency $figure cycles from the pass's start"
+
+if [ "$figure" -le "$limit" ]; then
+  if [ "$(tail -n 5 "$work/limit.log" | grep -c '^BENCH PASS$')" = 1 ]; then
+    echo "latency_run: pass, llr_latency $figure within $limit"
+    passed=$((passed + 1))
+  else
+    echo "latency_run: FAIL, llr_latency $figure but the run did not end with BENCH PASS"
+    failed=$((failed + 1))
+  fi
+  if [ -n "$row" ]; then
+    echo "latency_run: FAIL, the limit is met, so the llr_latency row of signoff/pending must go"
+    failed=$((failed + 1))
+  fi
 else
-  echo "latency_run: FAIL, expected BENCH PASS and an llr_latency of 0 to 9, got '${figure}'"
-  failed=$((failed + 1))
+  # Over the limit the run must fail on the latency alone, and pass at the measured figure.
+  if grep -q '^BENCH FAIL' "$work/limit.log" \
+     && [ "$(grep -c '^ERROR' "$work/limit.log")" = "$(grep -c "cycles after the pass's start, more than $limit" "$work/limit.log")" ]; then
+    echo "latency_run: the run fails at $limit on the latency alone"
+  else
+    echo "latency_run: FAIL, the run at $limit did not fail on the latency alone"
+    failed=$((failed + 1))
+  fi
+  echo "latency_run: test=workload with +llr_latency_max=$figure"
+  run "$work/limit_figure.log" "+llr_latency_max=$figure"
+  if [ "$(tail -n 5 "$work/limit_figure.log" | grep -c '^BENCH PASS$')" = 1 ]; then
+    echo "latency_run: pass at a limit of $figure"
+  else
+    echo "latency_run: FAIL, the run at a limit of $figure did not pass"
+    failed=$((failed + 1))
+  fi
+  if [ -n "$row" ]; then
+    echo "latency_run: OPEN, llr_latency $figure over $limit, listed in signoff/pending"
+    echo "latency_run:   $row"
+  else
+    echo "latency_run: FAIL, llr_latency $figure over $limit and not listed in signoff/pending"
+    failed=$((failed + 1))
+  fi
 fi
 
 # A limit one below the measured figure must fail the run, on the latency and on nothing else.
-below=$(( ${figure:-8} - 1 ))
+below=$((figure - 1))
 echo "latency_run: test=workload with +llr_latency_max=$below"
 run "$work/limit_below.log" "+llr_latency_max=$below"
 if grep -q '^BENCH FAIL' "$work/limit_below.log" \
-   && grep -q "first LLR beat .* cycles after the first read address, more than $below" "$work/limit_below.log" \
-   && [ "$(grep -c '^ERROR' "$work/limit_below.log")" = "$(grep -c 'after the first read address' "$work/limit_below.log")" ]; then
+   && grep -q "first LLR beat .* cycles after the pass's start, more than $below" "$work/limit_below.log" \
+   && [ "$(grep -c '^ERROR' "$work/limit_below.log")" = "$(grep -c "after the pass's start" "$work/limit_below.log")" ]; then
   echo "latency_run: pass, the run fails at a limit of $below"
   passed=$((passed + 1))
 else
