@@ -248,6 +248,7 @@ census: synth
 ci:
 	python3 -m pytest -q tests/model tests/cases_test.py tests/netlist_checks_test.py tests/antenna_check_test.py tests/model_check_test.py tests/model_derates_test.py tests/eco_netlist_test.py tests/eco_tools_test.py
 	tests/unit/latency_run.sh
+	tests/unit/csr_reset_run.sh
 	signoff run signoff/bpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory early
