@@ -62,7 +62,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
 echo "csr_reset_run: running"
 log="$work/run.log"
 status=0
-stdbuf -oL "$work/obj/csr_reset_tb" +elements="$work/elements.txt" 2>&1 | tee "$log" || status=1
+stdbuf -oL "$work/obj/csr_reset_tb" +elements="$work/elements.txt" "$@" 2>&1 | tee "$log" || status=1
 grep -q '^PASS: ' "$log" || status=1
 
 if [ $status -eq 0 ]; then

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 # Per-flop reset arrival for a yosys netlist
+
 import argparse
 import json
 import sys
@@ -19,6 +20,16 @@ def is_net(bit):
 
 def parameter_width(value):
     return int(value, 2) if isinstance(value, str) else int(value)
+
+
+def gate(kind, connections):
+    parameters = {"A_SIGNED": "0", "A_WIDTH": format(1, "032b"), "Y_WIDTH": format(1, "032b")}
+    directions = {"A": "input", "Y": "output"}
+    if "B" in connections:
+        parameters.update({"B_SIGNED": "0", "B_WIDTH": format(1, "032b")})
+        directions["B"] = "input"
+    return {"hide_name": 1, "type": kind, "parameters": parameters, "attributes": {},
+            "port_directions": directions, "connections": connections}
 
 
 def main():
@@ -59,12 +70,16 @@ def main():
         return kind.startswith("$") and kind not in STORAGE and not kind.startswith("$mem") \
             and kind not in known
 
-    # find the reset nets
+    # find the reset nets and the level at which each is idle
     resets = set()
+    active_high = set()
     for cell in cells.values():
         if cell["type"] in STORAGE:
             for pin in ASYNC_PINS:
-                resets.update(b for b in cell["connections"].get(pin, []) if is_net(b))
+                bits = [b for b in cell["connections"].get(pin, []) if is_net(b)]
+                resets.update(bits)
+                if parameter_width(cell["parameters"].get(pin + "_POLARITY", "0")):
+                    active_high.update(bits)
     if not resets:
         sys.exit("csr_reset_skew: no flip-flop or latch with an asynchronous reset in the netlist")
 
@@ -152,9 +167,10 @@ def main():
     if not elements:
         sys.exit("csr_reset_skew: no storage bit reads a reset net, so there is no reset arrival to perturb")
 
-    # Give each element its own view of the reset nets, through a latch that is
-    # open while its skew_hold bit is low, and its own copy of the logic between
-    # them. Holding the bit delays the moment the element sees a reset change.
+    # Give each element its own view of the reset nets, and its own copy of the
+    # logic between them. While its skew_hold bit is high the element sees every
+    # reset net at its idle level, so holding the bit delays the moment the
+    # element sees a reset assert.
     hold_bits = [fresh() for _ in elements]
     state_bits = []
     view_rows = []
@@ -168,14 +184,13 @@ def main():
             if bit in resets:
                 if bit not in views:
                     view = fresh()
-                    cells[f"$skew$view{number}_{bit}"] = {
-                        "hide_name": 1,
-                        "type": "$dlatch",
-                        "parameters": {"EN_POLARITY": format(0, "032b"), "WIDTH": format(1, "032b")},
-                        "attributes": {},
-                        "port_directions": {"EN": "input", "D": "input", "Q": "output"},
-                        "connections": {"EN": [hold_bits[number]], "D": [bit], "Q": [view]},
-                    }
+                    hold = hold_bits[number]
+                    if bit in active_high:
+                        inverted = fresh()
+                        cells[f"$skew$hold{number}_{bit}"] = gate("$not", {"A": [hold], "Y": [inverted]})
+                        cells[f"$skew$view{number}_{bit}"] = gate("$and", {"A": [bit], "B": [inverted], "Y": [view]})
+                    else:
+                        cells[f"$skew$view{number}_{bit}"] = gate("$or", {"A": [bit], "B": [hold], "Y": [view]})
                     views[bit] = view
                     view_rows.append((number, net_names.get(bit, str(bit))))
                 return views[bit]
@@ -209,10 +224,11 @@ def main():
     module["netnames"]["skew_state"] = {"hide_name": 0, "bits": state_bits, "attributes": {}}
 
     json.dump(design, open(args.out, "w"))
-    with open(args.elements, "w") as listing:
+    with open(args.elements, "w") as names, open(args.elements + ".views", "w") as listing:
         for number, (_, label) in enumerate(elements):
             nets = sorted({net for owner, net in view_rows if owner == number})
-            listing.write(f"{label} <- {' '.join(nets) if nets else '-'}\n")
+            names.write(f"{label}\n")
+            listing.write(f"{label} <- {' '.join(nets)}\n")
     print(f"csr_reset_skew: {len(resets)} reset nets, {len(roots)} reset synchronizer flops, "
           f"{len(elements)} storage bits with their own reset arrival, {len(view_rows)} reset views")
 

@@ -87,6 +87,9 @@ module csr_reset_tb;
     forever #3.75 clk = !clk;
   end
 
+  integer csr_cycles = 0;
+  always @(posedge csr_clk) csr_cycles <= csr_cycles + 1;
+
   // element names from the netlist rewrite
   reg [8*160-1:0] element_name [0:ELEMENTS-1];
 
@@ -117,10 +120,11 @@ module csr_reset_tb;
   logic [31:0] register_before [0:REGISTERS-1];
   logic [31:0] register_after [0:REGISTERS-1];
   integer      failures = 0;
+  integer      print_limit = 40;
 
   // print the first failures in full, count the rest
   task automatic report(input string message);
-    if (failures < 40) begin
+    if (failures < print_limit) begin
       $display("FAIL: %0s", message);
     end
     failures = failures + 1;
@@ -199,8 +203,8 @@ module csr_reset_tb;
     end
   endtask
 
-  // one trial: the reset pin asserts 0.3 ns before the chosen clk edge, and
-  // every held element sees it only 0.5 ns after that edge
+  // A trial asserts the reset pin 0.3 ns before the chosen clk edge. Every
+  // element held in late sees the change only 0.5 ns after that edge.
   logic [ELEMENTS-1:0] state_before;
   logic [ELEMENTS-1:0] state_ahead;
   logic [ELEMENTS-1:0] state_at_edge;
@@ -212,7 +216,14 @@ module csr_reset_tb;
                        input integer edge_number, input logic [ELEMENTS-1:0] late);
     integer index;
     setup(kind);
+
+    // The clocks repeat their phase every three csr_clk cycles. Raise the
+    // request at the same phase every time, so an edge number names the same
+    // clk edge of the access in every trial.
     @(posedge csr_clk);
+    while (csr_cycles % 3 != 0) begin
+      @(posedge csr_clk);
+    end
     #2;
     raise(we, addr, data);
 
@@ -450,6 +461,11 @@ module csr_reset_tb;
     $display("csr_reset_tb: %0s: %0d trials, %0d failures", title, runs, failures - start_failures);
   endtask
 
+  integer replay_edge;
+  integer replay_element;
+  integer replay_kind = CORE_RESET_WRITE;
+  logic [ELEMENTS-1:0] replay_late;
+
   initial begin
     string path;
     integer index;
@@ -459,6 +475,7 @@ module csr_reset_tb;
     end
     load_names(path);
     void'($value$plusargs("edges=%d", edges));
+    void'($value$plusargs("print_limit=%d", print_limit));
     $display("csr_reset_tb: %0d storage elements with their own reset arrival", ELEMENTS);
 
     register_addr[0] = ADDR_ID;
@@ -481,6 +498,20 @@ module csr_reset_tb;
       $display("FAIL: settings did not read back (CONTROL %08h WINDOW %08h APP_TIMEOUT %08h)",
                register_before[1], register_before[2], register_before[10]);
       failures = failures + 1;
+    end
+
+    // replay one trial of a failure when asked
+    if ($value$plusargs("replay_edge=%d", replay_edge)) begin
+      replay_late = '0;
+      if ($value$plusargs("replay_element=%d", replay_element)) begin
+        replay_late[replay_element] = 1'b1;
+      end
+      void'($value$plusargs("replay_kind=%d", replay_kind));
+      trial(replay_kind, replay_kind != CORE_RESET_READ, replay_kind == CSR_RESET ? ADDR_ERRORS
+            : replay_kind == CORE_RESET_WRITE ? ADDR_CONTROL : ADDR_PASSES, 32'h0, replay_edge, replay_late);
+      $display("csr_reset_tb: replay of kind %0d, edge %0d, late:%0s: result %0h",
+               replay_kind, replay_edge, element_list(replay_late), result);
+      $finish;
     end
 
     perturbed_total = 0;
