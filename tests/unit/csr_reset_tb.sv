@@ -238,7 +238,7 @@ module csr_reset_tb;
     end else begin
       rst_n = 1'b0;
     end
-    #0.6;
+    #0.2;
     state_ahead = skew_state;
     @(posedge clk);
     #0.4;
