@@ -339,8 +339,8 @@ outputs, and gives the same clock group.
 
 Of the 1,525 clock cells, 1,236 are ``sg13g2_buf_16``, and they draw 33.78 mW.
 On that database the six clock gates held 1,191 of the 6,791 flip-flops (17.5%)
-and none of the 26 SRAM clock pins. In the synthesis of the release 1.3 RTL, 54
-gates hold 3,634 of the 6,796 flip-flops (53.5%), and still none of the SRAM
+and none of the 26 SRAM clock pins. In the synthesis of the release 1.3 RTL, 52
+gates hold 3,582 of the 6,722 flip-flops (53.3%), and still none of the SRAM
 clock pins.
 
 Power on the placed design
@@ -659,6 +659,14 @@ enable that misses one write condition of its group can change a register long
 before any port shows it. The reference is ``LOCKSTEP_REF``, by default
 5014333, the release 1.2 RTL. The check is not part of ``make ci``, because it
 needs the reference commit in the history of the clone.
+
+The release 1.3 clock gates were compared this way at commit 7f817fb, the gated
+RTL before the repairs of release 1.3, against 5014333, and the comparison
+passed on every bench run. The repairs change the function at the ports (two
+bursts in flight, the LLR latency, the soft writes at two lanes, the register
+port's handshake) and add registers, so the present RTL does not match 5014333
+and the comparison was not run on it. For a later change that must keep the
+function, set ``LOCKSTEP_REF`` to the commit before that change.
 
 The reference's design description and RTL are read from git into
 ``build/lockstep/src``, and the working tree is not touched.

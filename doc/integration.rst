@@ -216,7 +216,7 @@ Clocks and resets
      - 7.5 ns (133 MHz), 40 ns in scan shift
      - core clock
    * - ``csr_clk``
-     - 40 ns (25 MHz)
+     - 40 ns (25 MHz) or longer
      - asynchronous to ``clk``
 
 .. list-table::
@@ -401,7 +401,7 @@ after the read, whatever the memory holds.
 
 The fold is formed from the vector ``O`` of the macro's pins, bit 0 first. ``W``
 is the word width, 32 for the symbol and soft banks (SRAM 0 to 11) and 16 for
-the phase memory (SRAM 12), and ``O`` has ``2W + 23`` bits.
+the phase memory (SRAM 12), and ``O`` has ``3W + 23`` bits.
 
 .. list-table::
    :header-rows: 1
@@ -430,6 +430,8 @@ the phase memory (SRAM 12), and ``O`` has ``2W + 23`` bits.
      - ``A_BIST_ADDR[7:0]``
    * - ``2W + 22``:``W + 23``
      - ``A_BIST_DIN[W-1:0]``
+   * - ``3W + 22``:``2W + 23``
+     - ``A_BM[W-1:0]``, inverted
 
 Bit ``j`` of the capture is the XOR of every bit ``i`` of ``O`` with
 ``i mod W = j``. Outside BIST every BIST pin is 0, after reset and after every
@@ -441,7 +443,10 @@ March, so in operation the captures are
    F16 = ((A_DIN << 11) + (A_ADDR << 3) + (A_REN << 2) + (A_WEN << 1) + A_MEN) mod 2^16  XOR  (A_DIN >> 5)
 
 Bits 31:16 of ``F32`` are ``A_DIN[20:5]`` alone. Bit 5 of ``F16`` is
-``A_ADDR[2] XOR A_DIN[10]``.
+``A_ADDR[2] XOR A_DIN[10]``. These are the captures of the symbol banks and the
+phase memory, whose ``A_BM`` is tied high. A soft bank writes each APP beat's
+half of a word under its bit mask, so its capture is ``F32`` XOR ``NOT A_BM``
+rotated left by 23 bits.
 
 Results that follow the phase memory in test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -600,12 +605,29 @@ commit f0cabb8.
 Release 1.3
 -----------
 
-Release 1.3 behaves as release 1.2 at every port and register, cycle for
-cycle, with ``APP_TIMEOUT`` as given above. Its RTL carries the register, so
-the block is built by the flow from the start and no longer patched. It adds
-51 clock gates to the six of release 1.1. The census estimates that the 47
-groups it chose save 10.22 mW at the typical corner in both workloads (design
-plan, Clocking).
+Release 1.3 carries ``APP_TIMEOUT`` in its RTL, so the block is built by the
+flow from the start and no longer patched. It has 52 clock gates, and the
+census estimates that the groups it chose save 10.22 mW at the typical corner
+in both workloads (design plan, Clocking). It also mends five faults of
+release 1.2 that legal input could reach, so it no longer behaves as release
+1.2 cycle for cycle. The interface specification gives the present behaviour.
+
+* At most two bursts are in flight. A third burst's pass 1 waits until one of
+  them frees its slot, where release 1.2 started it, so a decoder sized for two
+  codewords never gets a third.
+* A code-aided pass puts its first LLR beat on the port 9 cycles after it
+  starts (13 in release 1.2). The first LLR beat of a next pass follows the APP
+  TLAST by 11 cycles (15), APP beat 0 is due by edge ``s + L + H + 10``, and the
+  smallest safe ``APP_TIMEOUT`` is ``ceil((L + H + 12) / 128) - 1``.
+* With two lanes, an APP beat's soft symbols are written as it arrives, so an
+  early TLAST on an even beat no longer leaves that beat unstored, and the
+  residual follows the specification.
+* A build with four lanes no longer loses an APP window when two windows close
+  on consecutive cycles.
+* The register port takes its fields and strobe off the asynchronous resets. An
+  access takes four or five ``csr_clk`` edges from ``csr_req`` to ``csr_ack``
+  (four in release 1.2), and neither reset can write a register that the host
+  never wrote or acknowledge an access that was never made.
 
 For chip integration:
 
@@ -623,7 +645,7 @@ For chip integration:
 
 For chip test:
 
-* The 57 gates are ``sg13g2_slgcp_1`` cells, latch-based integrated clock gates
+* The 52 gates are ``sg13g2_slgcp_1`` cells, latch-based integrated clock gates
   whose test enable ``SCE`` is on ``scan_en`` ahead of the latch (Liberty type
   ``latch_posedge_precontrol``). With ``scan_en`` high every gate is open, so
   the chains shift as before, nine chains with ``scan_en`` and ``test_mode``

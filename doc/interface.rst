@@ -17,7 +17,7 @@ Ports
 -----
 
 Every stream port is registered at the block's edge. ``clk`` is 133 MHz
-(7.5 ns). ``csr_clk`` is 25 MHz (40 ns) and asynchronous to ``clk``.
+(7.5 ns). ``csr_clk`` runs at 25 MHz (40 ns) or slower, asynchronous to ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -132,10 +132,9 @@ Every stream port is registered at the block's edge. ``clk`` is 133 MHz
 Scan and clock gates
 ~~~~~~~~~~~~~~~~~~~~
 
-Register groups are clock-gated inside the block to save power, with 57 gates
+Register groups are clock-gated inside the block to save power, with 52 gates
 from release 1.3. A gate is open in every cycle in which one of its registers
-can change, so nothing changes at any port or register, cycle for cycle,
-against release 1.2. Every gate's test enable is ``scan_en``, so with
+can change, so the gates change nothing at any port or register. Every gate's test enable is ``scan_en``, so with
 ``scan_en`` high every gate is open and the chains shift on every clock edge.
 With ``scan_en`` low, in capture and during memory BIST, each gate follows its
 enable as in operation.
@@ -181,8 +180,8 @@ Burst acceptance and slots
 The block holds three bursts, one a slot. A burst opens on a beat with
 ``FIRST`` set, which gives its burst and carrier tags, and ends on its TLAST
 beat. ``FIRST`` is read only outside a burst, so a beat with ``FIRST`` inside a
-burst is taken as one of its beats. The writer fills the lowest-numbered free
-slot. A burst is accepted when its TLAST beat is accepted. At that moment
+burst is taken as one of its beats. The writer fills the lowest-numbered
+slot that is free after the edge that accepts the burst's ``FIRST`` beat. A burst is accepted when its TLAST beat is accepted. At that moment
 the slot latches the window half-width ``h`` (register ``WINDOW``) and the pass
 count ``N`` (register ``PASSES``), so a register write takes effect from the
 next burst accepted after it. A write in the same cycle as the TLAST beat is not
@@ -207,8 +206,10 @@ seen by that burst.
 
 ``s_axis_sym_tready`` is high when ``CONTROL.INPUT_ENABLE`` is set, the writer
 has a slot (the one it fills, or a free one), memory BIST is not running and the
-``clk`` domain is out of reset. Clearing ``INPUT_ENABLE`` in the middle of a
-burst pauses it. A beat that is dropped for lack of ``FIRST`` waits for
+``clk`` domain is out of reset. ``s_axis_sym_tready`` is registered, so it stays
+high for one cycle after the TLAST beat that takes the last free slot. A beat
+accepted then waits in the input register until a slot is freed. Clearing
+``INPUT_ENABLE`` in the middle of a burst pauses it. A beat that is dropped for lack of ``FIRST`` waits for
 ``s_axis_sym_tready`` in the same way. The first 16 symbols of every burst are
 the preamble (below), so the shortest burst of 4 beats is the preamble alone.
 
@@ -226,7 +227,9 @@ Each accepted burst gets one fourth-power pass (pass 0) and then ``N``
 code-aided passes (passes 1 to ``N``). A pass is one sweep of the lanes over
 the burst, ``LANES`` symbols a cycle, so a pass over ``B`` burst beats takes
 ``P = 4B / LANES`` read cycles (512 for a 256-beat burst with two lanes). Two
-bursts are in flight at a time, and the lanes alternate between them.
+bursts are in flight at a time, and the lanes alternate between them. A burst
+is in flight from the edge that starts its pass 1 until the edge that frees
+its slot. A third accepted burst may run its pass 0 meanwhile.
 
 Pass 0 builds trajectory 1. Pass ``k`` of 1 or more sends ``P`` LLR beats,
 derotated by trajectory ``k``, with TUSER = {slot, k, burst tag}, and builds
@@ -237,6 +240,7 @@ trajectory refined by the decoder's answer to the pass before it.
 A pass starts only when:
 
 * the lanes have issued every read of the previous pass,
+* for pass 1, fewer than two other bursts are in flight,
 * the first three phases of its trajectory (all of them if ``M`` is less than
   three) are written in the phase memory,
 * for pass ``k`` of 2 or more, the APP of pass ``k - 1`` of this burst has
@@ -247,24 +251,28 @@ reads then wait until the phases that they need are written, so a short burst
 with a long window simply sweeps more slowly. When more than one burst is
 ready, the one accepted first goes first.
 
-The LLR latency is at most 9 cycles: from the clock edge that loads a pass's
-first read address to the edge that puts its first LLR beat on
-``m_axis_llr_tdata`` with ``m_axis_llr_tvalid`` high, when ``m_axis_llr_tready``
-has been high. The output FIFO holds 16 beats and the lanes read on its
+The LLR latency is 9 cycles: a code-aided pass that starts on edge ``s``
+(Watchdog) puts its first LLR beat on ``m_axis_llr_tdata`` with
+``m_axis_llr_tvalid`` high on edge ``s + 9``, when ``m_axis_llr_tready`` has been
+high and the pass does not wait for phases. The output FIFO holds 16 beats and the lanes read on its
 credits, so back-pressure never stalls a read already issued, and a pass without
 back-pressure takes exactly ``P`` read cycles.
 
-The first LLR beat of a burst's next pass leaves at most 15 cycles after the
-APP TLAST of its previous pass is accepted, when that TLAST came on beat ``P``.
-After an early TLAST the next pass may wait for the phases that the missing
-beats still have to give. The decoder keeps pace when it
+The first LLR beat of a burst's next pass leaves at most 11 cycles after the
+APP TLAST of its previous pass is accepted, when that TLAST came on beat ``P``,
+the lanes are idle, ``m_axis_llr_tready`` is high and the burst has at least
+``4h + 35`` beats (``4h + 50`` with four lanes). A shorter burst's next pass
+waits until the first phases of its new trajectory are written, at most
+``43 + 2h`` cycles after the TLAST (57 with ``h`` = 7). After an early TLAST
+the next pass may wait for the phases that the missing beats still have to
+give. The decoder keeps pace when it
 returns APP beat ``j`` of a pass no more than ``L`` cycles after it accepted LLR
 beat ``j``. A turbo decoder needs the whole codeword first, so ``L`` is at
-least ``P``. With a gap of ``g`` cycles between passes, ``L = P - 14 + 2g``, and
+least ``P``. With a gap of ``g`` cycles between passes, ``L = P - 10 + 2g``, and
 a 256-beat burst with ``N = 4`` takes at most ``5 (P + g)`` cycles. The
 throughput goal of 1,400 cycles a burst is normalized to four lanes (burst
 cycles times ``LANES / 4``), so it holds for ``g`` up to 24 with four lanes and
-up to 48 with two, that is ``L`` up to ``P + 34`` or ``P + 82``. The
+up to 48 with two, that is ``L`` up to ``P + 38`` or ``P + 86``. The
 fourth-power pass of a newly accepted burst fills part of each wait, so the
 measured figure is lower. A slower decoder
 only stretches the gap. The decoder must not make the LLR stream wait for its
@@ -400,7 +408,8 @@ Soft symbols
 
 Each APP LLR ``A`` (-32 to 31) maps to ``round(127 * tanh(A / 8))``, so an APP
 beat gives the soft symbols (``SI``, ``SQ``) of the symbols in its positions. They are
-stored with the same word layout as the received symbols.
+stored with the same word layout as the received symbols. After power-up, BIST
+and ``rst_n`` the soft symbols are undefined until an APP writes them.
 
 Report
 ~~~~~~
@@ -409,6 +418,18 @@ The burst's report is pushed once the APP of pass ``N`` has closed and
 trajectory ``N + 1`` is complete. Its final phase is ``theta_(M-1)`` of
 trajectory ``N + 1``, its residual is that of the last sweep (above), and its
 ``LENGTH`` flag covers the APP of passes 1 to ``N``.
+
+With the lanes and the angle unit otherwise idle, the report queue takes the
+report ``34 + 2h`` cycles after the edge that accepts the APP TLAST of pass
+``N`` on beat ``P``, and ``P - j`` cycles later still after an early TLAST on
+beat ``j`` (counted from 1), because the missing positions are correlated one
+a cycle. A beat's wait in the APP input register adds to this, and so does each
+fourth-power window of another burst that the angle unit takes first. When a
+watchdog fires, the queue takes the abandonment report two edges after the
+edge that abandons the pass, or one edge later for each report taken ahead of
+it, so at most four edges after it. The slot is freed on the edge on which the
+queue takes the report, or after the last read of a pass still being swept if
+that comes later.
 
 APP matching
 ------------
@@ -436,9 +457,11 @@ trajectories).
        the report carries ``LENGTH``
    * - no matching beat for 128 x (``T`` + 1) cycles while a pass is open
        (4,096 after reset, Watchdog below)
-     - the burst is abandoned and builds nothing further: its slot is freed,
-       ``ERRORS.ABANDONED`` counts it, and a report with ``ABANDONED``, phase 0
-       and residual 0xFFFF is pushed
+     - the burst is abandoned and builds nothing further. ``ERRORS.ABANDONED``
+       counts it, and a report with ``ABANDONED``, phase 0, residual 0xFFFF,
+       and the burst's ``OVERRUN`` and the ``LENGTH`` of its passes so far is
+       pushed. A pass still being swept is sent to its end, and the slot is
+       freed after its last read
 
 ``s_axis_app_tready`` is low while the ``clk`` domain is in reset and while the
 beat in the APP input register must wait. A matched beat waits while the lanes
@@ -451,6 +474,12 @@ that is to be correlated (beats 0 to ``P - 1`` of its pass) also waits while:
   correlated, one position a cycle,
 * for 16 cycles after the last position of a correlated pass, while its last
   windows are formed.
+
+After a beat that must wait, the block accepts one more beat and then holds
+``s_axis_app_tready`` low until the waiting beat moves on. After beat ``P - 1``
+of a correlated pass is accepted on edge ``X``, beats to be correlated that are
+accepted on edges ``X + 1`` to ``X + 16`` wait, and the next beat is accepted
+on edge ``X + 19`` at the earliest, with either lane count.
 
 Each pass's beats must therefore come back in order, and the decoder must
 return one pass's APP before it starts the next pass's APP. A decoder that needs
@@ -482,21 +511,20 @@ in that cycle, and a pass fires when its count reaches or passes the limit. A
 write that lowers the limit to or below a running count therefore abandons that
 pass on the first edge after the write, and a count never wraps. When more than
 one pass fires in the same cycle, the lowest-numbered slot is abandoned first
-and the others follow one slot a cycle. After reset (``T`` = 31) the watchdog
-behaves exactly as in release 1.1, cycle for cycle.
+and the others follow one slot a cycle.
 
-The first read of a code-aided pass loads its address 5 cycles after the pass
+The first read of a code-aided pass loads its address 2 cycles after the pass
 starts, unless it waits for phases (below), and its first LLR beat is on
-``m_axis_llr_tdata`` 8 cycles later. A decoder that keeps pace with latency
+``m_axis_llr_tdata`` 7 cycles later. A decoder that keeps pace with latency
 ``L`` (Passes and schedule) and holds ``m_axis_llr_tready`` low for at most
 ``H`` cycles while that beat waits returns APP beat 0 on edge
-``s + L + H + 14`` at the latest. The smallest safe value is therefore
+``s + L + H + 10`` at the latest. The smallest safe value is therefore
 
 .. code-block:: text
 
-   T = ceil((L + H + 16) / 128) - 1
+   T = ceil((L + H + 12) / 128) - 1
 
-For example, ``L = 594`` (``P + 82`` for ``P = 512``) with ``H = 40`` needs
+For example, ``L = 598`` (``P + 86`` for ``P = 512``) with ``H = 40`` needs
 650 cycles, so ``T`` = 5 (768 cycles) is safe and ``T`` = 4 (640 cycles)
 abandons the pass. The first read also waits until five phases of the pass's
 trajectory are written (all of them if ``M`` is 5 or less), and that wait adds
@@ -510,13 +538,15 @@ the other burst's sweep. In the testbench, a decoder of ``L = 32`` under heavy
 back-pressure returned APP beat 0 about 450 cycles after LLR beat 0, and
 ``T`` = 0 abandoned the burst. For such a decoder, set ``T`` from the return
 time measured under the traffic expected, not from the decoder's own latency.
-When a pass is abandoned, a beat accepted on its last allowed edge is lost with
-the burst, so ``ERRORS.UNMATCHED`` counts the other ``P - 1`` beats of that pass.
+When a pass is abandoned, a beat accepted on its last allowed edge that has to
+wait is dropped when it leaves the input register, and ``ERRORS.UNMATCHED``
+counts it with the pass's later beats.
 
 Registers
 ---------
 
 ``csr_addr`` is a register index. Unlisted indexes read as 0 and ignore writes.
+Bits outside the listed fields read 0 and ignore writes.
 RW fields keep written values, W1C bits clear where a 1 is written, and RC
 registers change on a read.
 
@@ -560,7 +590,8 @@ registers change on a read.
      - 0
      - bit 0 ``BIST_BUSY``, bit 1 ``BIST_DONE`` (W1C), bit 2 ``BIST_REFUSED``
        (W1C), bit 3 ``REPORT_VALID``, bit 4 ``REPORT_LOST`` (W1C), bits 7:5 slot
-       busy, one a slot
+       busy, one a slot, from the burst's ``FIRST`` beat until the slot is
+       freed
    * - 0x06
      - ``REPORT_HEAD``
      - RO
@@ -667,7 +698,9 @@ SRAMs to their BIST ports with every memory enable low for one cycle before and
 after the switch, and runs March C- on all of them at once:
 up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), with solid
 all-zero and all-one words. Each SRAM's fail flag is set by any mismatch. At the
-end ``BIST_BUSY`` clears and ``BIST_DONE`` is set. BIST takes about 2,600 cycles. It leaves the memories' contents undefined, which is harmless because
+end ``BIST_BUSY`` clears and ``BIST_DONE`` is set. A grant clears ``BIST_RESULT``
+and leaves ``BIST_DONE`` set, so clear ``BIST_DONE`` before a new start. BIST
+takes about 2,600 cycles. It leaves the memories' contents undefined, which is harmless because
 every slot is free. An ``rst_n`` during the March stops it with every memory
 enable low and clears the results.
 
@@ -716,7 +749,9 @@ bursts in flight are lost. The rest of a symbol burst cut by ``rst_n`` is
 dropped, as given in Burst acceptance and slots. A register access that reaches
 the ``clk`` side during that time waits and is performed once afterwards. An
 access that was performed before ``rst_n`` asserted is acknowledged with the data
-it read.
+it read. A read performed on the edge on which ``rst_n`` asserts can return a
+mix of the register's bits before and after the reset, because the reset
+reaches the register's flip-flops at slightly different times.
 
 While ``csr_rst_n`` is asserted and for three ``csr_clk`` cycles after, the
 register port ignores ``csr_req`` and holds ``csr_ack`` and ``csr_rdata`` low. An

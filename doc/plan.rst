@@ -180,12 +180,26 @@ correlation multipliers. The sums go into a second pair of sub-block and
 window accumulators, so the fourth-power pass of a new burst can run at the
 same time.
 
-Both window units close at most one window in two cycles, since the empty
-steps of a window tail come every other cycle. The angle unit takes, in
-order, a fourth-power window, the preamble sum, a held APP window, a new APP
-window and a residual. One holding register is enough for the APP windows,
-because a fourth-power pass starts only when the fourth-power stream is
-empty, so its preamble never lands next to a fourth-power window.
+A window stream closes one window for each sub-block sum, and a sub-block
+takes four reads or APP beats at four lanes and eight at two, at most one a
+cycle. The burst's last sub-block closes on its last beat, so with four lanes
+and ``B mod 4 = 1`` it holds one beat and closes one cycle after the one
+before. The ``h`` tail windows then close every other cycle. The zeros after
+an early TLAST follow the same grid, one position a cycle. The angle unit
+takes, in order, a fourth-power window, the preamble sum, a held APP window, a
+new APP window and a residual. The preamble leads window 0 by at least three
+cycles, a fourth-power pass starts only when the fourth-power stream is empty,
+and APP passes are 16 cycles apart, so in any ``L`` cycles a stream closes at
+most ``floor(L/2) + 1`` windows at four lanes and ``ceil(L/2)`` at two. The APP
+windows passed over therefore number at most two at four lanes and one at two.
+They wait in a holding register and a spare behind it, which moves up when the
+held window is taken.
+
+The sequencer keeps two bursts in flight, from the edge that starts a burst's
+pass 1 to the edge that frees its slot. A third accepted burst can run its
+fourth-power pass, and its pass 1 waits until a slot in flight is freed. The
+count is registered (``flight_full``), which cannot let a third burst in, since
+a pass 1 starts a sweep and no pass starts while a sweep is active.
 
 The sequencer counts the phases written into each slot since that slot's
 trajectory was started (the burst's acceptance, or the first beat of an APP
@@ -210,16 +224,23 @@ request from ``bpe_regs``, grants it from ``input_enable``, ``slots_busy`` and
 every SRAM. ``bpe_banks`` returns every SRAM's captured read data to it.
 
 The register port gives ``bpe_regs`` a one-cycle access strobe in ``clk`` with
-address, write enable and write data, and takes the read data in the next
-cycle.
+address, write enable and write data, and takes the read data two cycles after
+the strobe. The strobe starts only while the synchronized copy of the core
+reset shows the core running, and the access is acknowledged only when that copy
+still shows it running after the strobe, so ``rst_n`` never reaches the
+handshake's state as data.
 
 Resets
 ------
 
 ``rst_n`` and ``csr_rst_n`` each pass through a ``bpe_reset_sync`` in their own
-domain. ``csr_rst_n`` also has a second ``bpe_reset_sync`` on ``clk``, which
-resets only the ``clk`` side of the register-port handshake, so that an
-``rst_n`` alone leaves an access in flight intact.
+domain. ``csr_rst_n`` also has a second ``bpe_reset_sync`` on ``clk`` and a
+``bpe_sync`` behind it, which clear the ``clk`` side of the register-port
+handshake synchronously, so that an ``rst_n`` alone leaves an access in flight
+intact. The strobe is cleared on a ``clk`` edge, and the access address, write
+enable and data registers on both sides have no reset, because a register file
+that samples fields cleared asynchronously at different times could take a
+write that the host never made.
 
 Lane count
 ----------
@@ -233,10 +254,12 @@ the throughput goal is judged normalized to four lanes.
 Floorplan
 ---------
 
-The die is a 3:2 rectangle sized so that cells and macros fill 56% of the core
-once scan, repair, clock-tree and hold cells are in. The floorplan stage derives
-it from the synthesized netlist every run. The figures below are from the run
-recorded in the run records for commit 852a1ae.
+The die is the tallest 3:2 rectangle, with an even number of rows, within the
+die-area goal of the limits (2,880,000 um2). The goal was fixed at RTL freeze
+from the frozen design at 56% utilization, as the table below derives it (the
+run of commit 852a1ae). The floorplan stage estimates the placed cell area from
+the synthesized netlist in every run and fails when the expected utilization is
+over 56%.
 
 .. list-table::
    :header-rows: 1
@@ -260,12 +283,12 @@ recorded in the run records for commit 852a1ae.
    * - core at 56%
      - 2,496,453
 
-This gives a core of 1,952.64 by 1,292.76 um inside a die of 1,973.16 by
-1,315.44 um, wider than the 1,757 um that a row of four banks with three 30 um
-gaps needs. The placed design measured 54% (the first two-lane placement).
+The block is 2,075.22 by 1,383.48 um (2,871,025 um2), with a core of 2,054.88
+by 1,360.80 um, wider than the 1,757 um that a row of four banks with three
+30 um gaps needs.
 
 The twelve banks stand in three rows of four, flush with the core's west and east
-edges and spaced evenly (95.36 um gaps). The north row is R0 with its pins down.
+edges and spaced evenly (129.44 um gaps). The north row is R0 with its pins down.
 The middle row has two banks turned MX, facing north, and two R0, facing south.
 The south row is MX with its pins up. Lane 0 reads S0 and F0 of every slot,
 which face the north band where it sits, and lane 1 reads S1 and F1, which face
@@ -346,7 +369,8 @@ gated clock without a hold multiplexer. Asynchronous resets are unchanged.
      - 0.41 / 0.41
    * - ``u_app_in.g_two_lanes.g_slot[0:2].g_lane[0:1].u_first_half_gate``
      - 6 x 16
-     - ``write_valid`` of half 0 in slot ``s``
+     - removed, since the soft banks now take each beat's half under their bit
+       mask
      - 0.36 / 0.37
    * - ``u_sequencer.u_report_gate``
      - 51
@@ -354,7 +378,8 @@ gated clock without a hold multiplexer. Asynchronous resets are unchanged.
      - 0.23 / 0.23
    * - ``u_datapath.u_app_held_gate``
      - 44
-     - ``app_window_valid`` and not ``take_app``
+     - ``take_held`` with a spare window, or a window not taken while the held
+       register is free or being taken
      - 0.20 / 0.20
    * - ``u_datapath.u_fourth_window.u_window_gate``
      - 40
@@ -408,15 +433,17 @@ gated clock without a hold multiplexer. Asynchronous resets are unchanged.
      - 36
      - ``read_valid``
      - 0.03 / 0.04
+   * - ``u_datapath.u_app_spare_gate``
+     - 44
+     - a window that arrives behind a held one that is not taken
+     - not in the census
 
 The census did not choose the APP sub-block sum, which is busy on 70% to 78%
-of the cycles. Its gate comes with ``bpe_subblock_sum``, which both streams
+of the cycles, nor the spare APP window register, which the angle unit needs
+at four lanes only. Its gate comes with ``bpe_subblock_sum``, which both streams
 share. The module's preamble gate is removed in synthesis on the APP side,
-whose preamble input is tied off. Each slot's first half of the APP input has
-one gate for each lane's 16 bits, since the two halves lie beside their soft
-banks in two bands of the floorplan (the placed design put 16 of each slot's
-32 flip-flops in the band of row 2 and 16 in the band of row 3). The
-synthesized release 1.3 RTL has 57 gates holding 3,634 of its 6,796
+whose preamble input is tied off. The
+synthesized release 1.3 RTL has 52 gates holding 3,582 of its 6,722
 flip-flops.
 
 The queue entries (report queue, LLR queue and phase port queue) are packed
