@@ -34,7 +34,6 @@ FAMILIES = [
     ("LLR queue entries", "L", r"u_llr_out\.g_entry\[\d+\]\.u_entry_gate"),
     ("report queue entries", "R", r"u_regs\.u_report_queue\.g_entry\[\d+\]\.u_entry_gate"),
     ("phase port entries", "P", r"u_datapath\.u_port\.g_entry\[\d+\]\.u_entry_gate"),
-    ("first halves", "H", r"u_app_in\.g_two_lanes\.g_slot\[\d+\]\.g_lane\[\d+\]\.u_first_half_gate"),
     ("sequencer", "S", r"u_sequencer\."),
     ("window and subblock sums", "", r"u_datapath\.(u_\w+_window\.u_window|u_\w+_subblock\.\w+|u_residual_sum)_gate"),
     ("other", "", r""),
