@@ -5,8 +5,8 @@ import re
 import sys
 
 # A net passes when a wire of its non-default rule starts inside its port's shape, on the port's layer,
-# and runs at least 1 um from there. The router has written the port net clk back as a one-point stub
-# after routing a routed database, which still counts as a wire in the database.
+# and runs at least 1 um from there, jogs included. The router has written the port net clk back as a
+# one-point stub after routing a routed database, which still counts as a wire in the database.
 MIN_RUN_UM = 1.0
 
 
@@ -68,7 +68,7 @@ def main():
     wiring = re.search(r"\+ (?:ROUTED|FIXED) (.*)", route, re.S)
     if not wiring:
         fail(f"net {net} has no routed wire")
-    runs = []
+    segments = []
     for segment in re.split(r"\bNEW\b", wiring.group(1)):
         fields = segment.split()
         if not fields or fields[0] != layer or "TAPER" in fields or "TAPERRULE" in fields:
@@ -77,10 +77,25 @@ def main():
         for point in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", segment):
             previous = points[-1] if points else (None, None)
             points.append(tuple(previous[index] if value == "*" else int(value) for index, value in enumerate(point)))
-        for start, end in zip(points, points[1:]):
-            for near, far in ((start, end), (end, start)):
-                if port[0] <= near[0] <= port[2] and port[1] <= near[1] <= port[3]:
-                    runs.append(abs(far[0] - near[0]) + abs(far[1] - near[1]))
+        segments.extend(zip(points, points[1:]))
+
+    # Follow the wire from the port through segments that share an end, since the router may jog
+    # to the track of the first buffer's pin right after the port.
+    def inside(point):
+        return port[0] <= point[0] <= port[2] and port[1] <= point[1] <= port[3]
+
+    reached = {point for segment in segments for point in segment if inside(point)}
+    taken = set()
+    grown = True
+    while grown:
+        grown = False
+        for number, (start, end) in enumerate(segments):
+            if number not in taken and (start in reached or end in reached):
+                taken.add(number)
+                reached.update((start, end))
+                grown = True
+    runs = [sum(abs(segments[number][1][0] - segments[number][0][0]) + abs(segments[number][1][1] - segments[number][0][1])
+                for number in taken)] if taken else []
     if not runs:
         fail(f"no {layer} wire of rule {rule.group(1)} starts in port {net}")
     longest = max(runs) / dbu
