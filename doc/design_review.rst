@@ -360,8 +360,10 @@ register in its RTL and has none of them.
        decoder that keeps pace but holds ``m_axis_llr_tready`` low for 40
        cycles before the pass's first beat.
      - The interface specification gives the smallest safe value as
-       T = ceil((L + H + 16) / 128) - 1, where H is the longest LLR hold
-       before a pass's first beat (the exact figure is 16, not 14).
+       T = ceil((L + H + 12) / 128) - 1, where H is the longest LLR hold
+       before a pass's first beat (16 in releases 1.2 and the gated release
+       1.3 before its repairs, whose passes started their reads 4 cycles
+       later).
      - ``test=timeout``, whose back-pressure part runs the traffic of
        ``test=backpressure`` with the register at that value, on the RTL and,
        in gate simulation, on the ECO's netlist

@@ -8,9 +8,10 @@ behaviour is in the interface specification, and the sizes and margins are
 derived in the design plan.
 
 Release 1.3 is the block to integrate. It has the function of release 1.2,
-``APP_TIMEOUT`` included, now in its RTL, and puts more of its register groups
-behind clock gates to save power. What that changes for the chip is in
-the section Release 1.3 below.
+``APP_TIMEOUT`` included, now in its RTL, with five faults of that function
+repaired and the LLR latency shortened, and puts more of its register groups
+behind clock gates to save power. What that changes for the chip is in the
+section Release 1.3 below.
 
 The figures on this page were measured on earlier databases until the release
 1.3 run is committed. Most come from the release run, whose database was built
@@ -59,10 +60,9 @@ layout.
      - no
 
 The committed ``views/bpe.lef`` and ``views/bpe_*.lib`` are release 1.3's,
-written from the database of the present flow (development run C of the
-release 1.3 release runs record). They pass the model check within 15 ps, and
-the release run of that flow, which rebuilds and compares them, is still to be
-made. Release 1.2
+written from a development build of the repaired RTL and rebuilt equal by
+release run D (release 1.3 repairs record), which gives the figures of the
+section Release 1.3. Release 1.2
 was made as an ECO on the release 1.1 database, and its abstract and models are
 in commit f0cabb8 as ``views/bpe_eco.lef``, ``views/bpe_eco_slow_1p08V_125C.lib``
 and ``views/bpe_eco_fast_1p32V_m40C.lib`` (for example ``git show
@@ -357,15 +357,15 @@ stream:
 The decoder keeps pace when it returns APP beat ``j`` no more than ``L`` cycles
 after it accepted LLR beat ``j``. A decoder that needs the whole codeword has
 ``L`` of at least ``P``. With a gap of ``g`` cycles between passes,
-``L = P - 14 + 2g``, and the throughput goal holds with two lanes for ``g`` up
-to 48, that is for ``L`` up to ``P + 82``.
+``L = P - 10 + 2g``, and the throughput goal holds with two lanes for ``g`` up
+to 48, that is for ``L`` up to ``P + 86``.
 
 Test
 ----
 
 Scan has nine chains: ``scan_in[0]`` and ``scan_out[0]`` carry the chain on
-``csr_clk`` (52 flops), and indices 1 to 8 the chains on ``clk`` (838 to 844
-flops, 6,739 in all, in release 1.1). Shift runs at 25 MHz with ``test_mode``
+``csr_clk`` (52 flops), and indices 1 to 8 the chains on ``clk`` (820 to 826
+flops, 6,670 in all, in release 1.3). Shift runs at 25 MHz with ``test_mode``
 and ``scan_en`` high, which opens every clock gate. ``test_mode`` bypasses both reset synchronizers and makes every SRAM
 transparent to scan, since its capture register loads an XOR fold of the
 macro's inputs. Hold ``test_mode`` and ``scan_en`` low in operation.
@@ -578,7 +578,8 @@ your decoder's latency ``L`` and its longest hold ``H`` of
 
    T = ceil((L + H + 16) / 128) - 1
 
-For a decoder that answers in fewer cycles than a pass has LLR beats, measure
+Release 1.3 starts its first read earlier, so there the margin is 12 cycles in
+place of 16 (section Release 1.3). For a decoder that answers in fewer cycles than a pass has LLR beats, measure
 the return time under the expected traffic and use it as ``L``, since the
 block's own queueing can hold APP beats back (interface specification,
 Watchdog).

@@ -528,8 +528,7 @@ For example, ``L = 598`` (``P + 86`` for ``P = 512``) with ``H = 40`` needs
 650 cycles, so ``T`` = 5 (768 cycles) is safe and ``T`` = 4 (640 cycles)
 abandons the pass. The first read also waits until five phases of the pass's
 trajectory are written (all of them if ``M`` is 5 or less), and that wait adds
-to ``H``. It occurs in short bursts, and was at most 11 cycles in the
-testbench's bursts of 24 to 56 beats and none in its longer ones.
+to ``H``. It occurs in short bursts only.
 
 The rule assumes that ``L`` is the latency at which APP beat 0 actually comes
 back, counted from LLR beat 0. A decoder that answers in fewer than ``P`` cycles
