@@ -250,6 +250,7 @@ ci:
 	tests/unit/latency_run.sh
 	tests/unit/lanes4_run.sh
 	tests/unit/csr_reset_run.sh
+	tests/unit/port_timing_run.sh
 	signoff run signoff/bpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory early
