@@ -639,10 +639,10 @@ For chip integration:
   because the clock tree is built again through the new gates and every path
   is placed and routed afresh. The insertion delay and the clock-to-output
   arcs move, so time the chip again with the committed ``views/bpe_*.lib``.
-* Under the power virus the block takes 66.2 mW at the typical corner
-  (release run B and development run C), against the target of 70 mW, with
-  setup slack of +0.36 ns and hold slack of +0.07 ns inside the block. The
-  power figures elsewhere on this page are those of earlier releases.
+* Under the power virus the block takes 69.2 mW at the typical corner
+  (release run F), against the target of 70 mW, with setup slack of
+  +0.430 ns and hold slack of +0.080 ns inside the block. The power
+  figures elsewhere on this page are those of earlier releases.
 
 For chip test:
 

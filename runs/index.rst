@@ -329,3 +329,43 @@ tree and routing exist.
      - 0
      - not measured
      - `release 1.3 release runs <2026-12-25-release13-release-runs.rst>`_
+   * - release 1.3 repairs, development run 2, whole flow
+     - 5dbc8dd
+     - GDS, ``signoff`` (electrical failed)
+     - +0.427
+     - 0.0
+     - +0.080
+     - 0
+     - 0
+     - 847,810
+     - `release 1.3 repairs <2026-12-26-release13-repairs.rst>`_
+   * - release 1.3 repairs, development run 3, from the ECO stage
+     - e7f63b8
+     - GDS, ``signoff`` electrical and slack
+     - +0.430
+     - 0.0
+     - +0.080
+     - 0
+     - not run
+     - not measured
+     - `release 1.3 repairs <2026-12-26-release13-repairs.rst>`_
+   * - release run E, clean checkout, one ``make signoff``
+     - a5a5ce4
+     - GDS, 20 sign-off groups (rebuilt failed, tree stage not reproducible)
+     - +0.408 (ECO stage)
+     - 0.0
+     - +0.080 (ECO stage)
+     - 0
+     - not run
+     - not measured
+     - `release 1.3 repairs <2026-12-26-release13-repairs.rst>`_
+   * - release run F, clean checkout, one ``make signoff``
+     - b71e213
+     - GDS, whole sign-off
+     - +0.430
+     - 0.0
+     - +0.080
+     - 0
+     - 0
+     - 847,974
+     - `release 1.3 repairs <2026-12-26-release13-repairs.rst>`_
