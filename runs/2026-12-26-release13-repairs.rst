@@ -260,6 +260,61 @@ build/signoff_el``), so it failed on a missing file. Run again by hand with
 those parasitics, it failed for its own reason (``clock_power: FAIL, no pin
 took its activity from tests/cases/foreign_activity.saif``).
 
+Release run G: run F's commit, whole
+------------------------------------
+
+A clean checkout of 39b06c1, whose design, scripts, bench and views equal
+those of b71e213 (the commits between change only documents, run records,
+pictures and ``runs/signoff.csv``),
+beside the locked limits, with an empty build folder under ``/var/cache`` and
+the flow on eight threads, ran ``make signoff SIGNOFF_ARGS="--record"`` once,
+from 15:37 to 18:48. The flow took 71 minutes, and its databases equal
+those of run F and of development run 3 stage by stage (SHA-256 of
+``3_stitch.odb`` 69d872dd..., ``4_1_tree.odb`` 6dfac3dd..., ``4_cts.odb``
+cba9a230..., ``5_1_grt.odb`` 62599998..., ``5_2_route.odb`` 1bbf4aa6...,
+``5_3_eco.odb`` b8a85698... and ``6_final.odb`` 9e6c722d...). ``signoff``
+wrote the same 19 figures to ``runs/signoff.csv`` as run F. Every own check
+ran in it and passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS bpe: 30 passed; not applicable: frozen, levels, faults, record
+   figures: bench_burst_cycles=2624 bench_lanes=2 bench_app_close_to_llr=11 bench_bist_cycles=2496 bench_burst_cycles_slow_decoder=2642 synth_cells=49244 die_area_um2=2.871e+06 core_area_um2=2.7963e+06 cell_area_um2=8.4797e+05 wire_length_um=2.5933e+06 power_mw=69.175 period_ns=7.5 setup_slack_ns=0.43018 hold_slack_ns=0.080459 timed_endpoints=47194 exceptions=16 excepted_endpoints=2390 max_delays_ns=47.5 burst_cycles_four_lanes=1312
+   check_skew: clk PASS skew 0.407 ns, limit 0.450 ns      (slow)
+   check_skew: clk PASS skew 0.195 ns, limit 0.250 ns      (fast)
+   check_utilization: PASS, 52.57% of the core, limit 56.0%
+   check_power: workload     total 64.243 mW, macros 11.149 mW, standard cells 53.094 mW
+   check_power: power_virus  total 68.851 mW, macros 12.486 mW, standard cells 56.365 mW
+   check_power: PASS, the power virus takes 1.062 times the workload's standard-cell power (more than 1)
+   ir_maps: VDD worst drop 5.54 mV, 0.46% of 1.2 V
+   ir_maps: VSS worst drop 5.78 mV, 0.48% of 1.2 V
+   PASS: scan shift, every chain of /var/cache/r16-release-build/flow/6_final.v
+   PASS: reset X, every control output known after reset on /var/cache/r16-release-build/flow/6_final.v
+   check_sram_observe: 1291 macro inputs observed, 621 tied, 0 failures
+   check_antenna_strict: PASS, 0 violations in 31 rules
+   check_model: PASS, every port within 20 ps at slow, fast, worst 14.2 ps (1.6 min)
+   bist_final: PASS, every SRAM passed memory BIST on build/flow/6_final.v
+   signoff: running activity
+   check_power: PASS, the power virus takes 1.062 times the workload's standard-cell power (more than 1)
+   signoff: every check passed on bpe
+   signoff: 114 min after the views
+
+The own power check took 3,397 s, most of it in compiling the gate-level
+bench, whose compiler has a time-out of 3,600 s. The IR maps of the power
+virus on this database are in ``runs/ir_release13`` (5.54 mV on VDD and
+5.78 mV on VSS, against ``signoff``'s 5.55 and 5.84 mV). The activity step
+simulated both workloads again on the netlist with the views' typical
+parasitics: 64.243 mW for the workload and 68.851 mW for the power virus,
+the same as the power check, and the virus over the workload 1.062.
+
+The throughput at four lanes and the LLR latency were measured again at
+39b06c1 in another clean checkout with its own empty build folder:
+``tests/unit/latency_run.sh`` gave 9 cycles from a pass's start (and the run
+failed, as it should, at a limit of 8), and ``tests/unit/lanes4_run.sh``
+passed its 11 runs, ``test=workload`` giving 1,344 cycles a burst at four
+lanes. ``signoff``'s bench gave 2,624 cycles a burst at two lanes (1,312
+normalized to four) and the next pass 11 cycles after a whole APP TLAST.
+
 Figures
 ~~~~~~~
 
@@ -269,36 +324,55 @@ Figures
    * - Figure
      - Target
      - Release run F
+     - Release run G
    * - ``signoff``
      - SIGNOFF PASS
+     - PASS, 30 checks (rebuilt and lock among them)
      - PASS, 30 checks (rebuilt and lock among them)
    * - power, ``test=power_virus``, typical corner (clock group)
      - at most 70 mW
      - 69.18 mW (19.20 mW)
+     - 69.18 mW (clock group as in run F, on an equal database)
    * - virus over workload, standard cells
      - above 1
      - 1.062 (on the equal database)
+     - 1.062
    * - setup slack, slow corner, every mode
      - at least +0.30 ns
+     - +0.430 ns
      - +0.430 ns
    * - hold slack, fast / slow corner
      - at least +0.04 ns
      - +0.080 / +0.197 ns
+     - +0.080 ns fast; slow as in run F, on an equal database
    * - skew, slow / fast (own check)
      - at most 0.45 / 0.25 ns
+     - 0.407 / 0.195 ns
      - 0.407 / 0.195 ns
    * - utilization, cell area
      - at most 56%
      - 52.57%, 847,974 um2
+     - 52.57%, 847,974 um2
    * - IR drop, worst rail
      - at most 1.6%
      - 0.49% (5.84 mV, VSS)
+     - 0.49% (5.84 mV, VSS); own maps 5.54 / 5.78 mV
    * - largest clock slew, typical corner
      - at most 150 ps
+     - 78.2 ps
      - 78.2 ps
    * - timing models against flat timing
      - 20 ps
      - 14.2 ps (on the equal database)
+     - 14.2 ps
+   * - throughput at two lanes (normalized to four), at four lanes
+     - 1,400 cycles normalized
+     - 2,624 (1,312); 1,344 on the repaired RTL (above)
+     - 2,624 (1,312); 1,344
+   * - LLR latency from a pass's start
+     - 9 cycles
+     - 9 on the repaired RTL (above)
+     - 9
 
 Power rose from 66.2 mW (release 1.3 before the repairs, run B) to 69.18
 mW, which leaves 0.82 mW to the target. The soft banks now take one

@@ -369,3 +369,13 @@ tree and routing exist.
      - 0
      - 847,974
      - `release 1.3 repairs <2026-12-26-release13-repairs.rst>`_
+   * - release run G, clean checkout, one ``make signoff`` with every own check
+     - 39b06c1
+     - GDS, whole sign-off
+     - +0.430
+     - 0.0
+     - +0.080
+     - 0
+     - 0
+     - 847,974
+     - `release 1.3 repairs <2026-12-26-release13-repairs.rst>`_
