@@ -13,8 +13,9 @@ repaired and the LLR latency shortened, and puts more of its register groups
 behind clock gates to save power. What that changes for the chip is in the
 section Release 1.3 below.
 
-The figures on this page were measured on earlier databases until the release
-1.3 run is committed. Most come from the release run, whose database was built
+The figures on this page were measured on earlier databases, except those
+that name release run G of release 1.3 (section Release 1.3 below; release
+1.3 repairs record). Most come from the release run, whose database was built
 by flow commit 057ee51 (RTL as at a626778), and from the views, activity and
 BIST runs made on that database at commit d09ab1b. Those runs are recorded in
 the section "Release database" of "Hand-off views on the freeze and release
@@ -60,9 +61,9 @@ layout.
      - no
 
 The committed ``views/bpe.lef`` and ``views/bpe_*.lib`` are release 1.3's,
-written from a development build of the repaired RTL and rebuilt equal by
-release run D (release 1.3 repairs record), which gives the figures of the
-section Release 1.3. Release 1.2
+written from a development build of the repaired RTL (commit a5a5ce4) and
+rebuilt equal by release runs F and G (release 1.3 repairs record); run G
+gives the figures of the section Release 1.3. Release 1.2
 was made as an ECO on the release 1.1 database, and its abstract and models are
 in commit f0cabb8 as ``views/bpe_eco.lef``, ``views/bpe_eco_slow_1p08V_125C.lib``
 and ``views/bpe_eco_fast_1p32V_m40C.lib`` (for example ``git show
@@ -640,7 +641,7 @@ For chip integration:
   is placed and routed afresh. The insertion delay and the clock-to-output
   arcs move, so time the chip again with the committed ``views/bpe_*.lib``.
 * Under the power virus the block takes 69.2 mW at the typical corner
-  (release run F), against the target of 70 mW, with setup slack of
+  (release run G), against the target of 70 mW, with setup slack of
   +0.430 ns and hold slack of +0.080 ns inside the block. The power
   figures elsewhere on this page are those of earlier releases.
 

@@ -307,6 +307,11 @@ simulated both workloads again on the netlist with the views' typical
 parasitics: 64.243 mW for the workload and 68.851 mW for the power virus,
 the same as the power check, and the virus over the workload 1.062.
 
+``make check-failures`` then ran in the same folder, on run G's database
+and sign-off parasitics (18:49 to 18:58): every case failed for its own
+reason, the ``clock_power`` case included, and it ended with
+``check-failures: every own check failed on its bad input on bpe``.
+
 The throughput at four lanes and the LLR latency were measured again at
 39b06c1 in another clean checkout with its own empty build folder:
 ``tests/unit/latency_run.sh`` gave 9 cycles from a pass's start (and the run
