@@ -16,6 +16,10 @@ module csr_reset_tb;
   localparam logic [7:0] ADDR_ERRORS      = 8'h09;
   localparam logic [7:0] ADDR_APP_TIMEOUT = 8'h0E;
 
+  // PASSES before and after rst_n, differing in every bit that it holds
+  localparam logic [31:0] PASSES_SET   = 32'h3;
+  localparam logic [31:0] PASSES_RESET = 32'h4;
+
   localparam int CSR_RESET = 0;
   localparam int CORE_RESET_WRITE = 1;
   localparam int CORE_RESET_READ = 2;
@@ -193,7 +197,7 @@ module csr_reset_tb;
     csr_rst_n = 1'b1;
     csr_edge(5);
     csr_write(ADDR_WINDOW, 32'h5);
-    csr_write(ADDR_PASSES, 32'h5);
+    csr_write(ADDR_PASSES, PASSES_SET);
     csr_write(ADDR_LLR_SHIFT, 32'hB);
     csr_write(ADDR_APP_TIMEOUT, 32'h13);
     if (kind == CORE_RESET_READ) begin
@@ -321,9 +325,9 @@ module csr_reset_tb;
     end else if (kind == CORE_RESET_WRITE && outcome !== early && outcome !== late) begin
       report($sformatf("%0s: CONTROL reads %08h after the write of 0, expected %08h or %08h (Resets: an access that reaches the clk side during rst_n waits and is performed once afterwards)",
                        what, outcome, early, late));
-    end else if (kind == CORE_RESET_READ && (outcome === 32'h4250_4531 || ((outcome ^ early) & (outcome ^ late)) !== 32'h0)) begin
-      report($sformatf("%0s: read of PASSES returned %08h, expected %08h, %08h or a mix of their bits (Resets: an access that reaches the clk side during rst_n waits and is performed once afterwards, and one performed on the edge on which rst_n asserts may return a mix)",
-                       what, outcome, early, late));
+    end else if (kind == CORE_RESET_READ && outcome !== PASSES_SET && outcome !== PASSES_RESET) begin
+      report($sformatf("%0s: read of PASSES returned %08h, expected %08h from before the reset or %08h from after it (Resets: an access that reaches the clk side during rst_n waits and is performed once afterwards)",
+                       what, outcome, PASSES_SET, PASSES_RESET));
     end
   endtask
 

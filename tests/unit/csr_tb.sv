@@ -29,9 +29,12 @@ module csr_tb;
   int failed = 0;
   int clk_offset_ps = 0;
 
+  localparam realtime CLK_PERIOD = 7.5ns;
+
   // what the register model saw
   int          performed = 0;
   int          strobes_in_reset = 0;
+  realtime     strobe_times[$];
   logic        logged_we;
   logic [7:0]  logged_addr;
   logic [31:0] logged_wdata;
@@ -75,6 +78,7 @@ module csr_tb;
     if (access) begin
       if (core_rst_n) begin
         performed = performed + 1;
+        strobe_times.push_back($realtime);
         logged_we = access_we;
         logged_addr = access_addr;
         logged_wdata = access_wdata;
@@ -168,9 +172,9 @@ module csr_tb;
 
   // check one completed handshake against the model
   task automatic judge(input string what, input int count_before, input logic we, input logic [7:0] addr,
-                       input logic [31:0] wdata, input logic [31:0] rdata);
+                       input logic [31:0] wdata, input logic [31:0] rdata, input int times = 1);
     csr_cycles(2);
-    check({what, ": accesses performed"}, 32'(performed - count_before), 32'd1);
+    check({what, ": accesses performed"}, 32'(performed - count_before), 32'(times));
     check({what, ": fields"}, {logged_we, 15'd0, logged_addr, 8'd0}, {we, 15'd0, addr, 8'd0});
     if (we) begin
       check({what, ": write data"}, logged_wdata, wdata);
@@ -200,6 +204,9 @@ module csr_tb;
     logic [31:0] wdata;
     logic        we;
     bit          acked;
+    realtime     reset_time;
+    int          times;
+    int          repeated;
 
     $display("csr_tb: clk offset %0d ps", clk_offset_ps);
     #100;
@@ -220,13 +227,17 @@ module csr_tb;
       end
     end
 
+    // A strobe less than one clk cycle ahead of rst_n may have been split by it,
+    // so the access is made once more after the reset.
     $display("csr_tb: rst_n alone in each clk cycle of a handshake");
+    repeated = 0;
     for (int delay = 0; delay < 120; delay++) begin
       we = (delay >= 60);
       addr = 8'(delay);
       wdata = $urandom;
       count_before = performed;
       csr_cycles(1);
+      strobe_times.delete();
       raise(we, addr, wdata);
       fork
         finish(rdata, acked);
@@ -236,13 +247,20 @@ module csr_tb;
           end
           #1.3;
           rst_n = 1'b0;
+          reset_time = $realtime;
           #30;
           rst_n = 1'b1;
         end
       join
+      times = 1;
+      if (strobe_times.size() > 0 && strobe_times[0] < reset_time && reset_time - strobe_times[0] < CLK_PERIOD) begin
+        times = 2;
+        repeated++;
+      end
       judge($sformatf("%s with rst_n after %0d cycles", we ? "write" : "read", delay % 60),
-            count_before, we, addr, wdata, rdata);
+            count_before, we, addr, wdata, rdata, times);
     end
+    check("accesses split by rst_n were made again", 32'(repeated > 0), 32'd1);
     check("strobes caught by rst_n were made again", 32'(strobes_in_reset > 0), 32'd1);
 
     $display("csr_tb: request waits out rst_n");
