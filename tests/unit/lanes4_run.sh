@@ -69,6 +69,8 @@ tests=(
   "+test=resets +seed=1"
   "+test=backpressure +seed=1"
   "+test=backpressure +seed=2"
+  "+test=runt_last_slot"
+  "+test=llr_backlog"
 )
 for arguments in "${tests[@]}"; do
   name=$(echo "$arguments" | tr -d '+' | tr ' =' '__')
