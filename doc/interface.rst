@@ -253,10 +253,13 @@ ready, the one accepted first goes first.
 
 The LLR latency is 9 cycles: a code-aided pass that starts on edge ``s``
 (Watchdog) puts its first LLR beat on ``m_axis_llr_tdata`` with
-``m_axis_llr_tvalid`` high on edge ``s + 9``, when ``m_axis_llr_tready`` has been
-high and the pass does not wait for phases. The output FIFO holds 16 beats and the lanes read on its
-credits, so back-pressure never stalls a read already issued, and a pass without
-back-pressure takes exactly ``P`` read cycles.
+``m_axis_llr_tvalid`` high on edge ``s + 9``, when no beat of an earlier pass
+waits in the output FIFO on edge ``s``, ``m_axis_llr_tready`` is high from edge
+``s`` on and the pass does not wait for phases. Beats of the previous pass still
+in the FIFO after back-pressure leave first, one a cycle. The output FIFO holds
+16 beats and the lanes read on its credits, so back-pressure never stalls a read
+already issued, and a pass without back-pressure takes exactly ``P`` read
+cycles.
 
 The first LLR beat of a burst's next pass leaves at most 11 cycles after the
 APP TLAST of its previous pass is accepted, when that TLAST came on beat ``P``,
@@ -538,8 +541,10 @@ back-pressure returned APP beat 0 about 450 cycles after LLR beat 0, and
 ``T`` = 0 abandoned the burst. For such a decoder, set ``T`` from the return
 time measured under the traffic expected, not from the decoder's own latency.
 When a pass is abandoned, a beat accepted on its last allowed edge that has to
-wait is dropped when it leaves the input register, and ``ERRORS.UNMATCHED``
-counts it with the pass's later beats.
+wait is dropped and counted in ``ERRORS.UNMATCHED`` with the pass's later beats
+when it leaves the input register after the abandonment. One that leaves it on
+the edge before, after a wait of one cycle, is lost with the burst and not
+counted.
 
 Registers
 ---------
@@ -747,10 +752,11 @@ While ``rst_n`` is asserted and for three ``clk`` cycles after it is released,
 bursts in flight are lost. The rest of a symbol burst cut by ``rst_n`` is
 dropped, as given in Burst acceptance and slots. A register access that reaches
 the ``clk`` side during that time waits and is performed once afterwards. An
-access that was performed before ``rst_n`` asserted is acknowledged with the data
-it read. A read performed on the edge on which ``rst_n`` asserts can return a
-mix of the register's bits before and after the reset, because the reset
-reaches the register's flip-flops at slightly different times.
+access performed one ``clk`` cycle or more before ``rst_n`` asserts is
+acknowledged with the data it read. One whose strobe comes less than a cycle
+before the reset is performed again afterwards, because the reset reaches the
+register flip-flops at slightly different times and may have split it. A read
+therefore returns the register's value from before the reset or from after it.
 
 While ``csr_rst_n`` is asserted and for three ``csr_clk`` cycles after, the
 register port ignores ``csr_req`` and holds ``csr_ack`` and ``csr_rdata`` low. An
