@@ -95,24 +95,37 @@ route: cts
 	  -- $(MAKE) --no-print-directory do-detail_route
 	@$(STAGE) eco $(STAMPS)/eco $(BUILD)/5_3_eco.odb \
 	  $(STAMPS)/detail_route $(COMMON) flow/extract.tcl flow/eco.tcl \
-	  -- $(MAKE) --no-print-directory do-eco ECO_ROUNDS=$(ECO_ROUNDS)
+	  -- $(MAKE) --no-print-directory do-eco ECO_ROUNDS=$(ECO_ROUNDS) ECO_MAX_ROUNDS=$(ECO_MAX_ROUNDS) \
+	  ECO_ACCEPT_SETUP=$(ECO_ACCEPT_SETUP) ECO_ACCEPT_HOLD=$(ECO_ACCEPT_HOLD)
 
 # Three rounds, each judged on a fresh extraction, since one round's hold repair was judged on estimates
 # for the nets it changed, and left -0.13 ns. The third catches detours that the second round's routes
 # make: a nand3_1 rerouted around an SRAM row drove 143 fF, and setup fell from +0.364 ns as judged to
-# +0.088 ns. The count is part of the stage's command, so that a change redoes the stage.
+# +0.088 ns. The rounds after them go on until one passes the last routes on, since a round's own
+# repairs are judged on global routes; the stage fails if none has by the last. The counts and margins
+# are part of the stage's command, so that a change redoes the stage.
 ECO_ROUNDS := 3
+ECO_MAX_ROUNDS := 6
+ECO_ACCEPT_SETUP := 0.32
+ECO_ACCEPT_HOLD := 0.05
 do-eco:
 	STAGE_NAME=5_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_2_route_extract.log
 	from=5_2_route; \
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  to=5_3_eco_$$round; [ $$round -eq $(ECO_ROUNDS) ] && to=5_3_eco; \
-	  ECO_FROM=$$from ECO_TO=$$to $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_$$round.log; \
-	  if [ $$round -lt $(ECO_ROUNDS) ]; then \
-	    STAGE_NAME=$$to $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/$${to}_extract.log; \
+	for round in $$(seq 1 $(ECO_MAX_ROUNDS)); do \
+	  to=5_3_eco_$$round; \
+	  accept=""; \
+	  [ $$round -gt $(ECO_ROUNDS) ] && accept="ECO_ACCEPT_SETUP=$(ECO_ACCEPT_SETUP) ECO_ACCEPT_HOLD=$(ECO_ACCEPT_HOLD)"; \
+	  env $$accept ECO_FROM=$$from ECO_TO=$$to $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_$$round.log; \
+	  if grep -q -E '^ECO: (nothing to repair|routes accepted)' $(LOGS)/eco_$$round.log; then \
+	    cp $(BUILD)/$$to.odb $(BUILD)/5_3_eco.odb; \
+	    echo "eco: round $$round passes the routes on"; \
+	    exit 0; \
 	  fi; \
+	  STAGE_NAME=$$to $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/$${to}_extract.log; \
 	  from=$$to; \
-	done
+	done; \
+	echo "eco: FAIL, no round passed the routes on in $(ECO_MAX_ROUNDS) rounds"; \
+	exit 1
 
 do-global_route do-detail_route:
 	$(OPENROAD) flow/$(@:do-%=%).tcl 2>&1 | tee $(LOGS)/$(@:do-%=%).log
