@@ -103,7 +103,9 @@ route: cts
 # make: a nand3_1 rerouted around an SRAM row drove 143 fF, and setup fell from +0.364 ns as judged to
 # +0.088 ns. The rounds after them go on until one passes the last routes on, since a round's own
 # repairs are judged on global routes; the stage fails if none has by the last. The counts and margins
-# are part of the stage's command, so that a change redoes the stage.
+# are part of the stage's command, so that a change redoes the stage. Make exports command-line
+# variables to the recipe, so the set rounds unset the margins, which would otherwise pass a third
+# round's routes on before its repairs.
 ECO_ROUNDS := 3
 ECO_MAX_ROUNDS := 6
 ECO_ACCEPT_SETUP := 0.32
@@ -115,7 +117,8 @@ do-eco:
 	  to=5_3_eco_$$round; \
 	  accept=""; \
 	  [ $$round -gt $(ECO_ROUNDS) ] && accept="ECO_ACCEPT_SETUP=$(ECO_ACCEPT_SETUP) ECO_ACCEPT_HOLD=$(ECO_ACCEPT_HOLD)"; \
-	  env $$accept ECO_FROM=$$from ECO_TO=$$to $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_$$round.log; \
+	  env -u ECO_ACCEPT_SETUP -u ECO_ACCEPT_HOLD $$accept ECO_FROM=$$from ECO_TO=$$to $(OPENROAD) flow/eco.tcl 2>&1 \
+	    | tee $(LOGS)/eco_$$round.log; \
 	  if grep -q -E '^ECO: (nothing to repair|routes accepted)' $(LOGS)/eco_$$round.log; then \
 	    cp $(BUILD)/$$to.odb $(BUILD)/5_3_eco.odb; \
 	    echo "eco: round $$round passes the routes on"; \
