@@ -7,15 +7,15 @@ page gives what you need to place, power, time and test it in the chip. Port
 behaviour is in the interface specification, and the sizes and margins are
 derived in the design plan.
 
-Release 1.3 is the block to integrate. It has the function of release 1.2,
-``APP_TIMEOUT`` included, now in its RTL, with five faults of that function
-repaired and the LLR latency shortened, and puts more of its register groups
-behind clock gates to save power. What that changes for the chip is in the
-section Release 1.3 below.
+Release 1.4 is the block to integrate. It has the function of release 1.3
+with two more faults repaired, laid out again. What release 1.3 changed for
+the chip is in the section Release 1.3, and what release 1.4 changes in the
+section Release 1.4 below.
 
 The figures on this page were measured on earlier databases, except those
-that name release run G of release 1.3 (section Release 1.3 below; release
-1.3 repairs record). Most come from the release run, whose database was built
+that name release run I of release 1.4 (section Release 1.4 below; release
+1.4 repairs record) or release run G of release 1.3 (section Release 1.3;
+release 1.3 repairs record). Most come from the release run, whose database was built
 by flow commit 057ee51 (RTL as at a626778), and from the views, activity and
 BIST runs made on that database at commit d09ab1b. Those runs are recorded in
 the section "Release database" of "Hand-off views on the freeze and release
@@ -60,16 +60,18 @@ layout.
      - ``bpe_func.sdc``, ``bpe_shift.sdc``, ``bpe_bist.sdc``
      - no
 
-The committed ``views/bpe.lef`` and ``views/bpe_*.lib`` are release 1.3's,
-written from a development build of the repaired RTL (commit a5a5ce4) and
-rebuilt equal by release runs F and G (release 1.3 repairs record); run G
-gives the figures of the section Release 1.3. Release 1.2
+The committed ``views/bpe.lef`` and ``views/bpe_*.lib`` are release 1.4's,
+written from a development build of the repaired RTL (commit ef58a07) and
+not yet rebuilt by a release run. The development build gives the
+figures of the section Release 1.4. The abstract is that of release 1.3, and release 1.3's
+timing models are in commit 004c429. Release 1.2
 was made as an ECO on the release 1.1 database, and its abstract and models are
 in commit f0cabb8 as ``views/bpe_eco.lef``, ``views/bpe_eco_slow_1p08V_125C.lib``
 and ``views/bpe_eco_fast_1p32V_m40C.lib`` (for example ``git show
 f0cabb8:views/bpe_eco.lef``). To rebuild an older release, check out its commit
 cleanly beside the locked limits and run ``make signoff``: 79bb567 for release
-1.1, and f0cabb8 for release 1.2, which builds both databases.
+1.1, f0cabb8 for release 1.2, which builds both databases, and 39b06c1 for
+release 1.3.
 
 The parasitics are the flow's own corner files where it wrote them
 (``6_final_slow.spef`` and ``6_final_fast.spef``). Otherwise ``make views``
@@ -665,3 +667,34 @@ For chip test:
   that names them.
 * Memory BIST is unchanged, with the same procedure, March and cycle count as
   given in the section Test.
+
+Release 1.4
+-----------
+
+Release 1.4 mends two faults of release 1.3 that legal input could reach and
+is laid out again from synthesis with the flow of release 1.3, whose ECO stage
+now runs until a round finds the routes good. The ports, pins, pin order,
+outline and abstract's pins are unchanged. The interface specification gives
+the present behaviour.
+
+* A burst sent right after a runt of two beats that takes the last free slot
+  is kept and processed. ``s_axis_sym_tready`` falls after the one beat that
+  the registered ready lets through, as for any burst that takes the last
+  slot, where release 1.3 took a second beat and lost the burst.
+* A register access whose strobe comes less than a ``clk`` cycle before
+  ``rst_n`` is made again after the reset, so a read returns the value from
+  before the reset or from after it. The handshake takes one more ``clk``
+  cycle; a whole four-phase access in the register-port unit test takes 8
+  ``csr_clk`` cycles at every clock phase tried, where it took 7 or 8.
+* The LLR latency of 9 cycles holds when no beat of an earlier pass waits in
+  the output FIFO at the pass's start. After back-pressure, beats of the
+  previous pass that are still queued leave first, one a cycle.
+
+For chip integration:
+
+* Every path is placed and routed afresh, so time the chip again with the
+  committed ``views/bpe_*.lib`` of release 1.4. The models match flat timing within
+  12.3 ps at every port (development build).
+* Under the power virus the block takes 68.1 mW at the typical corner
+  (development build), against the target of 70 mW, with setup slack of
+  +0.425 ns and hold slack of +0.053 ns inside the block.

@@ -379,3 +379,43 @@ tree and routing exist.
      - 0
      - 847,974
      - `release 1.3 repairs <2026-12-26-release13-repairs.rst>`_
+   * - release 1.4 repairs, development run 1, whole flow
+     - 5638122
+     - GDS (setup missed after the third ECO round)
+     - +0.007
+     - 0.0
+     - +0.071
+     - 0
+     - 0
+     - not measured
+     - `release 1.4 repairs <2026-12-26-release14-repairs.rst>`_
+   * - release 1.4 repairs, development run 1 continued from the ECO stage
+     - f4eabb7
+     - GDS, views
+     - +0.425
+     - 0.0
+     - +0.071
+     - 0
+     - 0
+     - not measured
+     - `release 1.4 repairs <2026-12-26-release14-repairs.rst>`_
+   * - release run H, clean checkout, one ``make signoff``, stopped
+     - ef58a07
+     - GDS (ECO stage passed round 3's routes on; rtl check of this RTL fails)
+     - +0.425
+     - 0.0
+     - +0.056
+     - 0
+     - not run
+     - not measured
+     - `release 1.4 repairs <2026-12-26-release14-repairs.rst>`_
+   * - release run I, clean checkout, one ``make signoff`` with every own check
+     - b29b39a
+     - running
+     - not yet
+     - 0.0
+     - not yet
+     - 0
+     - not yet
+     - not yet
+     - `release 1.4 repairs <2026-12-26-release14-repairs.rst>`_
