@@ -62,8 +62,8 @@ layout.
 
 The committed ``views/bpe.lef`` and ``views/bpe_*.lib`` are release 1.4's,
 written from a development build of the repaired RTL (commit ef58a07) and
-not yet rebuilt by a release run. The development build gives the
-figures of the section Release 1.4. The abstract is that of release 1.3, and release 1.3's
+rebuilt equal by release run I (release 1.4 repairs record), which gives
+the figures of the section Release 1.4. The abstract is that of release 1.3, and release 1.3's
 timing models are in commit 004c429. Release 1.2
 was made as an ECO on the release 1.1 database, and its abstract and models are
 in commit f0cabb8 as ``views/bpe_eco.lef``, ``views/bpe_eco_slow_1p08V_125C.lib``
@@ -694,7 +694,9 @@ For chip integration:
 
 * Every path is placed and routed afresh, so time the chip again with the
   committed ``views/bpe_*.lib`` of release 1.4. The models match flat timing within
-  12.3 ps at every port (development build).
+  12.3 ps at every port (release run I).
 * Under the power virus the block takes 68.1 mW at the typical corner
-  (development build), against the target of 70 mW, with setup slack of
-  +0.425 ns and hold slack of +0.053 ns inside the block.
+  (``signoff`` in release run I), against the target of 70 mW, with setup
+  slack of +0.425 ns and hold slack of +0.053 ns inside the block. Release
+  1.4 is not signed off by ``make signoff``: its own power check did not
+  finish in release run I (README, Status).

@@ -267,5 +267,77 @@ acceptance margins reached the three set rounds too. The set rounds now unset
 them (b29b39a). A start at c0561d2 was stopped in synthesis for the same
 reason.
 
-Release run I, the same command in a clean checkout of b29b39a, had not
-finished at this commit.
+Release run I, ``make signoff SIGNOFF_ARGS="--record"`` in a clean checkout of
+b29b39a with an empty build folder, started at 23:45. Every stage database
+has the SHA-256 of the development build's (``5_3_eco.odb`` 02ae8bd3...,
+``6_final.odb`` ae767337...), so the views that it rebuilt equal the
+committed ones, and ``--record`` wrote its figures to ``runs/signoff.csv``.
+``signoff`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS bpe: 30 passed; not applicable: frozen, levels, faults, record
+
+The own checks of skew (0.404 ns slow, 0.181 ns fast), utilization (52.36%),
+scan shift, reset X, SRAM observe (1,291 inputs), the stricter antenna deck,
+the timing models and memory BIST passed. The own power check failed:
+
+.. code-block:: text
+
+   make[2]: *** [verilated.mk:283: Vbpe_activity_tb___024root__0.o] Terminated
+   check_power: FAIL, the bench did not build on the netlist
+   signoff: check-power took 3601 s
+   ir_maps: FAIL, build/power/power_virus.saif is missing
+
+The bench on the netlist is one C++ function that the compiler optimizes
+alone; in release run G it took 3,128 s of the 3,600 s allowed, and here,
+with the machine otherwise idle, it did not finish. The IR maps read that
+check's activity and failed with it, and ``make activity``, which builds the
+same bench again, had not finished when this record was written.
+After the run, the same check ran on release run I's database with the
+bench built unoptimized (``BUILD_UNOPTIMIZED=1``, 6 minutes to build, about 9
+minutes a test), in a folder of its own:
+
+.. code-block:: text
+
+   check_power: workload     total 63.182 mW, macros 11.138 mW, standard cells 52.044 mW
+   check_power: power_virus  total 67.765 mW, macros 12.456 mW, standard cells 55.309 mW
+   check_power: PASS, the power virus takes 1.063 times the workload's standard-cell power (more than 1)
+
+and the IR maps read its power-virus activity: 5.51 mV on VDD and 5.49 mV on VSS (0.46% of 1.2 V;
+``runs/ir_release14``). These ran outside
+the release run, so they do not make it pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (release run G)
+     - Release 1.4 (release run I)
+   * - power, power virus, typical corner (limit 70 mW)
+     - 69.18 mW
+     - 68.10 mW
+   * - clock group, SRAMs
+     - 19.20 mW, 12.5 mW
+     - 18.32 mW, 12.5 mW
+   * - setup slack, slow corner (limit +0.30 ns)
+     - +0.430 ns
+     - +0.425 ns
+   * - hold slack, fast / slow corner (limit +0.04 ns)
+     - +0.080 / +0.197 ns
+     - +0.053 / +0.195 ns
+   * - skew, slow / fast (own check)
+     - 0.407 / 0.195 ns
+     - 0.404 / 0.181 ns
+   * - utilization, cell area
+     - 52.57%, 847,974 um2
+     - 52.36%, 842,009 um2
+   * - IR drop (``signoff``)
+     - 0.49% (5.84 mV)
+     - 0.46% (5.52 mV)
+   * - largest clock slew
+     - 78.2 ps
+     - 96.6 ps
+   * - timing models against flat timing
+     - 14.2 ps
+     - 12.3 ps

@@ -411,11 +411,11 @@ tree and routing exist.
      - `release 1.4 repairs <2026-12-26-release14-repairs.rst>`_
    * - release run I, clean checkout, one ``make signoff`` with every own check
      - b29b39a
-     - running
-     - not yet
+     - GDS, ``signoff`` PASS (own power check timed out)
+     - +0.425
      - 0.0
-     - not yet
+     - +0.053
      - 0
-     - not yet
-     - not yet
+     - 0
+     - 842,009
      - `release 1.4 repairs <2026-12-26-release14-repairs.rst>`_
