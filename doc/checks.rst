@@ -243,8 +243,13 @@ run. The activity is read into OpenROAD on the database at the typical corner
 (``typ_1p20V_25C``, the ``signoff`` power corner) with ``read_saif -scope
 bpe_activity_tb/bench/dut``. Each run must pass and annotate at least 90% of the
 pins. The standard-cell power (total less macros and pads) of the power virus
-must exceed the workload's. The build takes about ten minutes and is reused
-while the netlist and bench are unchanged.
+must exceed the workload's. Verilator inlines the bench's tasks into a few
+coroutines, one of them a single C++ function of some 290,000 lines, so the
+C++ files that hold the bench's initial processes are compiled without
+optimization and the netlist's evaluation as Verilator sets it; the check fails
+if it finds no such file. The build took 887 s with two jobs on the release
+1.4 netlist (its commit message gives the trial), and is reused while the
+netlist and bench are unchanged.
 
 IR maps
 ~~~~~~~

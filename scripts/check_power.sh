@@ -67,14 +67,20 @@ sources=("$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram_models/RM_IHPSG13_1P_256x16_c2_bm_bist.v"
   "$work/cells.v" tests/unit/datapath_clock_gate_cell.sv $package "$netlist" $bench_files
   "$bench_dir/bpe_activity_tb.sv" "$bench_dir/bpe_activity.vlt")
-flags=(--binary --timing -j 2 --timescale 1ns/1ps --top-module bpe_activity_tb --trace-saif --trace-underscore
+flags=(--main --exe --timing --timescale 1ns/1ps --top-module bpe_activity_tb --trace-saif --trace-underscore
   -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style)
-# A placed netlist becomes one C++ function that the compiler takes over half an hour to optimize, so a
-# quick look can build it unoptimized (BUILD_UNOPTIMIZED=1).
+# Verilator inlines every task of the bench's test program into a few coroutines, one of them some
+# 290,000 lines of C++ in one function, which the compiler took from 3,128 s to over 3,600 s to
+# optimize at -Os (at -O1 that file alone had not compiled after 1,248 s). The C++ files that hold
+# the bench's initial processes are therefore compiled without optimization, and the rest, the
+# netlist's evaluation, as Verilator sets it. On the release 1.4 netlist that build took 887 s with
+# two jobs, and both activity files were byte for byte those of a build with no optimization at all.
+# BUILD_UNOPTIMIZED=1 builds every file without optimization.
+make_flags=(-j 4)
 if [ "${BUILD_UNOPTIMIZED:-0}" = 1 ]; then
-  flags+=(-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
+  make_flags+=(OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0)
 fi
-key=$( (cat "${sources[@]}"; echo "${flags[*]}") | sha256sum | cut -d' ' -f1)
+key=$( (cat "${sources[@]}"; echo "${flags[*]} bench processes at -O0 ${BUILD_UNOPTIMIZED:-0}") | sha256sum | cut -d' ' -f1)
 # A bench that another work folder (BENCH_FROM) built from the same key is copied.
 if [ -x "$work/obj/sim" ] && [ "$(cat "$work/sim.key" 2>/dev/null)" = "$key" ]; then
   echo "check_power: bench on the netlist is up to date"
@@ -87,7 +93,24 @@ elif [ -n "${BENCH_FROM:-}" ] && [ -x "$BENCH_FROM/obj/sim" ] && [ "$(cat "$BENC
 else
   echo "check_power: building the bench on the netlist (several minutes)"
   rm -f "$work/sim.key"
-  timeout 3600 verilator "${flags[@]}" -Mdir "$work/obj" -o sim "${sources[@]}" > "$work/build.log" 2>&1 \
+  rm -rf "$work/obj"
+  timeout 1800 verilator "${flags[@]}" -Mdir "$work/obj" -o sim "${sources[@]}" > "$work/build.log" 2>&1 \
+    || { tail -20 "$work/build.log"; fail "Verilator did not translate the bench on the netlist"; }
+  # The bench's initial processes, by the definitions of their coroutines; a missing one fails.
+  mapfile -t program_files < <(cd "$work/obj" && grep -l '^VlCoroutine .*___eval_initial__TOP__Vtiming' \
+    Vbpe_activity_tb___024root__*.cpp | grep -v '__Slow\.cpp$')
+  [ ${#program_files[@]} -gt 0 ] || fail "no C++ file of $work/obj holds the bench's initial processes"
+  {
+    echo "# Written by scripts/check_power.sh: the bench's initial processes without optimization"
+    echo "include Vbpe_activity_tb.mk"
+    for file in "${program_files[@]}"; do
+      echo "${file%.cpp}.o: OPT_FAST = -O0"
+      # The precompiled header is built with -Os and is refused at -O0; the file includes the header.
+      echo "${file%.cpp}.o: VK_PCH_I_FAST ="
+    done
+  } > "$work/obj/bench.mk"
+  echo "check_power: compiling ${program_files[*]} without optimization" | tee -a "$work/build.log"
+  timeout 3600 make -C "$work/obj" -f bench.mk "${make_flags[@]}" sim >> "$work/build.log" 2>&1 \
     || { tail -20 "$work/build.log"; fail "the bench did not build on the netlist"; }
   echo "$key" > "$work/sim.key"
 fi
