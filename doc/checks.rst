@@ -248,8 +248,9 @@ coroutines, one of them a single C++ function of some 290,000 lines, so the
 C++ files that hold the bench's initial processes are compiled without
 optimization and the netlist's evaluation as Verilator sets it; the check fails
 if it finds no such file. The build took 887 s with two jobs on the release
-1.4 netlist (its commit message gives the trial), and is reused while the
-netlist and bench are unchanged.
+1.4 netlist, and the check 820 s in all in release run J (release 1.4 repairs
+record, Release run J). The bench is reused while the netlist and bench are
+unchanged.
 
 IR maps
 ~~~~~~~
@@ -415,7 +416,10 @@ must report exactly 14 violations, and it runs ``make check-model-failure``
 port-route check on three drawn DEF cases (``tests/cases/port_route_stub.py``:
 a stub at the port, a stub at the via stack, a tapered wire), and the gate
 trace on the final GDS when it is offered only a pin that does not reach the
-gate (``tests/cases/antenna_sinks_wrong_pin.txt``). The net route check must
+gate (``tests/cases/antenna_sinks_wrong_pin.txt``). That case gives its gate
+by coordinates on an earlier layout; the release 1.4 GDS has no poly there, so
+on it the trace fails for that reason and the case is counted as a miss
+(release 1.4 repairs record, Release run J). The net route check must
 fail on a copy of the final DEF whose trunk net ``clock_trunk_0`` is cut after
 its first wire (``tests/cases/trunk_gap.py``).
 

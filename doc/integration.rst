@@ -13,7 +13,7 @@ the chip is in the section Release 1.3, and what release 1.4 changes in the
 section Release 1.4 below.
 
 The figures on this page were measured on earlier databases, except those
-that name release run I of release 1.4 (section Release 1.4 below; release
+that name release run J of release 1.4 (section Release 1.4 below; release
 1.4 repairs record) or release run G of release 1.3 (section Release 1.3;
 release 1.3 repairs record). Most come from the release run, whose database was built
 by flow commit 057ee51 (RTL as at a626778), and from the views, activity and
@@ -62,7 +62,7 @@ layout.
 
 The committed ``views/bpe.lef`` and ``views/bpe_*.lib`` are release 1.4's,
 written from a development build of the repaired RTL (commit ef58a07) and
-rebuilt equal by release run I (release 1.4 repairs record), which gives
+rebuilt equal by release runs I and J (release 1.4 repairs record); run J gives
 the figures of the section Release 1.4. The abstract is that of release 1.3, and release 1.3's
 timing models are in commit 004c429. Release 1.2
 was made as an ECO on the release 1.1 database, and its abstract and models are
@@ -694,9 +694,9 @@ For chip integration:
 
 * Every path is placed and routed afresh, so time the chip again with the
   committed ``views/bpe_*.lib`` of release 1.4. The models match flat timing within
-  12.3 ps at every port (release run I).
+  12.3 ps at every port (release run J).
 * Under the power virus the block takes 68.1 mW at the typical corner
-  (``signoff`` in release run I), against the target of 70 mW, with setup
+  (``signoff`` in release run J), against the target of 70 mW, with setup
   slack of +0.425 ns and hold slack of +0.053 ns inside the block. Release
-  1.4 is not signed off by ``make signoff``: its own power check did not
-  finish in release run I (README, Status).
+  run J signed release 1.4 off with one ``make signoff``: SIGNOFF PASS and
+  every own check passing (README, Status).

@@ -341,3 +341,96 @@ the release run, so they do not make it pass.
    * - timing models against flat timing
      - 14.2 ps
      - 12.3 ps
+
+Release run J
+-------------
+
+The own power check's bench on the netlist is translated by Verilator into a
+few coroutines that hold the bench's test program, every task inlined; one of
+them is a single C++ function of some 290,000 lines
+(``Vbpe_activity_tb___024root__0.cpp``, 26.9 MB). The compiler spent the
+build's time on that one function at Verilator's ``-Os``. At ``-O1`` the file
+alone had not compiled after 1,248 s, so that trial was stopped. The check now
+compiles the C++ files that define the bench's initial processes without
+optimization, and the rest, the netlist's evaluation, at Verilator's setting
+(5c666da). A trial on the development build's netlist, with two make jobs:
+
+.. code-block:: text
+
+   build seconds 887
+   workload seconds 234
+   power_virus seconds 171
+
+Both SAIF files of that trial are byte for byte those of the run with every
+file unoptimized (``BUILD_UNOPTIMIZED=1``), which gave 1.063 on release run I's
+database. The check as committed, with four make jobs, took 18.5 minutes on
+the development build while release run J and ``make ci`` ran beside it, and
+passed at 1.063.
+
+Release run J, ``make signoff SIGNOFF_ARGS="--record"`` in a clean checkout
+of 5c666da with an empty build folder, started at 04:46. Every stage
+database has the SHA-256 of release run I's and of the development build's
+(``5_2_route.odb`` b6b399e6..., ``5_3_eco.odb`` 02ae8bd3...,
+``6_final.odb`` ae767337...), and its ``6_final.gds`` equals release run I's
+record by record apart from the dates in the library and structure headers.
+``--record`` wrote ``runs/signoff.csv`` with the figures of release run I.
+``signoff`` gave:
+
+.. code-block:: text
+
+   figures: ... power_mw=68.1 period_ns=7.5 setup_slack_ns=0.42516 hold_slack_ns=0.053204 ...
+   SIGNOFF PASS bpe: 30 passed; not applicable: frozen, levels, faults, record
+
+and the own power check passed inside the run:
+
+.. code-block:: text
+
+   check_power: compiling Vbpe_activity_tb___024root__0.cpp Vbpe_activity_tb___024root__1.cpp without optimization
+   check_power: workload     total 63.182 mW, macros 11.138 mW, standard cells 52.044 mW
+   check_power: power_virus  total 67.765 mW, macros 12.456 mW, standard cells 55.309 mW
+   check_power: PASS, the power virus takes 1.063 times the workload's standard-cell power (more than 1)
+   signoff: check-power took 820 s
+
+The other own checks passed in the run as well:
+
+.. code-block:: text
+
+   check_skew: clk PASS skew 0.404 ns, limit 0.450 ns         (slow corner)
+   check_skew: clk PASS skew 0.181 ns, limit 0.250 ns         (fast corner)
+   check_utilization: PASS, 52.36% of the core, limit 56.0%
+   ir_maps: VDD worst drop 5.51 mV, 0.46% of 1.2 V
+   ir_maps: VSS worst drop 5.49 mV, 0.46% of 1.2 V
+   PASS: scan shift, every chain of .../flow/6_final.v
+   PASS: reset X, every control output known after reset on .../flow/6_final.v
+   PASS: SRAM input trace on build/flow/6_final.v
+   check_antenna_strict: PASS, 0 violations in 31 rules
+   check_model: PASS, every port within 20 ps at slow, fast, worst 12.3 ps (1.8 min)
+   bist_final: PASS, every SRAM passed memory BIST on build/flow/6_final.v
+   check_power: PASS, the power virus takes 1.063 times the workload's standard-cell power (more than 1)   (make activity)
+   signoff: every check passed on bpe
+   signoff: 94 min after the views
+
+The IR maps equal byte for byte those drawn on release run I's database
+(``runs/ir_release14``), and ``make activity`` took the power check's bench
+over by its key. The run ended at 08:47, 4 h 01 min after it started, with
+``make ci`` and the power check's trial running beside it for its first
+hour. Coverage (99.05% of lines, 99.50% of branches), mutants (30 of 30, and
+19 of 20 control, survivor 91), DRC (0), IR drop (0.46%, 5.52 mV) and the
+power of 68.10 mW (clock group 18.32 mW, SRAMs 12.47 mW) equal release run
+I's. ``signoff/pending`` lists nothing after this run.
+
+``make check-failures`` then ran in the same folder on release run J's
+database (10 minutes). Every case failed for its own reason but one: the
+gate trace of the antenna stage (``antenna_sinks``) failed, but not with the
+reason that its case expects, since the gate that
+``tests/cases/antenna_sinks_wrong_pin.txt`` gives by its coordinates has no
+poly on the release 1.4 GDS:
+
+.. code-block:: text
+
+   antenna_sinks: FAIL, no poly under the gate at (1938.025,1094.48;1938.155,1095.48)
+   antenna_sinks: failed, but not with antenna_sinks: FAIL, gates .* reach none of their candidate pins
+   check-failures: FAIL on bpe ( antenna_sinks )
+
+That case is drawn on one layout; it stands as a listed miss (README,
+weaknesses) and was not redrawn for this release.

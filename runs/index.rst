@@ -419,3 +419,13 @@ tree and routing exist.
      - 0
      - 842,009
      - `release 1.4 repairs <2026-12-26-release14-repairs.rst>`_
+   * - release run J, clean checkout, one ``make signoff`` with every own check
+     - 5c666da
+     - GDS, ``signoff`` PASS, every own check PASS
+     - +0.425
+     - 0.0
+     - +0.053
+     - 0
+     - 0
+     - 842,009
+     - `release 1.4 repairs <2026-12-26-release14-repairs.rst>`_
