@@ -429,3 +429,13 @@ tree and routing exist.
      - 0
      - 842,009
      - `release 1.4 repairs <2026-12-26-release14-repairs.rst>`_
+   * - release run K, clean checkout, ``make final`` at 818bc7d, then ``make signoff`` at 2b5415c (bench with ``test=bist_reset``)
+     - 2b5415c
+     - GDS, ``signoff`` PASS, every own check PASS
+     - +0.425
+     - 0.0
+     - +0.053
+     - 0
+     - 0
+     - 842,009
+     - `BIST pins after a reset <2026-12-27-bist-reset-test.rst>`_
